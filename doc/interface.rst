@@ -1,0 +1,410 @@
+Interface of the dirty-line tracker cluster
+===========================================
+
+The block ``dlt_cluster`` records, for each of four cache slices, which lines
+are dirtied in the current epoch. After an epoch flip it walks the lines that
+were dirtied in the closing epoch and asks each slice to clean them. A Bloom
+filter per epoch parity answers page queries from the checkpoint engine. This
+note gives what is seen at the ports and registers. The partition
+``dlt_tracker`` is placed four times and is not seen from outside the block.
+
+All figures are in cycles of ``clk`` unless a time is given. A transfer on a
+valid/ready port completes in the cycle in which both are high, and the
+receiver samples it at the rising edge that ends that cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 909 ps (1.1 GHz). Every port except APB is timed to it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, may be asserted at any time. Sampled by a
+       two-flop synchronizer on ``clk``.
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, may be asserted at any time. Sampled by a
+       two-flop synchronizer on ``pclk``.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - Held low in functional use.
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - in, out
+     - Scan chains. Chains 0 to 15 belong to the partitions (four each, slice
+       ``s`` owns chains ``4s`` to ``4s+3``), 16 and 17 to the top's ``clk``
+       domain and 18 to the ``pclk`` domain. ``scan_out`` is low in
+       functional use.
+
+Both clocks must run while either reset is asserted. Each reset must stay
+asserted for at least 40 ns (four ``pclk`` periods), which covers its own
+synchronizer, the synchronizer into the other domain and the reset pipeline of
+the partitions.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears every queue, pipeline, counter and filter of the ``clk``
+domain. The epoch number returns to 0 (parity 0). Reset is synchronous, so the
+block reacts only at ``clk`` edges:
+
+* Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low.
+  From edge 6 on, until the reset has ended, ``slc<s>_ev_ready``,
+  ``slc<s>_cr_valid``, ``qry_req_ready`` and ``qry_rsp_valid`` are low, so no
+  transfer completes. A transfer that completes before edge 6 is accepted and
+  then lost with the rest of the state. These outputs change only just after
+  ``clk`` edges, never directly from ``rst_n``.
+* After ``rst_n`` rises, ``slc<s>_ev_ready`` rises within 12 cycles. Events
+  are queued at once but are committed only after the partitions have written
+  zero to every row of their state and count memories (256 cycles).
+* ``qry_req_ready`` rises once both Bloom filters have been cleared (128
+  cycles), at most 300 cycles after ``rst_n`` rises.
+* Status bit ``INIT_BUSY`` is high from reset until both initialisations have
+  ended. A flip or clear command is refused while it is high.
+* On the APB side, ``STATUS.CORE_RESET`` is high while the core is in reset.
+  An APB access made while the core is in reset, other than to ``ID`` and
+  ``STATUS``, ends at once with ``PSLVERR``, and nothing is executed. An
+  access that was waiting for the core when ``rst_n`` was asserted ends with
+  ``PSLVERR``, and the command is not executed.
+
+Reset of the APB interface alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` resets the APB slave and both halves of the command handshake.
+The core keeps running. A command that the core has not yet accepted when
+``presetn`` is asserted is cancelled and never executed. A command that the
+core has already accepted completes, and its response is lost. After an APB
+reset, software must read ``EPOCH`` and ``STATUS`` before it repeats a
+command. The counters and the epoch state are in the core and are not reset.
+
+Slice ports
+-----------
+
+Slice ``s`` (0 to 3) has four bank event ports and one clean-request port.
+Slices 0 and 1 are on the west edge, 2 and 3 on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``slc<s>_ev_valid[3:0]``
+     - in
+     - One valid per bank
+   * - ``slc<s>_ev_ready[3:0]``
+     - out
+     - One ready per bank, from a register
+   * - ``slc<s>_ev_data[203:0]``
+     - in
+     - Bank ``b`` uses bits ``51b+50`` to ``51b``
+   * - ``slc<s>_cr_valid``
+     - out
+     - Clean request valid, from a register
+   * - ``slc<s>_cr_ready``
+     - in
+     - Clean request ready
+   * - ``slc<s>_cr_data[14:0]``
+     - out
+     - Clean request, from a register
+
+Bank event (51 bits, bank ``b`` at offset ``51b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 50:42
+     - ``set``
+     - Set of the bank, 0 to 511
+   * - 41:38
+     - ``way``
+     - Way, 0 to 15
+   * - 37:36
+     - ``op``
+     - 0 dirty, 1 clean, 2 invalidate, 3 reserved
+   * - 35:0
+     - ``page``
+     - Physical page number of the line
+
+Clean request (15 bits): ``bank`` in bits 14:13, ``set`` in bits 12:4 and
+``way`` in bits 3:0.
+
+Event rules
+~~~~~~~~~~~
+
+Each line has a state: clean, dirty in parity 0 or dirty in parity 1. Let
+``p`` be the parity of the current epoch and ``q`` the other one. An event
+takes effect in the cycle in which its bank commits it, and it belongs to the
+epoch that is current then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Line before
+     - Line after
+     - Effect
+   * - dirty
+     - clean or dirty in ``q``
+     - dirty in ``p``
+     - First-dirtying event: logged, page sent to the filter of ``p``
+   * - dirty
+     - dirty in ``p``
+     - dirty in ``p``
+     - None
+   * - clean, invalidate
+     - dirty in ``p`` or ``q``
+     - clean
+     - None seen at the ports
+   * - clean, invalidate
+     - clean
+     - clean
+     - None
+   * - reserved
+     - any
+     - unchanged
+     - None
+
+Every event is accepted and counted, including reserved ones.
+
+Throughput and order
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank port accepts one event a cycle while its queue has room (the queue
+holds ``INGRESS_DEPTH`` events, 8 as built), and each bank commits one
+operation every other cycle. With every port offering an event in every cycle,
+the block accepts eight events a cycle in the long run. Events of one bank
+port are committed in the order in which they were accepted, so back-to-back
+events to one set, one row or one line are legal and take effect in order.
+Events of different banks are independent.
+
+A first-dirtying event needs a place in its partition's page queue. When the
+page queue is full the bank holds the event in its queue, so no page is ever
+dropped, and the event rate falls to the rate at which the top inserts pages
+(one a cycle over the whole block).
+
+During a walk a bank gives one slot in four to a waiting probe, so each bank
+port then accepts at least 0.375 events a cycle.
+
+Clean requests
+~~~~~~~~~~~~~~
+
+After a flip, each partition walks the closing epoch (parity ``q``). For every
+line that is still dirty in ``q`` when the walker reaches it, the line becomes
+clean and one clean request for it is sent on ``slc<s>_cr_``. A line that was
+cleaned or dirtied again since the flip is skipped. The order of clean
+requests within a slice is free, and each such line is requested exactly once
+per walk. Clean requests are sent only by a walk.
+
+The walker normally reads the closing epoch's location log, which holds the
+first 512 first-dirtying events of that epoch in each partition. The 513th and
+later first-dirtying events of an epoch are not logged and set that epoch's
+overflow flag. The walk then scans every row of the four banks instead, which
+finds the same lines. ``STATUS.WALK_OVERFLOW`` shows the flag of the last
+walk.
+
+A walk ends when every clean request has been accepted by the slice and every
+page of the closing epoch has left the partition. ``slc<s>_cr_ready`` may be
+held low for any time. Events keep flowing while it is low, because a probe is
+started only when the clean-request queue (32 entries) has room for every line
+that it can clean.
+
+Query port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``qry_req_valid``
+     - in
+     - Query valid
+   * - ``qry_req_ready``
+     - out
+     - Query ready, from a register. High whenever the core is out of reset
+       and initialised.
+   * - ``qry_req_page[35:0]``
+     - in
+     - Page number
+   * - ``qry_req_parity``
+     - in
+     - Parity of the filter to read
+   * - ``qry_rsp_valid``
+     - out
+     - High for one cycle, four cycles after the request's transfer
+   * - ``qry_rsp_hit``
+     - out
+     - 1 when the page may have been dirtied in that parity's epoch
+
+A query accepted in cycle ``n`` is answered in cycle ``n+4``, so responses
+come in order, one per request, and the engine can issue one query a cycle.
+
+The filter of each parity is a Bloom filter with four hashes. A page ``x``
+(36 bits) has four indices ``h_k(x)``, ``k`` = 0 to 3, of 13 bits each. Bit
+``j`` of ``h_k(x)`` is the XOR of the bits of ``x AND M(13k+j)``, where
+``M(i)`` is bits 42:7 of the 64-bit product ``0x9E3779B97F4A7C15 * (i+1)``,
+taken modulo 2^64. Index bits 12:6 select the row and bits 5:0 the bit in a
+128 x 64 memory, one memory per hash and parity. An insert sets the four bits
+of its page. A query hits when all four bits of its page are set.
+
+A page is inserted after its first-dirtying event commits, once it has passed
+the partition's page queue, the page stream to the top and the top's merge
+buffer. A query sees every insert whose memory write comes no later than the
+query's memory read. In particular, a query hits for every page of a
+first-dirtying event that was committed before the partitions and the top
+reported idle (``STATUS.EVENTS_IDLE`` all ones and ``STATUS.PAGES_IDLE``).
+Queries and inserts may meet on one row in the same cycle. The query then
+reads every bit of the row correctly, including the bit that is being set.
+
+A page that equals the page of the partition's previous first-dirtying event
+of the same parity is not inserted again, because it is already in the
+filter. This memory of the previous page is forgotten at every flip and at
+reset.
+
+While a clear of parity ``x`` runs, a query of parity ``x`` returns hit. A
+Bloom filter may report a hit for a page that was never inserted, but it never
+misses a page that was inserted since its last clear.
+
+APB registers
+-------------
+
+The APB3 slave (``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr``) runs on ``pclk``. Accesses to registers that
+live in the core cross to ``clk`` and back, so ``apb_pready`` stays low for a
+few ``pclk`` cycles. ``apb_paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x444C5401
+   * - 0x004
+     - ``CMD``
+     - WO
+     - Commands, see below. Reads return 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - Status, see below
+   * - 0x00C
+     - ``EPOCH``
+     - RO
+     - Epoch number, 32 bits, 0 after reset. Its bit 0 is the current parity.
+   * - 0x010
+     - ``PAGES``
+     - RO
+     - Pages inserted into either filter
+   * - 0x014
+     - ``CLEANS``
+     - RO
+     - Clean requests accepted by the slices
+   * - 0x018
+     - ``QUERIES``
+     - RO
+     - Queries accepted
+   * - 0x01C
+     - ``HITS``
+     - RO
+     - Queries answered with hit
+
+Counters are 32 bits, wrap, and are cleared by reset of the core and by the
+``CLRCNT`` command. A write to a read-only register, an access to any other
+offset, and a command value other than those below end with ``PSLVERR`` and
+change nothing. A read that ends with ``PSLVERR`` returns 0.
+
+``CMD`` values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Command
+     - Refused with ``PSLVERR`` when
+   * - 1
+     - ``FLIP``: start the next epoch
+     - ``INIT_BUSY``, ``CLEAR_BUSY``, any ``WALK_BUSY``, or the filter of the
+       next parity is not clear (``FILTER_CLEAR``)
+   * - 2
+     - ``CLEAR``: clear the filter of the closing parity (not the current
+       one), 128 cycles
+     - ``INIT_BUSY``, ``CLEAR_BUSY``, any ``WALK_BUSY``, or a page of the
+       closing parity waits at the top
+   * - 4
+     - ``CLRCNT``: clear the four counters
+     - never
+
+A ``FLIP`` that is accepted in core cycle ``T`` increments ``EPOCH``. Every
+bank commits with the new parity from cycle ``T+3``. Every partition then
+walks the closing epoch, and its ``WALK_BUSY`` bit is high from the response
+of the command until the walk ends. Events that were accepted before the flip
+but commit from ``T+3`` on belong to the new epoch. To close an epoch with
+every accepted event in it, software stops the slices' traffic, waits until
+``EVENTS_IDLE`` is all ones, and then flips.
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``PARITY``
+     - Current parity
+   * - 1
+     - ``CLEAR_BUSY``
+     - A clear runs
+   * - 2
+     - ``INIT_BUSY``
+     - Memories are being initialised after reset
+   * - 3
+     - ``CORE_RESET``
+     - The core is in reset. While it is high the other bits read 0.
+   * - 7:4
+     - ``WALK_BUSY``
+     - One bit per partition, slice ``s`` at bit ``4+s``
+   * - 11:8
+     - ``WALK_OVERFLOW``
+     - The epoch that the partition walked last had more than 512
+       first-dirtying events
+   * - 15:12
+     - ``EVENTS_IDLE``
+     - The partition holds no accepted event that has not committed and no
+       page that has not reached the top
+   * - 16
+     - ``FILTER_CLEAR[0]``
+     - The filter of parity 0 is clear and parity 0 is not current
+   * - 17
+     - ``FILTER_CLEAR[1]``
+     - The same for parity 1
+   * - 18
+     - ``PAGES_IDLE``
+     - No page waits at the top or is being inserted
+   * - 31:19
+     - 0
+     -
+
+After reset ``FILTER_CLEAR`` is 2'b10: parity 0 is current and parity 1 is
+clear, so the first flip is allowed once ``INIT_BUSY`` is low.
