@@ -38,3 +38,65 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# PORT DRIVERS, LOADS AND SHIFT-MODE BUDGETS
+# The functional budgets of slc*, qry_* and apb_* are the specification's.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "slc*"
+load_ff = 4
+
+[[timing.port]]
+name = "qry_*"
+load_ff = 8
+
+[[timing.port]]
+name = "apb_*"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 4
+
+[[timing.port]]
+name = "slc*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "qry_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[18]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[18]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -25,3 +25,59 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# PORT BUDGETS
+# Derived from the block's port delays and the spine's flop-to-flop budget
+# in the budgets note.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ev_idle"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "ev_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "cr_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "pg_*"
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "ep_*"
+input_ns = [0.0, 0.730]
+
+[[timing.port]]
+name = "wk_*"
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.730]
+
+[[timing.port]]
+name = "init_busy"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.730]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,103 @@
+Partition budgets
+=================
+
+The partition ``dlt_tracker`` is timed alone against port delays that stand
+for the top around it. Every delay counts from the mean clock arrival at the
+partition's own registers, as the block's port delays do, so the partition
+never sees the H-tree. The tap spread, the difference between the trees and
+the OCV on the divergent tree all stay with the top, which builds both trees
+and is checked flat. All figures are for SS in ps, with the specification's
+27 ps setup uncertainty.
+
+Slice ports
+-----------
+
+A slice port passes through the top unregistered: a port buffer in the
+channel, at most 12 um of channel and the wire to the partition's edge. We
+give the top 60 ps for these, so the partition sees its slice inputs 380 ps
+after its clock and must drive its slice outputs 380 ps before the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Input
+     - Output
+   * - Block budget outside the pin
+     - 320
+     - 320
+   * - Top port buffer and channel wire
+     - 60
+     - 60
+   * - Partition port delay (``-max``)
+     - 380
+     - 380
+   * - Left for the partition's data path
+     - 467, pin to D after 35 of setup
+     - 392, Q to pin after 110 of clock-to-Q
+
+Spine ports
+-----------
+
+Every spine signal is launched and captured by flops at the pins on both
+sides. The specification's timing budget leaves 594 ps of such a path for data,
+about 565 ps of wire and buffers after the 5% derate. The partition keeps
+only the short hop between its pin and its port register, and the top keeps
+the clock terms (143 ps of tree difference, tap spread and OCV) and the long
+wire across the channel and spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Spine to partition
+     - Partition to spine
+   * - Period less setup uncertainty
+     - 882
+     - 882
+   * - Partition port delay (``-max``)
+     - 730 (input)
+     - 700 (output)
+   * - Partition setup or clock-to-Q
+     - 35
+     - 110
+   * - Partition data path, pin to D or Q to pin
+     - 117
+     - 72
+   * - Top clock-to-Q or setup
+     - 110
+     - 35
+   * - Top clock terms
+     - 143
+     - 143
+   * - Top data path, wire and buffers
+     - 477
+     - 522
+   * - Data path of both sides, after the derate (/1.05)
+     - 594, about 565
+     - 594, about 565
+
+The spine inputs are ``rst_n``, ``pg_credit``, ``ep_flip``, ``ep_parity`` and
+``wk_start``. ``rst_n`` comes from a spine register, so it is timed like the
+others. The outputs are ``pg_valid``, ``pg_page``, ``pg_parity``,
+``wk_busy``, ``wk_overflow``, ``ev_idle`` and ``init_busy``. The scan chains
+take the spine budgets in functional mode.
+
+Hold
+----
+
+Every partition port has a ``-min`` delay of 0, so the partition holds its own
+port registers against data that changes at its mean clock arrival. At SS
+with ideal clocks the synthesized netlist misses hold on the spine inputs by
+about 17 ps, which the partition's hold repair covers. Because the
+spine tree may run up to 85 ps ahead of a partition tree, the top must delay
+its spine outputs until the partition's mean arrival, and those buffers
+belong to the top.
+
+Shift mode
+----------
+
+Both clocks run at 10 ns. The block gives the tester 2 ns on ``scan_in``
+and ``scan_out`` and the top's scan wiring another 2 ns, so the partition's
+scan ports have 4 ns port delays. Its other ports keep their functional
+delays, which the 10 ns period meets with room.

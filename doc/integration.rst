@@ -1,0 +1,196 @@
+Integration of the dirty-line tracker cluster
+=============================================
+
+``dlt_cluster`` is a hard block placed once per four-slice cluster, next to
+its slices. Slices 0 and 1 connect on the west edge, slice 0 in the north half
+and slice 1 in the south half. Slices 2 and 3 connect on the east edge in the
+same order. The clocks, the APB port and the query port are at the north
+centre. The outline is about 335 x 210 um, and the final figures are in
+:doc:`floorplan`. Port behaviour and registers are specified in
+:doc:`interface`.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Connect to
+     - Notes
+   * - ``clk``
+     - cluster core clock, 1.1 GHz
+     - The slices' port registers must see the same clock arrival as the
+       block's port registers (see `Port timing`_).
+   * - ``rst_n``
+     - core reset
+     - Active low, at least 40 ns, ``clk`` and ``pclk`` running
+   * - ``pclk``
+     - APB clock, 100 MHz
+     - Asynchronous to ``clk``
+   * - ``presetn``
+     - APB reset
+     - Active low, at least 40 ns, ``clk`` and ``pclk`` running
+   * - ``slc<s>_ev_*``, ``slc<s>_cr_*``
+     - slice ``s``
+     - Four bank event ports and one clean-request port per slice
+   * - ``qry_*``
+     - checkpoint engine
+     - One query a cycle, answer four cycles later
+   * - ``apb_*``
+     - APB3 interconnect
+     - 12-bit address, wait states on registers in the core
+   * - ``scan_en``, ``test_mode``
+     - test controller
+     - Low in functional use
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - chip scan chains
+     - See `Scan`_
+
+Each slice port is registered inside the partition that faces it, with only
+the top's port buffers between the pin and the register. The query and APB
+ports are registered in the spine within one stage of their pins. The slice
+edges carry 458 signal pins each.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's registers on
+the port paths, not from the ``clk`` pin. The block's insertion delay is at
+most 595 ps (530 ps planned), and the slices' own clocks are matched to it,
+so a slice register and the block register at the other end of a port net
+see the same edge. The chip's clock tree must keep that match. The mean
+arrival at each corner comes with the block's timing views.
+
+=============  =======  ===========  ============  ==================================
+Ports          Clock    Input (ps)   Output (ps)   Driver and load
+=============  =======  ===========  ============  ==================================
+``slc*``       clk      0 to 320     0 to 320      ``BUFx4_ASAP7_75t_R``, 4 fF
+``qry_*``      clk      0 to 410     0 to 410      ``BUFx4_ASAP7_75t_R``, 8 fF
+``apb_*``      pclk     0 to 5,000   0 to 5,000    ``BUFx4_ASAP7_75t_R``, 8 fF
+=============  =======  ===========  ============  ==================================
+
+An input may change from the mean arrival on and is stable by the larger
+figure. An output is stable at the larger figure before the next edge and
+holds until the mean arrival of that edge. The APB port is timed to ``pclk``,
+and ``apb_pready`` stays low for a few ``pclk`` cycles while an access crosses
+to the core and back.
+
+Resets
+------
+
+Either reset may be asserted at any time, alone or together with the other,
+and must stay low for at least 40 ns with both clocks running. The derivation
+is in :doc:`spec`. Both resets are sampled by synchronizers, and the block
+reacts only at clock edges. The cycle-by-cycle behaviour of the ports, and
+what each reset alone clears, is in :doc:`interface`.
+
+A core reset clears the record of dirty lines and returns the epoch to 0, so
+the first checkpoint after it must be a full copy. Software waits until
+``STATUS.INIT_BUSY`` is low before the first command.
+
+After an APB reset alone, a command that was in flight may or may not have
+run. Software reads ``EPOCH`` and ``STATUS`` before it repeats a command. A
+``FLIP`` ran when ``EPOCH`` has moved on, and a ``CLEAR`` ran when
+``CLEAR_BUSY`` or the closing parity's ``FILTER_CLEAR`` is set.
+
+Scan
+----
+
+The test mode is scan shift, with ``clk`` and ``pclk`` both at 100 MHz.
+``test_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
+``presetn`` then drive the resets directly. A chain holds one clock domain and
+at most 1,500 flops. Their lengths are known once the block has been
+placed and stitched, and are reported with the hand-off views.
+
+========  ====================================================
+Chains    Domain
+========  ====================================================
+0 to 15   partitions, slice ``s`` owns chains ``4s`` to ``4s+3``
+16, 17    top, ``clk``
+18        top, ``pclk``
+========  ====================================================
+
+Epoch sequence
+--------------
+
+Software runs each checkpoint as follows.
+
+#. Stop the slices' event traffic.
+#. Read ``STATUS`` until ``EVENTS_IDLE`` is all ones and ``PAGES_IDLE`` is
+   set. Every page of the closing epoch is then in its filter.
+#. Write ``FLIP`` to ``CMD``. If it ends with ``PSLVERR``, read ``STATUS``,
+   wait for the refusing condition to clear and write it again.
+#. Restart the slices' traffic. New events belong to the new epoch.
+#. Read ``STATUS`` until every ``WALK_BUSY`` bit is low. Each line dirtied in
+   the closing epoch has then been cleaned by its slice. ``WALK_OVERFLOW``
+   shows which partitions walked by rows instead of by their log.
+#. Let the checkpoint engine query the closing parity (``qry_req_parity`` =
+   bit 0 of ``EPOCH`` before the flip) and copy the pages that hit.
+#. Write ``CLEAR`` to ``CMD`` and wait until ``CLEAR_BUSY`` is low. The next
+   ``FLIP`` is refused until the closing parity's ``FILTER_CLEAR`` is set.
+
+Events that are not stopped in step 1 are not lost. Those that commit from
+the third cycle after the flip on belong to the new epoch. A query of a
+parity whose clear is running returns hit, so the engine must finish step 6
+before step 7.
+
+Supply and IR
+-------------
+
+The block has one supply and one ground, always on. Its M8 and M9 straps
+cover the whole die and carry only power, and the chip connects to its M9
+straps. The block uses every layer up to M9, so the chip routes nothing over
+it. The static IR limit of 3% per rail counts from the block's supply pins
+(2.25% in the top, 0.75% in the partitions). Any drop in the chip's grid above
+those pins is outside the block's share and must be budgeted by the chip. The
+block draws about 260 mW (0.37 A at 0.7 V), about 3.7 W/mm\ :sup:`2`, which
+is an estimate until the bench workload gives the activity.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout. None of the generated
+views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Available
+   * - SDC for ``func`` and ``shift``
+     - both
+     - committed constraints
+   * - Partition budgets
+     - ``dlt_tracker``
+     - from the floorplan on, in :doc:`budgets`
+   * - H-tree script
+     - top
+     - committed flow script
+   * - ``dlt_ram2p_128x64`` LEF, Liberty and model
+     - filter macro
+     - from the committed generator
+   * - Netlist
+     - both
+     - synthesized netlist from synthesis on, routed netlist only after routing
+   * - GDS
+     - both
+     - only after routing
+   * - LEF abstract
+     - both
+     - only after routing
+   * - Liberty timing model, slow, typical and fast
+     - both
+     - only after routing
+   * - SPEF
+     - both
+     - only after routing
+   * - H-tree tap report
+     - top
+     - only after routing
+
+The filter macro has no GDS, so the top GDS holds eight black boxes, and they
+are treated as black boxes in DRC and LVS. Flat timing reads the routed
+netlists of both levels with the partition SPEF annotated on each of the four
+instances.
