@@ -1,0 +1,1651 @@
+module dlt_cluster_tb;
+
+  localparam int LINES = 131072;
+  localparam int HISTORY_CYCLES = 256;   // longest time from acceptance to commit at the loads used here
+  localparam logic [31:0] ID_VALUE = 32'h444C5401;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CMD = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_EPOCH = 12'h00C;
+  localparam logic [11:0] REG_PAGES = 12'h010;
+  localparam logic [11:0] REG_CLEANS = 12'h014;
+  localparam logic [11:0] REG_QUERIES = 12'h018;
+  localparam logic [11:0] REG_HITS = 12'h01C;
+
+  localparam logic [31:0] CMD_FLIP = 1;
+  localparam logic [31:0] CMD_CLEAR = 2;
+  localparam logic [31:0] CMD_CLRCNT = 4;
+
+  localparam logic [1:0] OP_DIRTY = 0;
+  localparam logic [1:0] OP_CLEAN = 1;
+  localparam logic [1:0] OP_INVALIDATE = 2;
+  localparam logic [1:0] OP_RESERVED = 3;
+
+  localparam byte unsigned WALK_NONE = 0;
+  localparam byte unsigned WALK_MUST = 1;
+  localparam byte unsigned WALK_MAY = 2;
+  localparam byte unsigned WALK_DONE = 3;
+
+  localparam int CLEAR_IDLE = 0;
+  localparam int CLEAR_PENDING = 1;
+  localparam int CLEAR_RUNNING = 2;
+
+  localparam int FD_NONE = 0;
+  localparam int FD_TOKEN = 1;
+  localparam int FD_SLICE0 = 2;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  real period_ns = 0.909;
+  real clk_high_ns;
+  real clk_low_ns;
+  real pclk_phase_ns;
+  realtime clk_rise_time = 0;
+  realtime pclk_rise_time = 0;
+  longint unsigned cycle = 0;
+  int reset_edge = -1;                   // index of the last clk edge with rst_n low, -1 when out of reset
+  int core_resets = 0;
+  int since_release = -1;
+  bit running = 0;
+
+  // DUT PORTS
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [18:0] scan_in = '0;
+  wire [18:0] scan_out;
+  logic [3:0] ev_valid [4];
+  wire [3:0] ev_ready [4];
+  logic [203:0] ev_data [4];
+  wire cr_valid [4];
+  logic cr_ready [4];
+  wire [14:0] cr_data [4];
+  logic qry_req_valid = 0;
+  wire qry_req_ready;
+  logic [35:0] qry_req_page = '0;
+  logic qry_req_parity = 0;
+  wire qry_rsp_valid;
+  wire qry_rsp_hit;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  dlt_cluster dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
+    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out),
+    .slc0_ev_valid(ev_valid[0]), .slc0_ev_ready(ev_ready[0]), .slc0_ev_data(ev_data[0]),
+    .slc0_cr_valid(cr_valid[0]), .slc0_cr_ready(cr_ready[0]), .slc0_cr_data(cr_data[0]),
+    .slc1_ev_valid(ev_valid[1]), .slc1_ev_ready(ev_ready[1]), .slc1_ev_data(ev_data[1]),
+    .slc1_cr_valid(cr_valid[1]), .slc1_cr_ready(cr_ready[1]), .slc1_cr_data(cr_data[1]),
+    .slc2_ev_valid(ev_valid[2]), .slc2_ev_ready(ev_ready[2]), .slc2_ev_data(ev_data[2]),
+    .slc2_cr_valid(cr_valid[2]), .slc2_cr_ready(cr_ready[2]), .slc2_cr_data(cr_data[2]),
+    .slc3_ev_valid(ev_valid[3]), .slc3_ev_ready(ev_ready[3]), .slc3_ev_data(ev_data[3]),
+    .slc3_cr_valid(cr_valid[3]), .slc3_cr_ready(cr_ready[3]), .slc3_cr_data(cr_data[3]),
+    .qry_req_valid(qry_req_valid), .qry_req_ready(qry_req_ready), .qry_req_page(qry_req_page),
+    .qry_req_parity(qry_req_parity), .qry_rsp_valid(qry_rsp_valid), .qry_rsp_hit(qry_rsp_hit),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
+  );
+
+  // REPORTING
+  string test_name = "workload";
+  bit verbose = 0;
+  int errors = 0;
+  longint unsigned watchdog_cycles = 120000;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  logic [63:0] prng = 64'h2545F4914F6CDD1D;
+
+  function automatic int unsigned random_word();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[63:32];
+  endfunction
+
+  function automatic int unsigned below(int unsigned n);
+    return random_word() % n;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic logic [35:0] random_page();
+    return {random_word(), random_word()} & 64'hF_FFFF_FFFF;
+  endfunction
+
+  // BLOOM HASH
+  logic [35:0] hash_mask [52];
+
+  initial begin
+    logic [63:0] product;
+    for (int i = 0; i < 52; i++) begin
+      product = 64'h9E3779B97F4A7C15 * 64'(i + 1);
+      hash_mask[i] = product[42:7];
+    end
+  end
+
+  function automatic logic [12:0] bloom_index(int k, logic [35:0] page);
+    logic [12:0] index;
+    for (int j = 0; j < 13; j++)
+      index[j] = ^(page & hash_mask[13 * k + j]);
+    return index;
+  endfunction
+
+  // SCOREBOARD STATE
+  byte unsigned line_state [LINES];      // 0 clean, 1 + parity when dirty
+  bit line_ambiguous [LINES];            // dirtied around a flip, so its parity is unknown
+  byte unsigned line_walk [LINES];
+  localparam int DEFINITE = 0;           // bits that every query must see
+  localparam int POSSIBLE = 1;           // bits that a query may see
+  bit [8191:0] bloom [2][2][4];
+
+  typedef struct {
+    longint unsigned cycle;
+    int index;
+    logic [1:0] op;
+    byte unsigned prior;
+    bit prior_ambiguous;
+    logic [35:0] page;
+    bit first_dirty;
+  } event_record_t;
+
+  typedef struct {
+    longint unsigned cycle;
+    logic [35:0] page;
+    bit parity;
+  } page_record_t;
+
+  event_record_t history [$];
+  page_record_t pending_pages [$];
+  logic [36:0] definite_pages [$];       // parity and page of every first-dirtying event
+  logic [36:0] recent_pages [256];
+  int recent_count = 0;
+
+  int sb_epoch = 0;
+  bit sb_parity = 0;
+  bit window_open = 0;
+  longint unsigned window_start = 0;
+  longint unsigned last_idle_cycle = 0;
+  longint unsigned last_flip_cycle = 0;
+  int window_resets = 0;
+  bit walk_open [4];
+  longint unsigned walk_open_cycle = 0;
+  int fd_min [4];
+  int fd_max [4];
+  int walked_min [4];
+  int walked_max [4];
+  bit cleared_since [2];
+  int inserted [2];
+  int clear_state [2];
+  longint unsigned clear_response_cycle [2];
+  int clear_generation [2];
+  bit init_done = 0;
+  int count_queries = 0;
+  int count_hits = 0;
+  int count_cleans = 0;
+  bit counts_known = 1;
+  int pages_min = 0;
+  int pages_max = 0;
+  bit pages_known = 1;
+  int buffered_requests [$];
+  int fix_lines [16][$];
+  int hit_seen [logic [36:0]];
+
+  // Requests seen since the last program check
+  byte unsigned request_seen [LINES];
+  byte unsigned request_expect [LINES];   // 1 must, 2 may
+
+  function automatic void engine_reset();
+    foreach (line_state[i]) begin
+      line_state[i] = 0;
+      line_ambiguous[i] = 0;
+      line_walk[i] = WALK_NONE;
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        bloom[DEFINITE][p][k] = '0;
+        bloom[POSSIBLE][p][k] = '0;
+      end
+      clear_state[p] = CLEAR_IDLE;
+      clear_generation[p]++;
+      inserted[p] = 0;
+    end
+    cleared_since[0] = 0;
+    cleared_since[1] = 1;
+    history.delete();
+    pending_pages.delete();
+    definite_pages.delete();
+    buffered_requests.delete();
+    for (int port = 0; port < 16; port++)
+      fix_lines[port].delete();
+    recent_count = 0;
+    sb_epoch = 0;
+    sb_parity = 0;
+    window_open = 0;
+    last_idle_cycle = cycle;
+    for (int s = 0; s < 4; s++) begin
+      walk_open[s] = 0;
+      fd_min[s] = 0;
+      fd_max[s] = 0;
+    end
+    init_done = 0;
+    count_queries = 0;
+    count_hits = 0;
+    count_cleans = 0;
+    counts_known = 1;
+    pages_min = 0;
+    pages_max = 0;
+  endfunction
+
+  function automatic void remember_page(logic [35:0] page, bit parity);
+    recent_pages[recent_count % 256] = {parity, page};
+    recent_count++;
+  endfunction
+
+  function automatic void set_bits(int kind, bit parity, logic [35:0] page);
+    for (int k = 0; k < 4; k++)
+      bloom[kind][parity][k][bloom_index(k, page)] = 1'b1;
+  endfunction
+
+  function automatic bit all_bits(int kind, bit parity, logic [35:0] page);
+    for (int k = 0; k < 4; k++)
+      if (!bloom[kind][parity][k][bloom_index(k, page)])
+        return 0;
+    return 1;
+  endfunction
+
+  // EVENT ACCEPTANCE
+  int ring [16][64];
+  int ring_next [16];
+  longint unsigned port_accepted [16];
+  longint unsigned events_accepted = 0;
+  longint unsigned slice0_first_dirty = 0;
+  longint unsigned first_dirty_accepted = 0;
+
+  function automatic void accept_event(int port, logic [50:0] data);
+    int s = port / 4;
+    int index = port * 8192 + int'(data[50:42]) * 16 + int'(data[41:38]);
+    logic [1:0] op = data[37:36];
+    byte unsigned prior = line_state[index];
+    bit prior_ambiguous = line_ambiguous[index];
+    byte unsigned dirty_now = 1 + sb_parity;
+    bit first = 0;
+    port_accepted[port]++;
+    events_accepted++;
+    if (reset_edge >= 0)
+      return;
+    if (op == OP_DIRTY && window_open)
+      set_bits(POSSIBLE, !sb_parity, data[35:0]);
+    if (op == OP_DIRTY) begin
+      if (prior_ambiguous) begin
+        fd_max[s]++;
+        pages_max++;
+        set_bits(POSSIBLE, sb_parity, data[35:0]);
+        line_ambiguous[index] = 0;
+        line_state[index] = dirty_now;
+      end else if (prior != dirty_now) begin
+        first = 1;
+        line_state[index] = dirty_now;
+        fd_min[s]++;
+        fd_max[s]++;
+        pages_min++;
+        pages_max++;
+        inserted[sb_parity]++;
+        set_bits(POSSIBLE, sb_parity, data[35:0]);
+        pending_pages.push_back('{cycle, data[35:0], sb_parity});
+        remember_page(data[35:0], sb_parity);
+        ring[port][ring_next[port] % 64] = index;
+        ring_next[port]++;
+        first_dirty_accepted++;
+        if (s == 0)
+          slice0_first_dirty++;
+      end
+    end else if (op != OP_RESERVED) begin
+      line_state[index] = 0;
+      line_ambiguous[index] = 0;
+    end
+    if (line_walk[index] == WALK_MUST && (line_state[index] != prior || line_ambiguous[index] != prior_ambiguous))
+      line_walk[index] = WALK_MAY;
+    history.push_back('{cycle, index, op, prior, prior_ambiguous, data[35:0], first});
+    while (!window_open && history.size() > 0 && history[0].cycle + HISTORY_CYCLES < cycle)
+      void'(history.pop_front());
+  endfunction
+
+  // FLIPS
+  function automatic void flip_started();
+    window_open = 1;
+    window_start = cycle;
+    window_resets = core_resets;
+    foreach (history[i])
+      if (history[i].op == OP_DIRTY && history[i].cycle + HISTORY_CYCLES >= cycle && history[i].cycle >= last_idle_cycle &&
+          history[i].cycle >= last_flip_cycle)
+        set_bits(POSSIBLE, !sb_parity, history[i].page);
+  endfunction
+
+  function automatic void flip_resolved(bit happened);
+    bit old_parity = sb_parity;
+    bit new_parity = !sb_parity;
+    int new_max [4];
+    longint unsigned threshold;
+    if (!window_open || window_resets != core_resets)
+      return;
+    window_open = 0;
+    if (happened) begin
+      for (int s = 0; s < 4; s++)
+        new_max[s] = 0;
+      threshold = window_start > HISTORY_CYCLES ? window_start - HISTORY_CYCLES : 0;
+      if (threshold < last_idle_cycle)
+        threshold = last_idle_cycle;
+      if (threshold < last_flip_cycle)
+        threshold = last_flip_cycle;
+
+      // Events that may have committed on either side of the flip
+      foreach (history[i]) begin
+        if (history[i].cycle >= threshold) begin
+          int index = history[i].index;
+          int s = index / 32768;
+          if (history[i].op == OP_DIRTY) begin
+            line_ambiguous[index] = 1;
+            set_bits(POSSIBLE, new_parity, history[i].page);
+            new_max[s]++;
+            if (history[i].first_dirty) begin
+              fd_min[s]--;
+              inserted[old_parity]--;
+            end else begin
+              pages_max++;
+            end
+          end
+        end
+      end
+      for (int i = pending_pages.size() - 1; i >= 0; i--)
+        if (pending_pages[i].cycle >= threshold) begin
+          set_bits(POSSIBLE, new_parity, pending_pages[i].page);
+          pending_pages.delete(i);
+        end
+
+      // Lines of the closing epoch
+      foreach (line_state[i]) begin
+        if (line_ambiguous[i])
+          line_walk[i] = WALK_MAY;
+        else if (line_state[i] == 1 + old_parity)
+          line_walk[i] = WALK_MUST;
+        else
+          line_walk[i] = WALK_NONE;
+      end
+      foreach (history[i])
+        if (history[i].cycle >= threshold && history[i].op != OP_RESERVED &&
+            (history[i].prior == 1 + old_parity || history[i].prior_ambiguous) && line_walk[history[i].index] == WALK_NONE)
+          line_walk[history[i].index] = WALK_MAY;
+
+      for (int s = 0; s < 4; s++) begin
+        walked_min[s] = fd_min[s];
+        walked_max[s] = fd_max[s];
+        fd_min[s] = 0;
+        fd_max[s] = new_max[s];
+        walk_open[s] = 1;
+        end
+      walk_open_cycle = cycle;
+      last_flip_cycle = cycle;
+      sb_epoch++;
+      sb_parity = new_parity;
+      cleared_since[new_parity] = 0;
+      inserted[new_parity] = 0;
+    end
+    while (buffered_requests.size() > 0)
+      clean_request(buffered_requests.pop_front());
+  endfunction
+
+  // CLEAN REQUESTS
+  function automatic void clean_request(int index);
+    int s = index / 32768;
+    if (window_open) begin
+      buffered_requests.push_back(index);
+      return;
+    end
+    count_cleans++;
+    if (request_seen[index] < 255)
+      request_seen[index]++;
+    if (!walk_open[s]) begin
+      fail($sformatf("clean request slice %0d data %h outside a walk", s, index % 32768));
+      return;
+    end
+    case (line_walk[index])
+      WALK_MUST: begin
+        if (line_state[index] != 2 - sb_parity)
+          fail($sformatf("clean request slice %0d data %h: line state %0d", s, index % 32768, line_state[index]));
+        line_state[index] = 0;
+        line_walk[index] = WALK_DONE;
+      end
+      WALK_MAY:
+        line_walk[index] = WALK_DONE;
+      WALK_DONE:
+        fail($sformatf("clean request slice %0d data %h sent twice in one walk", s, index % 32768));
+      default:
+        fail($sformatf("clean request slice %0d data %h for a line not dirty in the closing epoch", s, index % 32768));
+    endcase
+  endfunction
+
+  function automatic void close_walk(int s, bit overflow_flag);
+    int missing = 0;
+    walk_open[s] = 0;
+    for (int index = s * 32768; index < (s + 1) * 32768; index++) begin
+      if (line_walk[index] == WALK_MUST) begin
+        missing++;
+        if (missing <= 3)
+          fail($sformatf("walk of slice %0d ended without a request for data %h", s, index % 32768));
+      end
+      line_walk[index] = WALK_NONE;
+      if (line_ambiguous[index])
+        fix_lines[index / 8192].push_back(index);
+    end
+    if (walked_min[s] > 512 && !overflow_flag)
+      fail($sformatf("slice %0d walked %0d first-dirtying events without WALK_OVERFLOW", s, walked_min[s]));
+    if (walked_max[s] <= 512 && overflow_flag)
+      fail($sformatf("slice %0d WALK_OVERFLOW with at most %0d first-dirtying events", s, walked_max[s]));
+  endfunction
+
+  // STATUS AND REGISTER HOOKS
+  function automatic void status_seen(logic [31:0] data, longint unsigned start);
+    if (data[31:19] != 0)
+      fail($sformatf("STATUS %h has reserved bits set", data));
+    if (data[3]) begin
+      if (data != 32'h8)
+        fail($sformatf("STATUS %h: other bits set with CORE_RESET", data));
+      return;
+    end
+    if (!data[2])
+      init_done = 1;
+    else if (init_done)
+      fail("INIT_BUSY high again without a reset");
+    if (window_open)
+      return;
+    if (data[0] != sb_parity)
+      fail($sformatf("STATUS.PARITY %0d, epoch %0d", data[0], sb_epoch));
+    for (int s = 0; s < 4; s++)
+      if (data[4 + s] && !walk_open[s])
+        fail($sformatf("WALK_BUSY of slice %0d without a flip", s));
+
+    // Clears
+    for (int x = 0; x < 2; x++)
+      if (clear_state[x] == CLEAR_RUNNING && !data[1] && start > clear_response_cycle[x]) begin
+        clear_state[x] = CLEAR_IDLE;
+        cleared_since[x] = 1;
+        inserted[x] = 0;
+        for (int k = 0; k < 4; k++)
+          bloom[POSSIBLE][x][k] = '0;
+      end
+    if (data[1] && clear_state[0] == CLEAR_IDLE && clear_state[1] == CLEAR_IDLE)
+      fail("CLEAR_BUSY without a clear");
+    for (int x = 0; x < 2; x++) begin
+      if (x == sb_parity) begin
+        if (data[16 + x])
+          fail($sformatf("FILTER_CLEAR[%0d] set for the current parity", x));
+      end else if (clear_state[x] == CLEAR_IDLE) begin
+        if (cleared_since[x] && !data[16 + x])
+          fail($sformatf("FILTER_CLEAR[%0d] low after a clear", x));
+        if (!cleared_since[x] && inserted[x] > 0 && data[16 + x])
+          fail($sformatf("FILTER_CLEAR[%0d] high with pages in the filter", x));
+      end
+    end
+
+    // Walks
+    for (int s = 0; s < 4; s++)
+      if (walk_open[s] && !data[4 + s] && start > walk_open_cycle)
+        close_walk(s, data[8 + s]);
+
+    // Pages of events committed before an idle report are in the filters
+    if (data[15:12] == 4'hF && data[18]) begin
+      while (pending_pages.size() > 0 && pending_pages[0].cycle < start) begin
+        set_bits(DEFINITE, pending_pages[0].parity, pending_pages[0].page);
+        definite_pages.push_back({pending_pages[0].parity, pending_pages[0].page});
+        void'(pending_pages.pop_front());
+      end
+      last_idle_cycle = start;
+    end
+  endfunction
+
+  function automatic void epoch_seen(logic [31:0] data);
+    if (window_open) begin
+      if (data == sb_epoch + 1)
+        flip_resolved(1);
+      else if (data == sb_epoch)
+        flip_resolved(0);
+      else
+        fail($sformatf("EPOCH %0d after a cut flip from epoch %0d", data, sb_epoch));
+    end else if (data != sb_epoch) begin
+      fail($sformatf("EPOCH %0d, expected %0d", data, sb_epoch));
+    end
+  endfunction
+
+  bit clear_from_idle = 0;
+
+  function automatic void command_started(logic [31:0] value);
+    if (value == CMD_FLIP)
+      flip_started();
+    clear_from_idle = value == CMD_CLEAR && clear_state[!sb_parity] == CLEAR_IDLE;
+    if (clear_from_idle) begin
+      clear_state[!sb_parity] = CLEAR_PENDING;
+      clear_generation[!sb_parity]++;
+    end
+    if (value == CMD_CLRCNT)
+      counts_known = 0;
+  endfunction
+
+  function automatic void command_ended(logic [31:0] value, bit error, int resets);
+    bit q = !sb_parity;
+    if (value == CMD_FLIP)
+      flip_resolved(!error);
+    if (resets != core_resets)
+      return;
+    if (value == CMD_CLEAR && clear_from_idle && clear_state[q] == CLEAR_PENDING) begin
+      if (error) begin
+        clear_state[q] = CLEAR_IDLE;
+      end else begin
+        clear_state[q] = CLEAR_RUNNING;
+        clear_response_cycle[q] = cycle;
+        for (int k = 0; k < 4; k++)
+          bloom[DEFINITE][q][k] = '0;
+        for (int i = pending_pages.size() - 1; i >= 0; i--)
+          if (pending_pages[i].parity == q)
+            pending_pages.delete(i);
+        for (int i = definite_pages.size() - 1; i >= 0; i--)
+          if (definite_pages[i][36] == q)
+            definite_pages.delete(i);
+      end
+    end
+    if (value == CMD_CLRCNT && !error) begin
+      count_queries = 0;
+      count_hits = 0;
+      count_cleans = 0;
+      counts_known = 1;
+      pages_min = 0;
+      pages_max = 0;
+    end
+  endfunction
+
+  // APB MASTER
+  realtime apb_setup_time = 0;
+  realtime apb_complete_time = 0;
+  int apb_waits = 0;
+
+  // One process performs every access, so that the checks behind it are built once
+  int apb_issued = 0;
+  int apb_served = 0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_done;
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output bit error, output bit done);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = wdata;
+    apb_issued++;
+    wait (apb_served == apb_issued);
+    rdata = apb_result_data;
+    error = apb_result_error;
+    done = apb_result_done;
+  endtask
+
+  initial begin
+    forever begin
+      wait (apb_issued > apb_served);
+      apb_transfer(apb_request_write, apb_request_address, apb_request_data, apb_result_data, apb_result_error,
+                   apb_result_done);
+      apb_served++;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit done);
+    longint unsigned start;
+    int resets;
+    done = 0;
+    error = 0;
+    rdata = '0;
+    @(negedge pclk);
+    while (!presetn)
+      @(negedge pclk);
+    start = cycle;
+    resets = core_resets;
+    if (write && address[11:2] == REG_CMD[11:2])
+      command_started(wdata);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_setup_time = $realtime;
+    @(negedge pclk);
+    apb_waits = 0;
+    if (presetn) begin
+      apb_penable = 1;
+      forever begin
+        if (!presetn)
+          break;
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          @(posedge pclk);
+          done = presetn;
+          apb_complete_time = $realtime;
+          break;
+        end
+        apb_waits++;
+        if (apb_waits > 400) begin
+          fail($sformatf("APB access to %h never ended", address));
+          break;
+        end
+        @(negedge pclk);
+      end
+    end
+    if (!done || !presetn) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end else begin
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+    if (verbose)
+      $display("cycle %0d: APB %s %h data %h error %0d done %0d", cycle, write ? "write" : "read", address,
+               write ? wdata : rdata, error, done);
+    if (!done)
+      return;
+    if (!write && error && rdata != 0)
+      fail($sformatf("read of %h with PSLVERR returned %h", address, rdata));
+    if (!write && !error && address[11:2] == REG_STATUS[11:2] && resets == core_resets)
+      status_seen(rdata, start);
+    if (!write && !error && address[11:2] == REG_EPOCH[11:2] && resets == core_resets)
+      epoch_seen(rdata);
+    if (write && address[11:2] == REG_CMD[11:2])
+      command_ended(wdata, error, resets);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit done;
+    apb(0, address, 0, data, error, done);
+    if (!done)
+      fail($sformatf("read of %h cut", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, output bit error);
+    bit done;
+    logic [31:0] unused;
+    apb(1, address, data, unused, error, done);
+    if (!done)
+      fail($sformatf("write of %h cut", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input bit expect_error);
+    logic [31:0] data;
+    bit error;
+    read_register(address, data, error);
+    if (error != expect_error || ((data ^ expected) & mask) != 0)
+      fail($sformatf("read %h: %h error %0d, expected %h mask %h error %0d", address, data, error, expected, mask,
+                     expect_error));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    bit error;
+    write_register(address, data, error);
+    if (error != expect_error)
+      fail($sformatf("write %h to %h: error %0d, expected %0d", data, address, error, expect_error));
+  endtask
+
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int limit);
+    logic [31:0] data;
+    bit error;
+    for (int n = 0; n < limit; n++) begin
+      read_register(REG_STATUS, data, error);
+      if (!error && (data & mask) == value)
+        return;
+      repeat (10) @(negedge clk);
+    end
+    fail($sformatf("STATUS never matched %h under mask %h (last %h)", value, mask, data));
+  endtask
+
+  // TRAFFIC SETTINGS
+  bit auto_events = 0;
+  int event_percent = 100;
+  int fd_mode = FD_NONE;
+  int fd_percent = 0;
+  int set_low = 0;
+  int set_span = 512;
+  bit [15:0] port_enable = 16'hFFFF;
+  bit auto_queries = 0;
+  int query_percent = 0;
+  int clean_percent = 100;
+  logic [3:0] clean_hold = 4'h0;
+  longint unsigned page_counter = 0;
+
+  logic [50:0] file_events [16][$];
+  bit held [16];
+  logic [50:0] held_data [16];
+
+  typedef struct {
+    logic [35:0] page;
+    bit parity;
+    bit from_file;
+    bit expect_hit;
+    bit any_result;
+  } query_t;
+
+  query_t query_queue [$];
+  bit query_held = 0;
+  query_t query_current;
+
+  // Query in flight, by acceptance cycle modulo 8
+  bit flight_valid [8];
+  query_t flight_query [8];
+  bit flight_must [8];
+  bit flight_clearing [8];
+
+  function automatic logic [35:0] new_page();
+    logic [63:0] product;
+    page_counter++;
+    product = page_counter * 64'hB5297A4D + 64'h3C6EF35F;
+    return product[35:0];
+  endfunction
+
+  function automatic logic [50:0] pack_event(int index, logic [1:0] op, logic [35:0] page);
+    return {9'(index / 16 % 512), 4'(index % 16), op, page};
+  endfunction
+
+  function automatic logic [50:0] make_event(int port, bit first_dirty);
+    int base = port * 8192;
+    int index;
+    int roll;
+    byte unsigned dirty_now = 1 + sb_parity;
+    while (fix_lines[port].size() > 0) begin
+      index = fix_lines[port].pop_front();
+      if (line_ambiguous[index])
+        return pack_event(index, OP_CLEAN, random_page());
+    end
+    if (first_dirty) begin
+      for (int tries = 0; tries < 8; tries++) begin
+        index = base + (set_low + int'(below(set_span))) * 16 + int'(below(16));
+        if (line_state[index] != dirty_now && !line_ambiguous[index])
+          return pack_event(index, OP_DIRTY, new_page());
+      end
+    end
+    roll = below(100);
+    index = ring_next[port] > 0 ? ring[port][below(ring_next[port] < 64 ? ring_next[port] : 64)] : base;
+    if (roll < 55) begin
+      if (line_state[index] == dirty_now && !line_ambiguous[index])
+        return pack_event(index, OP_DIRTY, random_page());
+    end else if (roll < 80) begin
+      if (chance(50))
+        index = base + (set_low + int'(below(set_span))) * 16 + int'(below(16));
+      return pack_event(index, chance(50) ? OP_CLEAN : OP_INVALIDATE, random_page());
+    end
+    return pack_event(base + int'(below(8192)), OP_RESERVED, random_page());
+  endfunction
+
+  function automatic query_t make_query();
+    query_t query;
+    query.from_file = 0;
+    query.parity = chance(70) ? sb_parity : !sb_parity;
+    if (recent_count > 0 && chance(50)) begin
+      logic [36:0] entry = recent_pages[below(recent_count < 256 ? recent_count : 256)];
+      query.page = entry[35:0];
+      query.parity = chance(80) ? entry[36] : !entry[36];
+    end else begin
+      query.page = random_page();
+    end
+    return query;
+  endfunction
+
+  // CLOCK EDGE BOOKKEEPING
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!rst_n) begin
+      reset_edge = reset_edge + 1;
+      if (reset_edge == 0) begin
+        core_resets++;
+        engine_reset();
+      end
+    end else begin
+      reset_edge = -1;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog");
+      $display("BENCH FAIL watchdog in %s", test_name);
+      $finish;
+    end
+  end
+
+  always @(posedge rst_n)
+    since_release = 0;
+
+  always @(negedge rst_n)
+    since_release = -1;
+
+  // Handshake outputs change only at clk edges
+  wire [25:0] handshake_outputs = {ev_ready[0], ev_ready[1], ev_ready[2], ev_ready[3],
+                                   cr_valid[0], cr_valid[1], cr_valid[2], cr_valid[3],
+                                   qry_req_ready, qry_rsp_valid};
+
+  always @(handshake_outputs)
+    if (running && $realtime != clk_rise_time)
+      fail($sformatf("handshake outputs changed at %0t, away from a clk edge", $realtime));
+
+  // PORT DRIVERS AND MONITORS
+  bit [15:0] ready_since_release;
+  bit query_ready_up = 0;
+
+  always @(negedge clk) begin
+    if (running) begin
+      check_reset_outputs();
+      drive_events();
+      drive_queries();
+      drive_clean_requests();
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h in functional use", scan_out));
+    end
+  end
+
+  task automatic check_reset_outputs();
+    bit [15:0] ready_now = {ev_ready[3], ev_ready[2], ev_ready[1], ev_ready[0]};
+    if (reset_edge >= 6) begin
+      if (ready_now != 0 || cr_valid[0] || cr_valid[1] || cr_valid[2] || cr_valid[3] || qry_req_ready || qry_rsp_valid)
+        fail($sformatf("ready or valid high at reset edge %0d", reset_edge));
+    end
+    if (reset_edge >= 0 || !rst_n) begin
+      ready_since_release = 0;
+      query_ready_up = 0;
+    end else if (since_release >= 0) begin
+      since_release++;
+      ready_since_release |= ready_now;
+      if (since_release == 12 && ready_since_release != 16'hFFFF)
+        fail($sformatf("ev_ready %h not all high within 12 cycles of reset", ready_since_release));
+      if (qry_req_ready)
+        query_ready_up = 1;
+      if (since_release == 300 && !query_ready_up)
+        fail("qry_req_ready not high 300 cycles after reset");
+    end
+    if (query_ready_up && rst_n && reset_edge < 0 && !qry_req_ready)
+      fail("qry_req_ready fell while the core was out of reset");
+  endtask
+
+  // At most one first-dirtying event is offered at a time, and a new one only on a port that
+  // cannot be accepted in the same cycle as the last, so that at most one is accepted a cycle.
+  int fd_holder = -1;
+
+  task automatic drive_events();
+    int designated = -1;
+    bit holder_accepted = fd_holder >= 0 && ev_ready[fd_holder / 4][fd_holder % 4];
+    if (auto_events && fd_mode == FD_TOKEN && (fd_holder < 0 || holder_accepted) && chance(fd_percent)) begin
+      int first = int'(cycle % 16);
+      for (int i = 0; i < 16; i++) begin
+        int port = (first + i * 5) % 16;
+        if (port_enable[port] && !held[port] && file_events[port].size() == 0 &&
+            !(holder_accepted && ev_ready[port / 4][port % 4])) begin
+          designated = port;
+          break;
+        end
+      end
+    end
+    if (holder_accepted)
+      fd_holder = -1;
+    for (int port = 0; port < 16; port++) begin
+      int s = port / 4;
+      int b = port % 4;
+      bit valid = held[port];
+      if (!held[port]) begin
+        if (file_events[port].size() > 0) begin
+          held_data[port] = file_events[port].pop_front();
+          valid = 1;
+        end else if (auto_events && port_enable[port] && (port == designated || chance(event_percent))) begin
+          held_data[port] = make_event(port, port == designated || (fd_mode == FD_SLICE0 && s == 0));
+          valid = 1;
+          if (port == designated && !ev_ready[s][b] && first_dirty_event(port, held_data[port]))
+            fd_holder = port;
+        end
+      end
+      ev_valid[s][b] = valid;
+      ev_data[s][b * 51 +: 51] = held_data[port];
+      if (valid && ev_ready[s][b]) begin
+        accept_event(port, held_data[port]);
+        held[port] = 0;
+      end else begin
+        held[port] = valid;
+      end
+    end
+  endtask
+
+  function automatic bit first_dirty_event(int port, logic [50:0] data);
+    int index = port * 8192 + int'(data[50:42]) * 16 + int'(data[41:38]);
+    return data[37:36] == OP_DIRTY && !line_ambiguous[index] && line_state[index] != 1 + sb_parity;
+  endfunction
+
+  task automatic drive_queries();
+    int answer = int'((cycle + 4) % 8);
+    int slot = int'(cycle % 8);
+    if (reset_edge >= 0) begin
+      if (reset_edge < 6 && qry_rsp_valid && !flight_valid[answer])
+        fail("query response without a request");
+    end else if (qry_rsp_valid !== flight_valid[answer]) begin
+      fail($sformatf("query response valid %0d, expected %0d four cycles after the request", qry_rsp_valid,
+                     flight_valid[answer]));
+    end else if (qry_rsp_valid) begin
+      check_response(answer, qry_rsp_hit);
+    end
+    flight_valid[answer] = 0;
+    flight_valid[slot] = 0;
+
+    if (!query_held) begin
+      if (query_queue.size() > 0) begin
+        query_current = query_queue.pop_front();
+        query_held = 1;
+      end else if (auto_queries && chance(query_percent)) begin
+        query_current = make_query();
+        query_held = 1;
+      end
+    end
+    qry_req_valid = query_held;
+    qry_req_page = query_current.page;
+    qry_req_parity = query_current.parity;
+    if (query_held && qry_req_ready) begin
+      query_held = 0;
+      if (reset_edge < 0) begin
+        bit parity = query_current.parity;
+        flight_valid[slot] = 1;
+        flight_query[slot] = query_current;
+        flight_must[slot] = all_bits(DEFINITE, parity, query_current.page) ||
+                            (clear_state[parity] == CLEAR_RUNNING && cycle >= clear_response_cycle[parity] &&
+                             cycle < clear_response_cycle[parity] + 64);
+        flight_clearing[slot] = clear_state[parity] != CLEAR_IDLE;
+        count_queries++;
+      end
+    end
+  endtask
+
+  task automatic check_response(int slot, bit hit);
+    query_t query = flight_query[slot];
+    logic [36:0] key = {query.parity, query.page};
+    bit may_clear = flight_clearing[slot] || clear_state[query.parity] != CLEAR_IDLE;
+    bit may = may_clear || all_bits(POSSIBLE, query.parity, query.page);
+    if (hit)
+      count_hits++;
+    if (flight_must[slot] && !hit)
+      fail($sformatf("query of page %h parity %0d missed", query.page, query.parity));
+    if (!may && hit)
+      fail($sformatf("query of page %h parity %0d hit, but its bits were never set", query.page, query.parity));
+    if (query.from_file && !query.any_result && hit != query.expect_hit)
+      fail($sformatf("query of page %h parity %0d: hit %0d, model %0d", query.page, query.parity, hit, query.expect_hit));
+    if (hit && !may_clear)
+      hit_seen[key] = clear_generation[query.parity];
+    else if (hit_seen.exists(key) && hit_seen[key] == clear_generation[query.parity])
+      fail($sformatf("query of page %h parity %0d missed after an earlier hit", query.page, query.parity));
+  endtask
+
+  task automatic drive_clean_requests();
+    for (int s = 0; s < 4; s++) begin
+      bit ready = !clean_hold[s] && chance(clean_percent);
+      cr_ready[s] = ready;
+      if (ready && cr_valid[s] && reset_edge < 0)
+        clean_request(s * 32768 + int'(cr_data[s]));
+    end
+  endtask
+
+  // FLOW HELPERS
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic drain_events();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 0;
+      for (int port = 0; port < 16; port++)
+        busy |= held[port] || file_events[port].size() > 0;
+    end while (busy);
+  endtask
+
+  task automatic drain_queries();
+    while (query_queue.size() > 0 || query_held)
+      @(negedge clk);
+    cycles(6);
+  endtask
+
+  task automatic wait_idle();
+    drain_events();
+    poll_status(32'h4F00C, 32'h4F000, 400);
+  endtask
+
+  task automatic wait_init();
+    poll_status(32'hC, 32'h0, 400);
+  endtask
+
+  task automatic quiesce();
+    auto_events = 0;
+    auto_queries = 0;
+    drain_queries();
+    wait_idle();
+  endtask
+
+  task automatic wait_walks();
+    logic [3:0] hold = clean_hold;
+    clean_hold = 0;
+    poll_status(32'hF0, 32'h0, 2000);
+    clean_hold = hold;
+  endtask
+
+  task automatic flip(input bit expect_ok);
+    bit error;
+    write_register(REG_CMD, CMD_FLIP, error);
+    if (error == expect_ok)
+      fail($sformatf("FLIP at epoch %0d: error %0d, expected %0d", sb_epoch, error, !expect_ok));
+  endtask
+
+  task automatic clear_filter();
+    bit error = 1;
+    for (int tries = 0; tries < 20 && error; tries++) begin
+      write_register(REG_CMD, CMD_CLEAR, error);
+      if (error)
+        cycles(50);
+    end
+    if (error)
+      fail("CLEAR refused twenty times");
+    poll_status(32'h2, 32'h0, 100);
+  endtask
+
+  task automatic next_epoch();
+    wait_walks();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+    flip(1);
+  endtask
+
+  task automatic count_check();
+    logic [31:0] data;
+    bit error;
+    drain_queries();
+    if (!counts_known)
+      return;
+    expect_read(REG_QUERIES, count_queries, 32'hFFFFFFFF, 0);
+    expect_read(REG_HITS, count_hits, 32'hFFFFFFFF, 0);
+    expect_read(REG_CLEANS, count_cleans, 32'hFFFFFFFF, 0);
+    if (pages_known) begin
+      read_register(REG_PAGES, data, error);
+      if (error || int'(data) < pages_min || int'(data) > pages_max)
+        fail($sformatf("PAGES %0d, expected %0d to %0d", data, pages_min, pages_max));
+    end
+  endtask
+
+  task automatic query_definite_pages();
+    foreach (definite_pages[i])
+      query_queue.push_back('{definite_pages[i][35:0], definite_pages[i][36], 0, 1, 0});
+    drain_queries();
+  endtask
+
+  // Asserts a reset at a time clear of both clocks' edges
+  function automatic bit near_edge();
+    realtime now = $realtime;
+    realtime edges [5] = '{pclk_rise_time, pclk_rise_time + 5.0, pclk_rise_time + 10.0, clk_rise_time,
+                          clk_rise_time + clk_high_ns};
+    foreach (edges[i])
+      if (now - edges[i] < 0.04 && edges[i] - now < 0.04)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic reset_pulse(input bit core, input bit apb_side, input real length_ns);
+    while (near_edge())
+      #0.07;
+    if (core)
+      rst_n = 0;
+    if (apb_side)
+      presetn = 0;
+    #(length_ns);
+    while (near_edge())
+      #0.07;
+    if (core)
+      rst_n = 1;
+    if (apb_side)
+      presetn = 1;
+  endtask
+
+  task automatic checks_in_core_reset();
+    logic [31:0] data;
+    bit error;
+    repeat (6) @(negedge pclk);
+    expect_read(REG_STATUS, 32'h8, 32'hFFFFFFFF, 0);
+    expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 1);
+    if (apb_waits != 0)
+      fail("EPOCH read in core reset did not end at once");
+    expect_write(REG_CMD, CMD_CLRCNT, 1);
+    if (apb_waits != 0)
+      fail("command in core reset did not end at once");
+    expect_read(REG_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+    expect_read(REG_PAGES, 0, 32'hFFFFFFFF, 1);
+  endtask
+
+  // PROGRAMS FROM THE REFERENCE MODEL
+  logic [63:0] program_words [0:16383];
+
+  task automatic run_program(string path);
+    logic [63:0] word;
+    logic [31:0] mask = 32'hFFFFFFFF;
+    logic [31:0] data;
+    bit error;
+    int requested_may [4];
+    foreach (program_words[i])
+      program_words[i] = '0;
+    $readmemh(path, program_words);
+    pages_known = 0;
+    foreach (request_seen[i]) begin
+      request_seen[i] = 0;
+      request_expect[i] = 0;
+    end
+    for (int pc = 0; pc < 16384; pc++) begin
+      word = program_words[pc];
+      case (word[63:60])
+        4'd0: return;
+        4'd1: file_events[word[59:58] * 4 + word[57:56]].push_back(word[50:0]);
+        4'd2: begin
+          if (word[59])
+            drain_events();
+          poll_status({13'b0, word[18:0]}, {13'b0, word[50:32]}, 2000);
+        end
+        4'd3: expect_write(word[43:32], word[31:0], word[59]);
+        4'd4: begin
+          expect_read(word[43:32], word[31:0], mask, word[59]);
+          mask = 32'hFFFFFFFF;
+        end
+        4'd5: mask = word[31:0];
+        4'd6: query_queue.push_back('{word[35:0], word[36], 1, word[59], word[58]});
+        4'd7: drain_queries();
+        4'd8: clean_hold = word[3:0];
+        4'd9: begin
+          cycles(3);
+          if (word[31:0] >= 1000) begin
+            fork
+              reset_pulse(word[59], word[58], real'(word[31:0]));
+              checks_in_core_reset();
+            join
+          end else begin
+            reset_pulse(word[59], word[58], real'(word[31:0]));
+          end
+        end
+        4'd10: request_expect[word[59:58] * 32768 + int'(word[14:0])] = 1;
+        4'd11: request_expect[word[59:58] * 32768 + int'(word[14:0])] = 2;
+        4'd12: begin
+          for (int s = 0; s < 4; s++)
+            requested_may[s] = 0;
+          foreach (request_seen[i]) begin
+            if (request_expect[i] == 1 && request_seen[i] != 1)
+              fail($sformatf("slice %0d request %h seen %0d times, model expects one", i / 32768, i % 32768,
+                             request_seen[i]));
+            if (request_expect[i] == 2) begin
+              if (request_seen[i] > 1)
+                fail($sformatf("slice %0d request %h seen %0d times", i / 32768, i % 32768, request_seen[i]));
+              requested_may[i / 32768] += request_seen[i];
+            end
+            if (request_expect[i] == 0 && request_seen[i] != 0)
+              fail($sformatf("slice %0d request %h not expected by the model", i / 32768, i % 32768));
+            request_seen[i] = 0;
+            request_expect[i] = 0;
+          end
+          if (requested_may[0] + requested_may[1] + requested_may[2] + requested_may[3] > 0)
+            $display("requests for lines met after the flip, by slice: %0d %0d %0d %0d", requested_may[0],
+                     requested_may[1], requested_may[2], requested_may[3]);
+          for (int s = 0; s < 4; s++)
+            if (requested_may[s] > int'(word[31:0]))
+              fail($sformatf("slice %0d sent %0d requests for lines met after the flip, at most %0d", s,
+                             requested_may[s], word[31:0]));
+        end
+        4'd13: cycles(int'(word[31:0]));
+        4'd14: count_check();
+        4'd15: if (bloom_index(int'(word[59:58]), word[35:0]) != word[48:36])
+          fail($sformatf("hash %0d of %h: bench %h, model %h", word[59:58], word[35:0],
+                         bloom_index(int'(word[59:58]), word[35:0]), word[48:36]));
+      endcase
+    end
+  endtask
+
+  // RUNS
+  task automatic workload();
+    longint unsigned start_count;
+    longint unsigned start_first_dirty;
+    longint unsigned start_cycle;
+    logic [31:0] pages_before;
+    logic [31:0] pages_after;
+    bit error;
+    wait_init();
+
+    // Every port offers an event in every cycle, at most one first-dirtying event a cycle
+    event_percent = 100;
+    fd_mode = FD_TOKEN;
+    fd_percent = 75;
+    auto_queries = 1;
+    query_percent = 30;
+    auto_events = 1;
+    cycles(500);
+    start_count = events_accepted;
+    start_first_dirty = first_dirty_accepted;
+    cycles(4000);
+    $display("FIGURE events_per_kcycle %0d", (events_accepted - start_count) / 4);
+    $display("first-dirtying events per 1000 cycles in the window: %0d", (first_dirty_accepted - start_first_dirty) / 4);
+    for (int port = 0; port < 16; port++)
+      port_accepted[port] = 0;
+
+    // One page stream alone: slice 0 sends only first-dirtying events
+    fd_mode = FD_SLICE0;
+    cycles(300);
+    read_register(REG_PAGES, pages_before, error);
+    start_count = slice0_first_dirty;
+    start_cycle = cycle;
+    cycles(2000);
+    $display("FIGURE inserts_per_kcycle %0d", (slice0_first_dirty - start_count) * 1000 / (cycle - start_cycle));
+    read_register(REG_PAGES, pages_after, error);
+    $display("PAGES rose by %0d over the same window, read over APB", pages_after - pages_before);
+    fd_mode = FD_TOKEN;
+    fd_percent = 20;
+    cycles(200);
+
+    quiesce();
+    query_definite_pages();
+    auto_queries = 1;
+    query_percent = 100;
+    cycles(1000);
+    auto_queries = 0;
+    count_check();
+
+    // Walk of an overflowed epoch
+    clean_percent = 70;
+    flip(1);
+    wait_walks();
+    count_check();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Each bank port accepts at least 0.375 events a cycle during a walk
+  task automatic walk_with_traffic();
+    longint unsigned start_accepted [16];
+    longint unsigned start_cycle = cycle;
+    int slowest = 1000;
+    for (int port = 0; port < 16; port++)
+      start_accepted[port] = port_accepted[port];
+    wait_walks();
+    for (int port = 0; port < 16; port++) begin
+      int rate = int'((port_accepted[port] - start_accepted[port]) * 1000 / (cycle - start_cycle));
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("walk of epoch %0d: %0d cycles, slowest port %0d events per 1000 cycles", sb_epoch - 1,
+             cycle - start_cycle, slowest);
+    if (event_percent == 100 && cycle - start_cycle >= 300 && slowest < 365)
+      fail($sformatf("a bank port accepted %0d events per 1000 cycles during a walk", slowest));
+  endtask
+
+  task automatic flip_traffic();
+    wait_init();
+    set_low = 0;
+    set_span = 128;
+    fd_mode = FD_TOKEN;
+    event_percent = 100;
+    auto_queries = 1;
+    query_percent = 60;
+    clean_percent = 60;
+    auto_events = 1;
+    for (int round = 0; round < 4; round++) begin
+      fd_percent = 70;
+      cycles(400 + below(400));
+      if (!cleared_since[!sb_parity])
+        clear_filter();
+      cycles(below(100));
+      flip(1);
+      fd_percent = 15;
+      walk_with_traffic();
+      if (round == 2) begin
+        event_percent = 60;
+        set_span = 512;
+      end
+    end
+    quiesce();
+    query_definite_pages();
+    count_check();
+    auto_events = 1;
+    clean_percent = 100;
+    cycles(300);
+    quiesce();
+    next_epoch();
+    wait_walks();
+    quiesce();
+    count_check();
+  endtask
+
+  task automatic overflow();
+    longint unsigned start_accepted [16];
+    longint unsigned stretch_start;
+    int stretches = 0;
+    wait_init();
+
+    // Slice 0 overflows its log, the others do not
+    fd_mode = FD_SLICE0;
+    event_percent = 100;
+    port_enable = 16'h000F;
+    set_low = 0;
+    set_span = 512;
+    auto_events = 1;
+    cycles(700);
+    port_enable = 16'hFFFF;
+    fd_mode = FD_TOKEN;
+    fd_percent = 40;
+    cycles(300);
+    quiesce();
+    $display("first-dirtying events of epoch 0: slice 0 %0d, slice 1 %0d", fd_min[0], fd_min[1]);
+
+    // Walk with clean requests held off for long stretches while events continue
+    clean_hold = 4'hF;
+    fd_percent = 10;
+    auto_events = 1;
+    auto_queries = 1;
+    query_percent = 20;
+    flip(1);
+    while (walk_open[0] || walk_open[1] || walk_open[2] || walk_open[3]) begin
+      logic [31:0] data;
+      bit error;
+      clean_hold = 4'hF;
+      for (int port = 0; port < 16; port++)
+        start_accepted[port] = port_accepted[port];
+      stretch_start = cycle;
+      cycles(200 + below(200));
+      for (int port = 0; port < 16; port++)
+        if ((port_accepted[port] - start_accepted[port]) * 1000 < 375 * (cycle - stretch_start))
+          fail($sformatf("port %0d accepted %0d events in %0d cycles with clean requests held", port,
+                         port_accepted[port] - start_accepted[port], cycle - stretch_start));
+      stretches++;
+      clean_hold = 4'h0;
+      cycles(300 + below(200));
+      read_register(REG_STATUS, data, error);
+      if (stretches > 60) begin
+        fail("walk did not end");
+        break;
+      end
+    end
+    $display("walk ended after %0d held stretches", stretches);
+    clean_hold = 4'h0;
+    cycles(300);
+    quiesce();
+    query_definite_pages();
+    count_check();
+
+    // A second overflowed epoch in every slice, walked with random backpressure
+    fd_mode = FD_SLICE0;
+    port_enable = 16'hFFFF;
+    fd_mode = FD_TOKEN;
+    fd_percent = 90;
+    clean_percent = 50;
+    auto_events = 1;
+    cycles(3000);
+    quiesce();
+    next_epoch();
+    event_percent = 100;
+    fd_percent = 10;
+    auto_events = 1;
+    walk_with_traffic();
+    quiesce();
+    count_check();
+  endtask
+
+  // Reset trials
+  int crossing_cycles = 60;
+
+  task automatic random_traffic_on();
+    set_low = below(400);
+    set_span = 16 + below(96);
+    fd_mode = FD_TOKEN;
+    fd_percent = 10 + below(40);
+    event_percent = 30 + below(71);
+    auto_queries = 1;
+    query_percent = below(100);
+    clean_percent = 30 + below(71);
+    auto_events = 1;
+  endtask
+
+  task automatic measure_crossing();
+    longint unsigned start = cycle;
+    flip(1);
+    crossing_cycles = int'(cycle - start);
+    $display("a FLIP takes %0d clk cycles from the setup phase to the response", crossing_cycles);
+  endtask
+
+  task automatic settle_after_flip();
+    wait_walks();
+    clear_filter();
+  endtask
+
+  // A command crossing cut by a minimum-length reset, delay in ns from its setup phase
+  task automatic crossing_trial(input bit core, input bit apb_side, input real delay_ns);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    bit ready_at_reset = 0;
+    bit cut_before_sampled = 0;
+    realtime reset_time;
+    realtime setup_time;
+    bit flip_allowed = !walk_open[0] && !walk_open[1] && !walk_open[2] && !walk_open[3] && cleared_since[!sb_parity];
+    int epoch_before = sb_epoch;
+    @(negedge pclk);
+    fork
+      apb(1, REG_CMD, CMD_FLIP, data, error, done);
+      begin
+        #(10.0 + delay_ns);
+        while (near_edge())
+          #0.07;
+        reset_time = $realtime;
+        ready_at_reset = apb_psel && apb_penable && apb_pready;
+        cut_before_sampled = !apb_psel || (!apb_penable && pclk_rise_time < apb_setup_time);
+        reset_pulse(core, apb_side, 40.0);
+      end
+    join
+    setup_time = apb_setup_time;
+    while (!rst_n || !presetn)
+      @(negedge clk);
+
+    if (core) begin
+      if (done && !error && !ready_at_reset && apb_complete_time > reset_time && !apb_side)
+        fail($sformatf("FLIP cut by a core reset ended OKAY: setup at %0t, rst_n low at %0t, response at %0t",
+                       setup_time, reset_time, apb_complete_time));
+      wait_init();
+      expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 0);
+      cycles(200);
+      expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 0);
+      expect_read(REG_STATUS, 32'h0, 32'hF6, 0);
+    end else begin
+      if (!done)
+        expect_read(REG_EPOCH, 0, 32'h0, 0);
+      if (!done && cut_before_sampled && sb_epoch != epoch_before)
+        fail($sformatf("FLIP cut by an APB reset before its setup edge was executed: setup at %0t, presetn low at %0t",
+                       setup_time, reset_time));
+      if (sb_epoch != epoch_before && !flip_allowed)
+        fail("refused FLIP executed");
+      cycles(200);
+      expect_read(REG_EPOCH, 0, 32'h0, 0);
+      if (sb_epoch != epoch_before)
+        settle_after_flip();
+    end
+  endtask
+
+  task automatic resets(input bit core, input bit apb_side);
+    logic [31:0] data;
+    bit error;
+    real edge_delays [6] = '{4.55, 4.7, 4.85, 5.3, 14.7, 15.3};
+    wait_init();
+    random_traffic_on();
+    cycles(300);
+    measure_crossing();
+    settle_after_flip();
+
+    // Long resets in mid-traffic, each followed by accesses in its first cycle
+    for (int n = 0; n < 4; n++) begin
+      random_traffic_on();
+      event_percent = 100;
+      query_percent = 100;
+      cycles(200 + below(300));
+      @(negedge clk);
+      #(0.05 + 0.4 * (below(1000) / 1000.0));
+      fork
+        reset_pulse(core, apb_side, n == 0 && core ? 2000.0 : 40.0 + below(400));
+        if (n == 0 && core && !apb_side)
+          checks_in_core_reset();
+        begin
+          if (core)
+            @(posedge rst_n);
+          else
+            @(posedge presetn);
+          read_register(REG_STATUS, data, error);
+          if (!error && !data[3] && !data[2] && core)
+            fail($sformatf("STATUS %h right after a core reset shows neither CORE_RESET nor INIT_BUSY", data));
+          if (core) begin
+            expect_write(REG_CMD, CMD_FLIP, 1);
+          end else begin
+            expect_read(REG_ID, ID_VALUE, 32'hFFFFFFFF, 0);
+            expect_read(REG_EPOCH, 0, 32'h0, 0);
+          end
+        end
+      join
+      if (core)
+        wait_init();
+      cycles(300);
+      if (!core && (walk_open[0] || walk_open[1] || walk_open[2] || walk_open[3]))
+        wait_walks();
+      if (!core && n == 1) begin
+        if (!cleared_since[!sb_parity])
+          clear_filter();
+        flip(1);
+        settle_after_flip();
+      end
+    end
+
+    // Minimum-length resets across every cycle of a command crossing
+    for (int offset = -10; offset <= crossing_cycles + 12; offset += 2) begin
+      random_traffic_on();
+      cycles(100 + below(200));
+      crossing_trial(core, apb_side, offset * period_ns + 0.05 + 0.8 * period_ns * (below(1000) / 1000.0));
+    end
+
+    // Just before and after the edges that sample the setup and the first access cycle
+    foreach (edge_delays[i]) begin
+      random_traffic_on();
+      cycles(100 + below(200));
+      crossing_trial(core, apb_side, edge_delays[i]);
+    end
+
+    // Everything after the last reset is checked once traffic stops
+    random_traffic_on();
+    cycles(300);
+    quiesce();
+    query_definite_pages();
+    count_check();
+    if (core)
+      wait_init();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+    flip(1);
+    clean_percent = 100;
+    wait_walks();
+    count_check();
+  endtask
+
+  // MAIN
+  initial begin
+    #0.001;
+    forever begin
+      #(clk_low_ns);
+      clk_rise_time = $realtime;
+      clk = 1;
+      #(clk_high_ns);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(pclk_phase_ns);
+    forever begin
+      pclk_rise_time = $realtime;
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    prng = prng ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    void'(random_word());
+    clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    pclk_phase_ns = 1.0 + below(8000) / 1000.0;
+    for (int port = 0; port < 16; port++) begin
+      held[port] = 0;
+      held_data[port] = '0;
+      ring_next[port] = 0;
+      port_accepted[port] = 0;
+    end
+    for (int i = 0; i < 8; i++)
+      flight_valid[i] = 0;
+    for (int s = 0; s < 4; s++) begin
+      ev_valid[s] = '0;
+      ev_data[s] = '0;
+      cr_ready[s] = 0;
+    end
+    engine_reset();
+    core_resets = 0;
+    $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    #100.3;
+    rst_n = 1;
+    presetn = 1;
+    repeat (2) @(negedge clk);
+    running = 1;
+    case (test_name)
+      "workload": workload();
+      "fliptraffic": flip_traffic();
+      "overflow": overflow();
+      "resetcore": resets(1, 0);
+      "resetapb": resets(0, 1);
+      "resetboth": resets(1, 1);
+      "backtoback", "fullslots", "walkskip", "prevpage", "query", "apberr":
+        run_program({"tests/cases/", test_name, ".mem"});
+      default: fail({"unknown test ", test_name});
+    endcase
+    cycles(20);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,583 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from dlt_model import (BANKS, CMD_CLEAR, CMD_CLRCNT, CMD_FLIP, COUNTERS, Cluster, OP_CLEAN, OP_DIRTY,
+                       OP_INVALIDATE, OP_RESERVED, PAGE_MASK, REG_CLEANS, REG_CMD, REG_EPOCH, REG_HITS, REG_ID,
+                       REG_STATUS, SLICES, bloom_index, clean_request, event_word, line_index)
+
+# Program words, opcode in bits 63:60
+EV, POLL, WRITE, READ, MASK, QUERY, QWAIT, CRREADY = range(1, 9)
+RESET, CREXP, CRMAY, CRCHECK, WAIT, CNTCHK, HASH = range(9, 16)
+
+ST_CLEAR_BUSY = 1 << 1
+ST_INIT_BUSY = 1 << 2
+ST_CORE_RESET = 1 << 3
+ST_WALK_BUSY = 0xF << 4
+ST_WALK_OVERFLOW = 0xF << 8
+ST_EVENTS_IDLE = 0xF << 12
+ST_FILTER_CLEAR = 3 << 16
+ST_PAGES_IDLE = 1 << 18
+
+# A stalled walk has cleaned at most the 32 queue entries and the output register
+STALLED_REQUESTS = 33
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+class Program:
+    def __init__(self, name, seed):
+        self.name = name
+        self.model = Cluster()
+        self.random = random.Random(seed)
+        self.words = []
+        self.page_count = 0
+        self.quiet = True
+        self.hits_known = True
+        self.cleans_known = True
+        self.pending = [[] for _ in range(SLICES)]
+        self.previous = [{None} for _ in range(SLICES)]
+
+    def emit(self, opcode, value):
+        self.words.append(opcode << 60 | value)
+
+    def new_page(self):
+        self.page_count += 1
+        return (self.page_count * 0x9E3779B1 + 0x2F0A5C3) & PAGE_MASK
+
+    # EVENTS
+
+    def event(self, slice_, bank, set_, way, op, page=None):
+        if page is None:
+            page = self.new_page()
+        index = line_index(slice_, bank, set_, way)
+        before = self.model.lines[index]
+        self.model.event(slice_, bank, set_, way, op, page)
+        if self.model.lines[index] != before and op == OP_DIRTY:
+            self.pending[slice_].append((bank, page))
+        self.emit(EV, slice_ << 58 | bank << 56 | event_word(set_, way, op, page))
+        self.quiet = False
+        return page
+
+    def idle(self):
+        self._check_order_free()
+        self.poll(ST_EVENTS_IDLE | ST_PAGES_IDLE, ST_EVENTS_IDLE | ST_PAGES_IDLE, drain=True)
+        self.quiet = True
+
+    def _check_order_free(self):
+        # Page repeats are merged per slice in commit order, which the banks set; the
+        # cases must give the same inserts in any interleaving of the banks.
+        for slice_, pending in enumerate(self.pending):
+            inserts, lasts = set(), set()
+            for order in (pending, sorted(pending, key=lambda e: e[0]), sorted(pending, key=lambda e: -e[0])):
+                for previous in self.previous[slice_]:
+                    count = 0
+                    for _, page in order:
+                        count += page != previous
+                        previous = page
+                    inserts.add(count)
+                    lasts.add(previous)
+            assert len(inserts) == 1, f"{self.name}: slice {slice_} page inserts depend on bank order"
+            self.previous[slice_] = lasts
+            pending.clear()
+
+    # REGISTERS
+
+    def poll(self, mask, value, drain=False):
+        self.emit(POLL, drain << 59 | value << 32 | mask)
+
+    def write(self, address, data):
+        error = self.model.apb_write(address, data)
+        self.emit(WRITE, error << 59 | address << 32 | data)
+        return not error
+
+    def command(self, value, address=REG_CMD):
+        accepted = self.write(address, value)
+        if accepted and value == CMD_CLRCNT:
+            self.hits_known = True
+            self.cleans_known = True
+        return accepted
+
+    def read(self, address, mask=0xFFFFFFFF):
+        if address & 0xFFC == REG_HITS and not self.hits_known:
+            mask = 0
+        if address & 0xFFC == REG_CLEANS and not self.cleans_known:
+            mask = 0
+        error, data = self.model.apb_read(address)
+        if mask != 0xFFFFFFFF:
+            self.emit(MASK, mask)
+        self.emit(READ, error << 59 | address << 32 | data)
+
+    def status(self):
+        mask = 0xFFFFFFFF
+        if any(self.model.walks):
+            mask &= ~(ST_WALK_BUSY | ST_WALK_OVERFLOW)
+        if self.model.clearing is not None:
+            mask &= ~(ST_CLEAR_BUSY | ST_FILTER_CLEAR)
+        if not self.quiet:
+            mask &= ~(ST_EVENTS_IDLE | ST_PAGES_IDLE)
+        self.read(REG_STATUS, mask)
+
+    def counters(self):
+        for address in sorted(COUNTERS):
+            self.read(address)
+        self.read(REG_EPOCH)
+
+    def count_check(self):
+        self.emit(CNTCHK, 0)
+
+    # FLIPS, WALKS AND CLEARS
+
+    def hold_clean_requests(self, slices):
+        self.emit(CRREADY, slices)
+
+    def flip(self, accepted=True):
+        assert self.command(CMD_FLIP) == accepted, f"{self.name}: flip at epoch {self.model.epoch}"
+        if accepted:
+            self.previous = [{None} for _ in range(SLICES)]
+
+    def walk_end(self, max_may=0):
+        self.hold_clean_requests(0)
+        self.poll(ST_WALK_BUSY, 0)
+        for slice_, (must, may) in enumerate(self.model.finish_walks()):
+            assert max_may or not may, f"{self.name}: events met a walk"
+            # Lines met after the flip may be requested or not, so the count is the bench's
+            self.cleans_known &= not may
+            for index in must:
+                self.emit(CREXP, slice_ << 58 | clean_request(index))
+            for index in may:
+                self.emit(CRMAY, slice_ << 58 | clean_request(index))
+        self.emit(CRCHECK, max_may)
+        self.status()
+
+    def clear(self):
+        assert self.command(CMD_CLEAR), f"{self.name}: clear at epoch {self.model.epoch}"
+
+    def clear_end(self):
+        self.poll(ST_CLEAR_BUSY, 0)
+        self.model.finish_clear()
+        self.status()
+
+    def init_end(self):
+        self.poll(ST_CORE_RESET | ST_INIT_BUSY, 0)
+        self.model.finish_init()
+        self.status()
+
+    def core_reset(self, length_ns):
+        self.emit(RESET, 1 << 59 | length_ns)
+        self.model.reset()
+        self.hits_known = True
+        self.cleans_known = True
+        for pending in self.pending:
+            pending.clear()
+        self.previous = [{None} for _ in range(SLICES)]
+
+    def next_epoch(self):
+        """Flip and walk, clearing the filter that the flip needs."""
+        self.idle()
+        if not self.model.filter_clear[1 - self.model.parity]:
+            self.clear()
+            self.clear_end()
+        self.flip()
+        self.walk_end()
+
+    # QUERIES
+
+    def query(self, parity, page, any_result=False):
+        hit = self.model.query(parity, page)
+        if any_result:
+            self.hits_known = False
+        self.emit(QUERY, hit << 59 | any_result << 58 | parity << 36 | page)
+        return hit
+
+    def query_wait(self):
+        self.emit(QWAIT, 0)
+
+    def wait(self, cycles):
+        self.emit(WAIT, cycles)
+
+    def hash_vector(self, page):
+        for k in range(4):
+            self.emit(HASH, k << 58 | bloom_index(k, page) << 36 | page)
+
+    # OUTPUT
+
+    def finish(self):
+        self.idle()
+        self.count_check()
+        self.counters()
+        self.status()
+        path = os.path.join(HERE, self.name + ".mem")
+        with open(path, "w") as out:
+            out.write(f"// Generated by tests/cases/gen_cases.py from model/dlt_model.py; do not edit\n")
+            for word in self.words:
+                out.write(f"{word:016x}\n")
+        return path
+
+
+def dirty_lines(program, lines, page=None):
+    for slice_, bank, set_, way in lines:
+        program.event(slice_, bank, set_, way, OP_DIRTY, page)
+
+
+def lines_of(program, count, slices=range(SLICES), sets=range(384)):
+    """Distinct random lines, count per bank."""
+    chosen = []
+    for slice_ in slices:
+        for bank in range(BANKS):
+            pairs = program.random.sample([(s, w) for s in sets for w in range(16)], count)
+            chosen += [(slice_, bank, s, w) for s, w in pairs]
+    return chosen
+
+
+# RUNS
+
+def back_to_back():
+    program = Program("backtoback", 1)
+    program.init_end()
+    rng = program.random
+    for epoch in range(3):
+        first_page = program.page_count + 1
+        # Fixed sequences on one row, then random operations confined to two rows
+        for slice_ in range(SLICES):
+            for bank in range(BANKS):
+                row = rng.randrange(192)
+                even, odd = 2 * row, 2 * row + 1
+                w0, w1 = rng.sample(range(16), 2)
+                sequence = [(even, w0, OP_DIRTY), (even, w0, OP_DIRTY), (odd, w0, OP_DIRTY),
+                            (even, w1, OP_DIRTY), (even, w0, OP_CLEAN), (even, w0, OP_DIRTY),
+                            (odd, w0, OP_INVALIDATE), (even, w1, OP_RESERVED), (odd, w0, OP_DIRTY)]
+                sequence += [(odd, way, OP_DIRTY) for way in range(16)]
+                sequence += [(even, w1, OP_CLEAN), (even, w1, OP_DIRTY)] * 4
+                rows = [row, rng.randrange(192)]
+                for _ in range(32):
+                    set_ = 2 * rng.choice(rows) + rng.randrange(2)
+                    op = rng.choice([OP_DIRTY, OP_DIRTY, OP_DIRTY, OP_CLEAN, OP_INVALIDATE, OP_RESERVED])
+                    sequence.append((set_, rng.randrange(16), op))
+                for set_, way, op in sequence:
+                    program.event(slice_, bank, set_, way, op)
+        program.idle()
+        program.status()
+        program.counters()
+
+        # One bank alone repeats pages: a repeat of the previous page is not inserted again
+        repeat = program.new_page()
+        for way in range(3):
+            program.event(0, 0, 400 + epoch, way, OP_DIRTY, repeat)
+        program.event(0, 0, 400 + epoch, 3, OP_DIRTY)
+        program.event(0, 0, 400 + epoch, 4, OP_DIRTY, repeat)
+        program.idle()
+        program.read(0x010)
+
+        for page in range(first_page, program.page_count + 1):
+            program.query(program.model.parity, (page * 0x9E3779B1 + 0x2F0A5C3) & PAGE_MASK)
+        program.query_wait()
+        program.next_epoch()
+    return program
+
+
+def full_slots():
+    program = Program("fullslots", 2)
+    program.init_end()
+    # Bank-interleaved order, one page per slice so that no event waits for the page stream
+    pages = [program.new_page() for _ in range(SLICES)]
+    for i in range(128):
+        for slice_ in range(SLICES):
+            for bank in range(BANKS):
+                program.event(slice_, bank, 4 * i, i % 16, OP_DIRTY, pages[slice_])
+    program.idle()
+    program.status()
+    program.counters()
+    program.flip()
+    program.walk_end()
+
+    # Slice 0 fills its log exactly, the others overflow it
+    pages = [program.new_page() for _ in range(SLICES)]
+    for i in range(129):
+        for slice_ in range(SLICES):
+            for bank in range(BANKS):
+                count = 129 if slice_ == 2 or (slice_ in (1, 3) and bank == 3) else 128
+                if i < count:
+                    program.event(slice_, bank, 2 * i + 1, (i + bank) % 16, OP_DIRTY, pages[slice_])
+    program.idle()
+    program.clear()
+    program.clear_end()
+    program.flip()
+    program.walk_end()
+    for page in pages:
+        program.query(1, page)
+    program.query_wait()
+
+    # The flag follows the last walk only
+    dirty_lines(program, lines_of(program, 2))
+    program.next_epoch()
+    return program
+
+
+def walk_skip():
+    program = Program("walkskip", 3)
+    program.init_end()
+    rng = program.random
+
+    def skip_epoch(lines, page=None):
+        dirty_lines(program, lines, page)
+        program.idle()
+        if not program.model.filter_clear[1 - program.model.parity]:
+            program.clear()
+            program.clear_end()
+        program.hold_clean_requests(0xF)
+        program.flip()
+        # The held walks stall, so most touched lines are met after the event
+        touched = rng.sample(lines, len(lines) * 5 // 6)
+        for n, (slice_, bank, set_, way) in enumerate(touched):
+            if n % 4 == 0:
+                program.event(slice_, bank, set_, way, OP_CLEAN)
+            elif n % 4 == 1:
+                program.event(slice_, bank, set_, way, OP_INVALIDATE)
+            elif n % 8 == 2:
+                program.event(slice_, bank, set_, way, OP_CLEAN)
+                program.event(slice_, bank, set_, way, OP_DIRTY)
+            else:
+                program.event(slice_, bank, set_, way, OP_DIRTY)
+                program.event(slice_, bank, set_, way, OP_DIRTY)
+        program.idle()
+        program.status()
+        program.walk_end(STALLED_REQUESTS)
+
+    skip_epoch(lines_of(program, 30))
+    # Lines dirtied again in epoch 1 are walked by the next flip
+    program.next_epoch()
+
+    # The same in an overflowed epoch, walked by the row scan
+    lines = [(1, b, s, (s + b) % 16) for b in range(BANKS) for s in range(130)]
+    lines += lines_of(program, 8, slices=[0, 2, 3])
+    skip_epoch(lines, program.new_page())
+    program.next_epoch()
+    return program
+
+
+def previous_page():
+    program = Program("prevpage", 4)
+    program.init_end()
+    x = program.new_page()
+    for epoch in range(4):
+        dirty_lines(program, lines_of(program, 2))
+        program.next_epoch()
+    # Page X is the last page of parity 0 in slice 0 at the end of epoch 4
+    dirty_lines(program, lines_of(program, 2))
+    program.idle()
+    program.event(0, 1, 407, 3, OP_DIRTY, x)
+    program.idle()
+    program.query(0, x)
+    program.next_epoch()
+    program.clear()
+    program.clear_end()
+    program.query(0, x)
+    dirty_lines(program, lines_of(program, 2, slices=[1, 2, 3]))
+    program.next_epoch()
+    # Epoch 6: X again, on another line
+    program.event(0, 2, 409, 5, OP_DIRTY, x)
+    program.idle()
+    program.query(0, x)
+    program.query_wait()
+    program.counters()
+
+    # The previous page is forgotten at reset as well
+    y = program.new_page()
+    program.event(2, 0, 411, 1, OP_DIRTY, y)
+    program.idle()
+    program.core_reset(200)
+    program.init_end()
+    program.event(2, 3, 412, 2, OP_DIRTY, y)
+    program.idle()
+    program.query(0, y)
+    program.query_wait()
+
+    # Within one epoch a repeat is inserted once
+    z = program.new_page()
+    for way in range(4):
+        program.event(3, 2, 440, way, OP_DIRTY, z)
+    program.idle()
+    program.read(0x010)
+    program.query(0, z)
+    program.next_epoch()
+    return program
+
+
+def row_partner(page):
+    """A page whose four indices share the rows of page but not the bits."""
+    # The hash is linear over GF(2), so page ^ delta has indices h(page) ^ h(delta)
+    basis = []
+    for bit in range(36):
+        vector = 1 << bit
+        rows = sum((bloom_index(k, vector) >> 6) << (7 * k) for k in range(4))
+        basis.append((rows, vector))
+    kernel = []
+    pivots = {}
+    for rows, vector in basis:
+        for pivot_bit in sorted(pivots, reverse=True):
+            if rows >> pivot_bit & 1:
+                rows ^= pivots[pivot_bit][0]
+                vector ^= pivots[pivot_bit][1]
+        if rows:
+            pivots[rows.bit_length() - 1] = (rows, vector)
+        else:
+            kernel.append(vector)
+    for a in kernel:
+        for b in kernel + [0]:
+            delta = a ^ b
+            if all(bloom_index(k, delta) & 0x3F for k in range(4)):
+                return page ^ delta
+    raise AssertionError("no row partner")
+
+
+def false_positive_set(program, target):
+    """Pages that together set every bit of target."""
+    pages = []
+    for k in range(4):
+        want = bloom_index(k, target)
+        while True:
+            page = program.random.getrandbits(36)
+            if bloom_index(k, page) == want and page != target:
+                pages.append(page)
+                break
+    return pages
+
+
+def query_case():
+    program = Program("query", 5)
+    program.init_end()
+    rng = program.random
+    for page in [0, PAGE_MASK, 1, 1 << 35, 0x123456789, 0xFEDCBA987]:
+        program.hash_vector(page)
+
+    lines = lines_of(program, 3)
+    pages = [program.event(*line, OP_DIRTY) for line in lines]
+    target = rng.getrandbits(36)
+    helpers = false_positive_set(program, target)
+    for n, page in enumerate(helpers):
+        program.event(n, 3, 450, n, OP_DIRTY, page)
+    program.idle()
+    for page in pages + helpers:
+        program.query(0, page)
+    assert program.query(0, target), "false positive expected"
+    for _ in range(200):
+        program.query(rng.randrange(2), rng.getrandbits(36))
+    program.query_wait()
+    program.counters()
+
+    # Inserts that meet queries on one row: Y is held, X arrives while both are queried
+    x = rng.getrandbits(36)
+    y = row_partner(x)
+    assert [bloom_index(k, x) >> 6 for k in range(4)] == [bloom_index(k, y) >> 6 for k in range(4)]
+    program.event(1, 2, 460, 7, OP_DIRTY, y)
+    program.idle()
+    program.event(2, 1, 461, 8, OP_DIRTY, x)
+    for _ in range(60):
+        program.query(0, y)
+        program.query(0, x, any_result=True)
+    program.query_wait()
+    program.idle()
+    program.query(0, x)
+    program.query(0, y)
+    program.query_wait()
+
+    # Queries of the filter being cleared hit until the clear ends, then every query misses
+    program.flip()
+    program.walk_end()
+    dirty_lines(program, lines_of(program, 1))
+    program.idle()
+    probes = [rng.getrandbits(36) for _ in range(32)]
+    program.status()
+    program.clear()
+    for page in probes:
+        program.query(0, page)
+    program.query_wait()
+    program.clear_end()
+    for page in probes + pages:
+        assert not program.query(0, page)
+    for page in pages:
+        program.query(1, page)
+    program.query_wait()
+    program.status()
+    program.counters()
+    return program
+
+
+def apb_errors():
+    program = Program("apberr", 6)
+    # Commands before the memories are initialised
+    program.flip(accepted=False)
+    assert not program.command(CMD_CLEAR)
+    program.wait(100)
+    assert program.command(CMD_CLRCNT)
+    program.init_end()
+
+    program.read(REG_ID)
+    program.read(REG_CMD)
+    program.read(REG_ID | 2)
+    program.read(REG_EPOCH | 1)
+    for address in [0x020, 0x024, 0x03C, 0x100, 0x800, 0xFFC]:
+        program.read(address)
+        program.write(address, 0xFFFFFFFF)
+    for address in [REG_ID, REG_STATUS, REG_EPOCH] + sorted(COUNTERS):
+        program.write(address, CMD_FLIP)
+    for value in [0, 3, 5, 6, 7, 8, 0x11, 0x101, 0x80000001, 0xFFFFFFFF]:
+        assert not program.command(value)
+    program.status()
+    program.counters()
+
+    lines = lines_of(program, 3)
+    dirty_lines(program, lines)
+    program.idle()
+    for page in range(1, 6):
+        program.query(0, (page * 0x9E3779B1 + 0x2F0A5C3) & PAGE_MASK)
+    program.query_wait()
+    program.counters()
+    assert program.command(CMD_CLRCNT, REG_CMD | 3)
+    program.counters()
+
+    # Refusals while a held walk runs, while the filter is not clear and while it is cleared
+    program.hold_clean_requests(0x5)
+    program.flip()
+    program.wait(100)
+    program.flip(accepted=False)
+    assert not program.command(CMD_CLEAR)
+    program.read(REG_EPOCH)
+    program.walk_end()
+    program.flip(accepted=False)
+    # A clear lasts 128 cycles, long enough for one more access to reach the core
+    program.clear()
+    program.flip(accepted=False)
+    program.clear_end()
+    dirty_lines(program, lines_of(program, 1))
+    program.idle()
+    program.flip()
+    program.walk_end()
+    program.clear()
+    assert not program.command(CMD_CLEAR)
+    program.clear_end()
+    program.counters()
+
+    # Accesses during a long core reset
+    program.core_reset(1500)
+    program.init_end()
+    program.counters()
+    return program
+
+
+RUNS = [back_to_back, full_slots, walk_skip, previous_page, query_case, apb_errors]
+
+
+def main():
+    for run in RUNS:
+        program = run()
+        path = program.finish()
+        print(f"{os.path.relpath(path)}: {len(program.words)} words")
+
+
+if __name__ == "__main__":
+    main()
