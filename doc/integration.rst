@@ -43,7 +43,7 @@ Connections
    * - ``scan_en``, ``test_mode``
      - test controller
      - Low in functional use
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - chip scan chains
      - See `Scan`_
 
@@ -106,9 +106,9 @@ placed and stitched, and are reported with the hand-off views.
 ========  ====================================================
 Chains    Domain
 ========  ====================================================
-0 to 15   partitions, slice ``s`` owns chains ``4s`` to ``4s+3``
-16, 17    top, ``clk``
-18        top, ``pclk``
+0 to 19   partitions, slice ``s`` owns chains ``5s`` to ``5s+4``
+20, 21    top, ``clk``
+22        top, ``pclk``
 ========  ====================================================
 
 Epoch sequence

@@ -38,11 +38,11 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - Held low in functional use.
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - in, out
-     - Scan chains. Chains 0 to 15 belong to the partitions (four each, slice
-       ``s`` owns chains ``4s`` to ``4s+3``), 16 and 17 to the top's ``clk``
-       domain and 18 to the ``pclk`` domain. ``scan_out`` is low in
+     - Scan chains. Chains 0 to 19 belong to the partitions (five each, slice
+       ``s`` owns chains ``5s`` to ``5s+4``), 20 and 21 to the top's ``clk``
+       domain and 22 to the ``pclk`` domain. ``scan_out`` is low in
        functional use.
 
 Both clocks must run while either reset is asserted. Each reset must stay
@@ -70,19 +70,27 @@ block reacts only at ``clk`` edges:
   cycles), at most 300 cycles after ``rst_n`` rises.
 * Status bit ``INIT_BUSY`` is high from reset until both initialisations have
   ended. A flip or clear command is refused while it is high.
-* On the APB side, ``STATUS.CORE_RESET`` is high while the core is in reset.
-  An APB access made while the core is in reset, other than to ``ID`` and
-  ``STATUS``, ends at once with ``PSLVERR``, and nothing is executed. An
-  access that was waiting for the core when ``rst_n`` was asserted ends with
-  ``PSLVERR``, and the command is not executed.
+* The APB side samples ``rst_n`` with its own two-flop synchronizer on
+  ``pclk``. Let edge 0 be the first rising edge of ``pclk`` at which ``rst_n``
+  is low. An access that ends at edge 2 or later, until two ``pclk`` edges
+  after ``rst_n`` rises, sees the core in reset: ``STATUS`` reads with only
+  ``CORE_RESET`` set, ``ID`` reads normally, and every other access ends at
+  once with ``PSLVERR`` and executes nothing. An access that was waiting for
+  the core ends at edge 2 at the latest, with ``PSLVERR`` unless the core's
+  response ended it first. Whatever its command did in the core is cleared by
+  the reset.
 
 Reset of the APB interface alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``presetn`` resets the APB slave and both halves of the command handshake.
-The core keeps running. A command that the core has not yet accepted when
-``presetn`` is asserted is cancelled and never executed. A command that the
-core has already accepted completes, and its response is lost. After an APB
+The core keeps running. The slave sees the reset from the second rising edge
+of ``pclk`` at which ``presetn`` is low, and the core half of the handshake
+from the second rising edge of ``clk``. A command that has not reached the
+core by then is cancelled and never executed. A command that reached the core
+before then, including one whose setup phase the slave sampled in those two
+``pclk`` cycles, executes once and its response is lost. A command is never
+executed twice and no command is executed that was not written. After an APB
 reset, software must read ``EPOCH`` and ``STATUS`` before it repeats a
 command. The counters and the epoch state are in the core and are not reset.
 
@@ -183,7 +191,7 @@ Throughput and order
 ~~~~~~~~~~~~~~~~~~~~
 
 Each bank port accepts one event a cycle while its queue has room (the queue
-holds ``INGRESS_DEPTH`` events, 8 as built), and each bank commits one
+holds ``INGRESS_DEPTH`` events, 16 as built), and each bank commits one
 operation every other cycle. With every port offering an event in every cycle,
 the block accepts eight events a cycle in the long run. Events of one bank
 port are committed in the order in which they were accepted, so back-to-back

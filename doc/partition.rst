@@ -25,9 +25,9 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - Scan controls
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
-     - Four scan chains, outputs tied low until stitched
+     - Five scan chains, outputs tied low until stitched
    * - ``ev_valid[3:0]``, ``ev_ready[3:0]``, ``ev_data[203:0]``
      - in, out, in
      - Bank event ports, as the slice ports of the block

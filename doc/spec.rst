@@ -266,13 +266,15 @@ that has been answered.
 Ingress depth
 -------------
 
-``INGRESS_DEPTH`` sizes the partition more than any other parameter. It is
+``INGRESS_DEPTH`` sizes the partition more than any other parameter. It was
 planned at 8 and any value from 4 to 16 is accepted. A queue of depth ``d``
-takes a burst of about ``2d`` events at one a cycle before ready falls. It
-moves the partition's flop count more than anything else (about 4,000 flops at
-8, 5,400 to 5,700 at 16). We keep 8 unless the first synthesis of the
-partition falls outside its cell estimate or its outline at 53% utilization.
-It is 8 as built, and the synthesis counts are recorded in the run records.
+takes a burst of about ``2d`` events at one a cycle before ready falls. We set
+it at the first synthesis so that the partition comes nearest its estimate of
+25,000 cells and the block nearest 111,000. At depth 8 the partition
+synthesized to 20,097 cells (5,025 flops) and the top to 7,080, so the block
+would reach only about 87,000. Each step of one entry adds about 400 cells to
+a partition, so depth 16 comes nearest and is built. The counts of each run
+are in the run records.
 
 Clocking
 --------
@@ -372,16 +374,16 @@ Scan
 Scan flops are swapped in after the floorplan, and a project OpenDB script
 stitches the chains after placement, by location, one clock domain per chain,
 at most 1,500 flops each. The number of chains of a domain is its flop count
-divided by 1,400, rounded up. A partition has about 4,000 flops at depth 8 and
-5,400 to 5,700 at depth 16, which gives four chains over the whole accepted
-range, so the top has 19 scan inputs and 19 scan outputs.
+divided by 1,400, rounded up. At depth 16 a partition has about 6,650
+flops, which gives five chains, and the top's ``clk`` domain gets two. The top
+has 23 scan inputs and 23 scan outputs.
 
 ========  ===============================================
 Chains    Domain
 ========  ===============================================
-0 to 15   partitions, slice ``s`` owns ``4s`` to ``4s+3``
-16, 17    top, ``clk``
-18        top, ``pclk``
+0 to 19   partitions, slice ``s`` owns ``5s`` to ``5s+4``
+20, 21    top, ``clk``
+22        top, ``pclk``
 ========  ===============================================
 
 Clock gates take ``scan_en | test_mode`` as their test enable. Both clocks

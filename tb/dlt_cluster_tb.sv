@@ -55,8 +55,8 @@ module dlt_cluster_tb;
   // DUT PORTS
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [18:0] scan_in = '0;
-  wire [18:0] scan_out;
+  logic [22:0] scan_in = '0;
+  wire [22:0] scan_out;
   logic [3:0] ev_valid [4];
   wire [3:0] ev_ready [4];
   logic [203:0] ev_data [4];

@@ -1,0 +1,91 @@
+{
+  "top": "dlt_tracker",
+  "files": [
+    "models/fakeram_256x64.sv",
+    "models/fakeram7_256x32.sv",
+    "rtl/dlt_sram_256x64.sv",
+    "rtl/dlt_sram_256x32.sv",
+    "rtl/dlt_clock_gate.sv",
+    "rtl/dlt_dual_fifo.sv",
+    "rtl/dlt_ingress.sv",
+    "rtl/dlt_bank.sv",
+    "rtl/dlt_log.sv",
+    "rtl/dlt_pageq.sv",
+    "rtl/dlt_walker.sv",
+    "rtl/dlt_trk_ctrl.sv",
+    "rtl/dlt_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dlt_cluster_tb",
+    "files": [
+      "models/dlt_ram2p_128x64.sv",
+      "rtl/dlt_sram_2p_128x64.sv",
+      "rtl/dlt_sync.sv",
+      "rtl/dlt_reset_sync.sv",
+      "rtl/dlt_spine_port.sv",
+      "rtl/dlt_epoch_seq.sv",
+      "rtl/dlt_page_merge.sv",
+      "rtl/dlt_bloom.sv",
+      "rtl/dlt_query.sv",
+      "rtl/dlt_regs.sv",
+      "rtl/dlt_apb.sv",
+      "rtl/dlt_cluster.sv",
+      "tb/dlt_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backtoback",
+      "+test=fullslots",
+      "+test=fliptraffic +seed=2",
+      "+test=overflow +seed=3",
+      "+test=walkskip",
+      "+test=prevpage",
+      "+test=query",
+      "+test=apberr",
+      "+test=resetcore +seed=4",
+      "+test=resetapb +seed=5",
+      "+test=resetboth +seed=6"
+    ],
+    "instance": "dut.u_trk0"
+  },
+  "spec": "doc/partition.rst",
+  "model": "model/dlt_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dlt_tracker/config.mk",
+    "sdc": [
+      "constraints/dlt_tracker.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

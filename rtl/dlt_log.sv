@@ -1,0 +1,225 @@
+// Location log of the first-dirtying events, one memory per epoch parity.
+module dlt_log (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            test_en,
+
+  // EPOCH
+  input  logic            flip,
+  input  logic            flip_parity,
+  input  logic            close,
+  input  logic            parity,
+
+  // ENTRIES FROM THE BANKS
+  input  logic [3:0]      first_dirty,
+  input  logic            merge_parity,
+  input  logic [3:0][8:0] set,
+  input  logic [3:0][3:0] way,
+
+  // WALKER
+  input  logic            read_enable,
+  input  logic [7:0]      read_address,
+  output logic [31:0]     read_word,
+  output logic [9:0]      closing_count,
+  output logic            closing_overflow,
+  output logic            sealed
+);
+
+  logic        closing;
+  logic        entry_clk;
+  logic        entry_parity;
+  logic        valid_a;
+  logic        valid_b;
+  logic [14:0] entry_a;
+  logic [14:0] entry_b;
+  logic [14:0] first_entry;
+  logic        any_entry;
+  logic        both_entries;
+  logic [9:0]  position;
+  logic        log_full;
+  logic        last_free;
+  logic        word_done;
+  logic [31:0] word;
+  logic        keep_pending;
+  logic [14:0] pending_next;
+  logic [14:0] pending;
+  logic        flush;
+  logic        close_delay;
+
+  logic [9:0]  count [2];
+  logic        overflow [2];
+  logic        write_valid [2];
+  logic [7:0]  write_address [2];
+  logic [31:0] write_data [2];
+  logic [31:0] ram_rdata [2];
+  logic [31:0] ram_word [2];
+
+  assign closing = !parity;
+
+  // ENTRY PAIR
+  // Banks 0 and 1 merge in one cycle and banks 2 and 3 in the other, so at
+  // most two entries arrive together. The pair is registered on arrival
+  // because it comes from the far side of the partition.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+    end else begin
+      valid_a <= first_dirty[0] | first_dirty[2];
+      valid_b <= first_dirty[1] | first_dirty[3];
+    end
+  end
+
+  dlt_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (first_dirty != '0),
+    .test_en (test_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_a      <= first_dirty[0] ? {2'd0, set[0], way[0]} : {2'd2, set[2], way[2]};
+    entry_b      <= first_dirty[1] ? {2'd1, set[1], way[1]} : {2'd3, set[3], way[3]};
+    entry_parity <= merge_parity;
+  end
+
+  assign first_entry  = valid_a ? entry_a : entry_b;
+  assign any_entry    = valid_a | valid_b;
+  assign both_entries = valid_a & valid_b;
+
+  // PACKING
+  // An odd position means that the pending register holds the low half of
+  // the current word.
+  assign position  = count[entry_parity];
+  assign log_full  = position[9];
+  assign last_free = position == 10'd511;
+
+  always_comb begin
+    word_done    = 1'b0;
+    word         = {1'b1, entry_b, 1'b1, first_entry};
+    keep_pending = 1'b0;
+    pending_next = first_entry;
+    if (!log_full) begin
+      if (position[0]) begin
+        word_done    = any_entry;
+        word         = {1'b1, first_entry, 1'b1, pending};
+        keep_pending = both_entries & !last_free;
+        pending_next = entry_b;
+      end else begin
+        word_done    = both_entries;
+        keep_pending = any_entry & !both_entries;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_pending) begin
+      pending <= pending_next;
+    end
+  end
+
+  // COUNTS AND OVERFLOW
+  for (genvar x = 0; x < 2; x++) begin : g_parity
+    logic       here;
+    logic [9:0] advanced;
+
+    assign here     = entry_parity == 1'(x) & any_entry;
+    assign advanced = position + {8'd0, both_entries, !both_entries};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        count[x]    <= '0;
+        overflow[x] <= 1'b0;
+      end else if (flip && flip_parity == 1'(x)) begin
+        count[x]    <= '0;
+        overflow[x] <= 1'b0;
+      end else if (here) begin
+        if (log_full || (last_free && both_entries)) begin
+          count[x]    <= 10'd512;
+          overflow[x] <= 1'b1;
+        end else begin
+          count[x] <= advanced;
+        end
+      end
+    end
+  end
+
+  // WRITE REGISTERS
+  // The closing epoch's half-filled word is written when the log closes,
+  // with the high entry marked invalid.
+  assign flush = close & count[closing][0];
+
+  for (genvar x = 0; x < 2; x++) begin : g_write
+    logic word_here;
+    logic flush_here;
+    logic        write_clk;
+    logic [7:0]  address;
+    logic [31:0] data;
+
+    assign word_here  = word_done & entry_parity == 1'(x);
+    assign flush_here = flush & closing == 1'(x);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_valid[x] <= 1'b0;
+      end else begin
+        write_valid[x] <= word_here | flush_here;
+      end
+    end
+
+    dlt_clock_gate u_write_gate (
+      .clk     (clk),
+      .en      (word_here | flush_here),
+      .test_en (test_en),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (word_here) begin
+        address <= position[8:1];
+        data    <= word;
+      end else begin
+        address <= count[closing][8:1];
+        data    <= {16'd0, 1'b1, pending};
+      end
+    end
+
+    assign write_address[x] = address;
+    assign write_data[x]    = data;
+
+    dlt_sram_256x32 u_ram (
+      .clk   (clk),
+      .ce    (write_valid[x] | (read_enable & closing == 1'(x))),
+      .we    (write_valid[x]),
+      .addr  (write_valid[x] ? write_address[x] : read_address),
+      .wdata (write_data[x]),
+      .rdata (ram_rdata[x])
+    );
+
+    always_ff @(posedge clk) begin
+      ram_word[x] <= ram_rdata[x];
+    end
+  end
+
+  // SEAL
+  // The walker reads the closing memory only after the flush write.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      close_delay <= 1'b0;
+      sealed      <= 1'b1;
+    end else begin
+      close_delay <= close;
+      if (flip) begin
+        sealed <= 1'b0;
+      end else if (close_delay) begin
+        sealed <= 1'b1;
+      end
+    end
+  end
+
+  // WALKER VIEW
+  assign read_word        = ram_word[closing];
+  assign closing_count    = count[closing];
+  assign closing_overflow = overflow[closing];
+
+endmodule
