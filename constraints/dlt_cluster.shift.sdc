@@ -47,10 +47,10 @@ set_input_delay {*}$outside -min 0 $query_inputs
 set_output_delay {*}$outside -max 410 $query_outputs
 set_output_delay {*}$outside -min 0 $query_outputs
 
-# Chains 0 to 17 shift on clk, chain 18 on pclk.
+# Chains 0 to 21 shift on clk, chain 22 on pclk.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -69,8 +69,8 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-set apb_scan_input [get_ports {scan_in[18]}]
-set apb_scan_output [get_ports {scan_out[18]}]
+set apb_scan_input [get_ports {scan_in[22]}]
+set apb_scan_output [get_ports {scan_out[22]}]
 set_input_delay {*}$apb_outside -max 2000 $apb_scan_input
 set_input_delay {*}$apb_outside -min 0 $apb_scan_input
 set_output_delay {*}$apb_outside -max 2000 $apb_scan_output

@@ -75,10 +75,10 @@ $(PLACE_TARGETS): place-%: pdn-%
 # clock port would count into every arc of the view.
 $(ABSTRACT_TARGETS): abstract-%: place-% $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
 	$(foreach corner,$(CORNERS),flow/scripts/stage.sh $(PNR_BUILD)/$*/$*_$(corner).stamp \
-	  -i $(PNR_BUILD)/$*/4_place.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
+	  -i flow/$*/config.mk -i $(PNR_BUILD)/$*/4_place.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
 	  $(foreach file,$(LIB_FILES_$(corner)),-i $(file)) -o $(PNR_BUILD)/$*/$*_$(corner).lib \
-	  -- env DESIGN=$* BUILD_DIR=$(PNR_BUILD)/$* CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" \
-	    SDC_FILE=$(SDC_FILE_$*) SDC_NO_DRIVERS=1 \
+	  $(if $(filter SS,$(corner)),-o $(PNR_BUILD)/$*/$*.lef) \
+	  -- $(call stage_env,$*) CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" SDC_NO_DRIVERS=1 \
 	    $(OPENROAD) -log $(PNR_BUILD)/$*/$*_$(corner).log flow/scripts/abstract.tcl &&) true
 
 LIB_FILES_SS = $(SLOW_LIB_FILES)
@@ -86,5 +86,11 @@ LIB_FILES_TT = $(TYPICAL_LIB_FILES)
 LIB_FILES_FF = $(FAST_LIB_FILES)
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan:
-	$(PYTHON) tools/check_floorplan.py $(foreach level,$(PNR_LEVELS),--level $(level))
+# Every level is checked, and any failure or open item fails the target.
+check-floorplan: $(PLACE_TARGETS)
+	@status=0; \
+	for level in $(PNR_LEVELS); do \
+	  openroad -python -exit -no_init tools/check_floorplan.py $$level \
+	    --odb $(PNR_BUILD)/$$level/4_place.odb || status=1; \
+	done; \
+	exit $$status

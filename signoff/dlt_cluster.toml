@@ -80,12 +80,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = "scan_in[18]"
+name = "scan_in[22]"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = "scan_out[18]"
+name = "scan_out[22]"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 

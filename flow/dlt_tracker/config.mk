@@ -1,0 +1,38 @@
+DESIGN = dlt_tracker
+
+# FLOORPLAN
+# floorplan.tcl rounds the die up to 0.432 um in width and 2.16 um in height,
+# so that memories and pins meet the sites, rows and tracks.
+DIE_WIDTH = 137.376
+DIE_HEIGHT = 101.52
+# The margins keep the rails and their vias inside the die and off its edges.
+CORE_MARGIN_X = 0.432
+CORE_MARGIN_Y = 1.08
+MACRO_HALO = 1.08
+BANK_PATTERN = bank[^0-9]*([0-3])
+LOG_PATTERN = log[^0-9]*([01])
+INGRESS_WIDTH = 14.0
+SLICE_PINS = ev_valid ev_ready ev_data cr_*
+SPINE_PINS = pg_* ep_* wk_* ev_idle init_busy rst_n scan_* test_mode
+CLOCK_PIN = clk
+CLOCK_PIN_LENGTH = 0.48
+CLOCK_KEEPOUT = 0.6
+PIN_LAYER_H = M4
+PIN_LAYER_V = M5
+
+# POWER GRID
+PDN_STRAP_WIDTH = 0.12
+PDN_STRAP_PITCH = 5.4
+PDN_STRAP_OFFSET = 1.2
+PDN_M4_PITCH = 10.8
+# A VDD rail lies on every odd multiple of 0.27 um above the core edge.
+PDN_M4_OFFSET = 1.35
+MAX_SUPPLY_LAYER = M5
+
+# PLACEMENT
+DENSITY_MARGIN = 0.10
+SCAN_ENABLE = scan_en
+
+# ROUTING
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
