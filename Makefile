@@ -19,3 +19,23 @@ views:
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# TESTS
+# The landing test: function at both levels with mutants, the partition
+# placed, the early sign-off of each level, and the floorplan check.
+SIGNOFF_CORES ?= 8
+CI_OUT := build/ci
+
+.PHONY: test test-model test-function test-early
+test: test-model test-function test-early check-floorplan
+
+test-model:
+	python3 -m pytest -q tests
+
+test-function:
+	signoff run signoff/dlt_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.function
+	signoff run signoff/dlt_tracker.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.function
+
+test-early: place-dlt_tracker synth-dlt_cluster
+	signoff run signoff/dlt_tracker.toml --early build/dlt_tracker/4_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.early
+	signoff run signoff/dlt_cluster.toml --early build/dlt_cluster/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.early

@@ -71,14 +71,15 @@ block reacts only at ``clk`` edges:
 * Status bit ``INIT_BUSY`` is high from reset until both initialisations have
   ended. A flip or clear command is refused while it is high.
 * The APB side samples ``rst_n`` with its own two-flop synchronizer on
-  ``pclk``. Let edge 0 be the first rising edge of ``pclk`` at which ``rst_n``
-  is low. An access that ends at edge 2 or later, until two ``pclk`` edges
-  after ``rst_n`` rises, sees the core in reset: ``STATUS`` reads with only
-  ``CORE_RESET`` set, ``ID`` reads normally, and every other access ends at
-  once with ``PSLVERR`` and executes nothing. An access that was waiting for
-  the core ends at edge 2 at the latest, with ``PSLVERR`` unless the core's
-  response ended it first. Whatever its command did in the core is cleared by
-  the reset.
+  ``pclk``. Let edge 0 be the first rising edge of ``pclk`` at which
+  ``rst_n`` is low, and edge ``R`` the first at which it is high again. An
+  access ends at the edge at which the master samples ``apb_pready`` high.
+  Every access that ends from edge 3 up to edge ``R+2`` sees the core in
+  reset: ``STATUS`` reads with only ``CORE_RESET`` set, ``ID`` reads
+  normally, and any other access ends with ``PSLVERR`` and executes nothing.
+  An access that was waiting for the core ends at edge 3 at the latest. One
+  that ends at edge 2 or earlier keeps the core's response, and whatever its
+  command did in the core is cleared by the reset.
 
 Reset of the APB interface alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

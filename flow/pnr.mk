@@ -63,6 +63,7 @@ $(PLACE_TARGETS): place-%: pdn-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/4_place.stamp $(call stage_inputs,$*) -i $(PNR_BUILD)/$*/3_pdn.odb \
 	  -i flow/scripts/place.tcl -o $(PNR_BUILD)/$*/4_place.odb -o $(PNR_BUILD)/$*/4_place.def -o $(PNR_BUILD)/$*/4_place_timing.rpt \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/4_place.log flow/scripts/place.tcl
+	$(call stage_env,$*) $(PYTHON_EXE) flow/scripts/check_setup_log.py $(PNR_BUILD)/$*/4_place.log
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/4_place_image.stamp -i $(PNR_BUILD)/$*/4_place.def \
 	  -i flow/scripts/image.py -o $(PNR_BUILD)/$*/4_place.png \
 	  -- env IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)" \

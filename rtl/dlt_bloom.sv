@@ -44,6 +44,7 @@ module dlt_bloom (
   logic        write_valid;
   logic        write_parity;
   logic [1:0]  clearing;
+  logic [3:0]  clear_copy     [2];  // one per macro
   logic [6:0]  clear_row;
 
   logic [12:0] read_index     [4];
@@ -60,7 +61,7 @@ module dlt_bloom (
   logic [1:0]  macro_write;
   logic [6:0]  macro_write_row  [2][4];
   logic [63:0] macro_write_mask [2][4];
-  logic [63:0] macro_write_data [2];
+  logic [63:0] macro_write_data [2][4];
   logic [1:0]  macro_read;
   logic [6:0]  macro_read_row   [4];
   logic [63:0] macro_read_data  [2][4];
@@ -103,6 +104,25 @@ module dlt_bloom (
     end
   end
 
+  // Each macro gets its own copy of the clear flag, because one flag would
+  // drive 270 data, mask and row pins of four macros. Every copy holds its
+  // own value, so synthesis keeps the copies apart.
+  for (genvar p = 0; p < 2; p++) begin : g_clear_parity
+    for (genvar k = 0; k < 4; k++) begin : g_clear_hash
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          clear_copy[p][k] <= 1'b1;
+        end else if (|clearing) begin
+          if (&clear_row) begin
+            clear_copy[p][k] <= 1'b0;
+          end
+        end else if (clear_start && clear_parity == 1'(p)) begin
+          clear_copy[p][k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   assign clear_busy = |clearing & !initializing;
   assign clear_done = (&clear_row && !initializing) ? clearing : 2'b00;
 
@@ -111,12 +131,12 @@ module dlt_bloom (
   // zero rows with a full mask and has the port to itself, because a clear
   // is refused while a page of its parity waits at the top.
   for (genvar p = 0; p < 2; p++) begin : g_write_parity
-    assign macro_write[p]      = clearing[p] | (write_valid & write_parity == 1'(p));
-    assign macro_write_data[p] = {64{!clearing[p]}};
+    assign macro_write[p] = clearing[p] | (write_valid & write_parity == 1'(p));
 
     for (genvar k = 0; k < 4; k++) begin : g_write_hash
-      assign macro_write_row[p][k]  = clearing[p] ? clear_row : write_index[k][12:6];
-      assign macro_write_mask[p][k] = {64{clearing[p]}} | (64'd1 << write_index[k][5:0]);
+      assign macro_write_data[p][k] = {64{!clear_copy[p][k]}};
+      assign macro_write_row[p][k]  = clear_copy[p][k] ? clear_row : write_index[k][12:6];
+      assign macro_write_mask[p][k] = {64{clear_copy[p][k]}} | (64'd1 << write_index[k][5:0]);
     end
   end
 
@@ -167,7 +187,7 @@ module dlt_bloom (
     .wce   (macro_write[0]),
     .waddr (macro_write_row[0][0]),
     .wmask (macro_write_mask[0][0]),
-    .wdata (macro_write_data[0]),
+    .wdata (macro_write_data[0][0]),
     .rce   (macro_read[0]),
     .raddr (macro_read_row[0]),
     .rdata (macro_read_data[0][0])
@@ -178,7 +198,7 @@ module dlt_bloom (
     .wce   (macro_write[0]),
     .waddr (macro_write_row[0][1]),
     .wmask (macro_write_mask[0][1]),
-    .wdata (macro_write_data[0]),
+    .wdata (macro_write_data[0][1]),
     .rce   (macro_read[0]),
     .raddr (macro_read_row[1]),
     .rdata (macro_read_data[0][1])
@@ -189,7 +209,7 @@ module dlt_bloom (
     .wce   (macro_write[0]),
     .waddr (macro_write_row[0][2]),
     .wmask (macro_write_mask[0][2]),
-    .wdata (macro_write_data[0]),
+    .wdata (macro_write_data[0][2]),
     .rce   (macro_read[0]),
     .raddr (macro_read_row[2]),
     .rdata (macro_read_data[0][2])
@@ -200,7 +220,7 @@ module dlt_bloom (
     .wce   (macro_write[0]),
     .waddr (macro_write_row[0][3]),
     .wmask (macro_write_mask[0][3]),
-    .wdata (macro_write_data[0]),
+    .wdata (macro_write_data[0][3]),
     .rce   (macro_read[0]),
     .raddr (macro_read_row[3]),
     .rdata (macro_read_data[0][3])
@@ -211,7 +231,7 @@ module dlt_bloom (
     .wce   (macro_write[1]),
     .waddr (macro_write_row[1][0]),
     .wmask (macro_write_mask[1][0]),
-    .wdata (macro_write_data[1]),
+    .wdata (macro_write_data[1][0]),
     .rce   (macro_read[1]),
     .raddr (macro_read_row[0]),
     .rdata (macro_read_data[1][0])
@@ -222,7 +242,7 @@ module dlt_bloom (
     .wce   (macro_write[1]),
     .waddr (macro_write_row[1][1]),
     .wmask (macro_write_mask[1][1]),
-    .wdata (macro_write_data[1]),
+    .wdata (macro_write_data[1][1]),
     .rce   (macro_read[1]),
     .raddr (macro_read_row[1]),
     .rdata (macro_read_data[1][1])
@@ -233,7 +253,7 @@ module dlt_bloom (
     .wce   (macro_write[1]),
     .waddr (macro_write_row[1][2]),
     .wmask (macro_write_mask[1][2]),
-    .wdata (macro_write_data[1]),
+    .wdata (macro_write_data[1][2]),
     .rce   (macro_read[1]),
     .raddr (macro_read_row[2]),
     .rdata (macro_read_data[1][2])
@@ -244,7 +264,7 @@ module dlt_bloom (
     .wce   (macro_write[1]),
     .waddr (macro_write_row[1][3]),
     .wmask (macro_write_mask[1][3]),
-    .wdata (macro_write_data[1]),
+    .wdata (macro_write_data[1][3]),
     .rce   (macro_read[1]),
     .raddr (macro_read_row[3]),
     .rdata (macro_read_data[1][3])

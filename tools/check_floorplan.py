@@ -418,14 +418,33 @@ else:
     report("chains:length", lengths and max(lengths) <= CHAIN_MAX_FLOPS,
            f"{len(lengths)} chains, longest {max(lengths, default=0)} flops (limit {CHAIN_MAX_FLOPS})")
 
+# PENDING
+# An item that misses can be listed in signoff/pending under
+# floorplan_ITEM (colon as underscore) with its reason. A listed item that
+# passes fails, so that a stale row is removed.
+pending = {}
+if os.path.exists("signoff/pending"):
+    for line in open("signoff/pending"):
+        words = line.split(None, 1)
+        if words and words[0].startswith("floorplan_"):
+            pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+for index, (item, status, detail) in enumerate(results):
+    key = "floorplan_" + item.replace(":", "_")
+    if key in pending:
+        if status == "PASS":
+            results[index] = (item, "FAIL", f"passes, so the pending row {key} must be removed")
+        else:
+            results[index] = (item, "PEND", f"{detail} (pending: {pending[key]})")
+
 # SUMMARY
 width = max(len(item) for item, _, _ in results)
 for item, status, detail in results:
     print(f"{status:4}  {item:{width}}  {detail}")
-failed = [item for item, status, _ in results if status != "PASS"]
-print(f"check_floorplan {args.level}: {len(results) - len(failed)} passed, "
+failed = [item for item, status, _ in results if status not in ("PASS", "PEND")]
+print(f"check_floorplan {args.level}: {sum(1 for _, status, _ in results if status == 'PASS')} passed, "
       f"{sum(1 for _, status, _ in results if status == 'FAIL')} failed, "
-      f"{sum(1 for _, status, _ in results if status == 'OPEN')} open")
+      f"{sum(1 for _, status, _ in results if status == 'OPEN')} open, "
+      f"{sum(1 for _, status, _ in results if status == 'PEND')} pending")
 # Leave without the interpreter's teardown, where SWIG reports every Rect that
 # OpenDB handed out as a leak.
 sys.stdout.flush()

@@ -34,3 +34,9 @@ SCAN_ENABLE = scan_en
 # ROUTING
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# CONSTRAINT CHECK
+# The first stages of the reset synchronizers are bounded by set_max_delay
+# from the raw reset pins, which carry no input delay, so check_setup lists
+# them as unconstrained. signoff's constrained check judges them.
+SETUP_CHECK_EXEMPT = u_*reset*sync*stage1*

@@ -28,6 +28,11 @@ global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Electrical repair strings buffers in a line along wide fanouts, such as the
+# data and mask pins of a Bloom macro, so setup repair rebuilds them.
+repair_timing -setup -skip_pin_swap
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -37,6 +42,19 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  utl::error FLW 2 "$unconnected supply pins are not connected"
+}
+
 write_db $::env(BUILD_DIR)/4_place.odb
 write_def $::env(BUILD_DIR)/4_place.def
 
@@ -60,6 +78,13 @@ set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
 
 # TIMING REPORT
 set_case_analysis 0 $scan_enable
+
+# With the constraints whole again, the make rule fails the stage on what
+# this prints: an unconstrained endpoint, a register without a clock, or an
+# SDC line that matched nothing.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+utl::report "constraint check done"
+
 estimate_parasitics -placement
 set report $::env(BUILD_DIR)/4_place_timing.rpt
 set stream [open $report w]

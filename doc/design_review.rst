@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed once before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each finding below came with a failing case that was worked by
+hand. The fix is in the specification and the RTL, and the last column names
+the bench run (``+test=NAME`` of the block's testbench), model or flow run
+that covers it. A run that does not exist or does not pass yet is marked
+open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The page stream's loop has four flops, so with ready instead of
+       credits up to four pages arrive after the top stops a stream, and a
+       two-entry skid drops two. The dropped pages then miss in the filter.
+     - serious
+     - Credits, five per stream, returned on ``pg_credit``, and a five-entry
+       buffer per stream at the top.
+     - ``workload``: one stream alone inserts 1,000 pages per 1,000 cycles
+       and every inserted page is queried and must hit
+   * - R2
+     - Read A at edge 0 and its merged row registered at edge 2 cannot be
+       written at edge 2. The four-slot order that was tried instead lost an
+       update.
+     - serious
+     - Reads on even edges, each write three edges after its read, one
+       forward from the write-data register.
+     - ``bank_pipe`` Murphi model; ``backtoback``; ``workload`` (8,000
+       events per 1,000 cycles)
+   * - R3
+     - With banks 2 and 3 one cycle behind, one cycle in four completed four
+       operations, and the log loses two entries.
+     - serious
+     - Banks 0 and 1 write on odd cycles, 2 and 3 on even cycles, so at most
+       two operations complete in a cycle.
+     - ``fullslots``: all 16 banks first-dirty in every slot, then a walk
+       must clean every line
+   * - R4
+     - Four bank pairs stacked north to south need 168 um of height against
+       96 um.
+     - serious
+     - Bank memories 2 x 2, each bank's pair facing its pipeline, with a
+       routing gap between the rows.
+     - Placed partition run and the floorplan check in CI
+   * - R5
+     - Eight two-port macros do not fit the north half of a 50 um spine.
+     - serious
+     - Parity 0 macros 2 x 2 in the north half, parity 1 in the south half.
+     - Placed top run
+   * - R6
+     - Port buffers and H-tree buffers in the channels had no rails.
+     - serious
+     - Top M1 rails and M4/M5 straps over every channel, tied to M8/M9.
+     - Placed top run (every supply pin connected); ``signoff`` grid and ir
+       open until routing
+   * - R7
+     - Counted from the clock source, slice outputs left 562 ps for 665 ps
+       of insertion, clock-to-output and buffer, and inputs missed hold.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers.
+     - ``signoff --early`` sdc item at both levels in CI; slack at both
+       corners open until routing
+   * - R8
+     - A pipelined synchronous reset left ``ev_ready`` high for three or
+       four cycles after ``rst_n`` fell, and the block accepted events that
+       reset then discarded.
+     - serious
+     - Revised after the second review (S2): reset assertion is synchronized
+       too, and ready and valid outputs are low from edge 6 of a core reset.
+       A transfer before edge 6 is accepted and lost with the state, which
+       the specification states.
+     - ``resetcore``, ``resetboth``
+   * - R9
+     - An overflow probe that cleans up to 32 lines held its bank while
+       ``cr_ready`` was low, so a slice that waits for ``ev_ready`` before it
+       accepts a clean request deadlocks.
+     - serious
+     - A probe is granted only when the clean-request queue has room for
+       every line it can clean.
+     - ``overflow`` with ``cr_ready`` held low while events continue on the
+       same bank; ``line_state`` Murphi model
+   * - R10
+     - The two halves of the command handshake were reset by different
+       resets, so a reset of one domain made a phantom or repeated command.
+     - serious
+     - Both halves are held in reset while either reset is active.
+     - ``resetcore``, ``resetapb``, ``resetboth``
+   * - R11
+     - Page X, last in epoch 4, was not queued again when dirtied in epoch 6,
+       so the filter missed it.
+     - serious
+     - Both previous-page registers are cleared at every flip and at reset.
+     - ``prevpage``
+   * - R12
+     - The overflow walk read the count row and then probed each set.
+     - minor
+     - The row read is the probe, and one read-modify-write cleans both
+       sets.
+     - ``overflow`` (walk length recorded in the run record)
+   * - R13
+     - One probe slot in four drops a bank to 0.375 events a cycle during a
+       walk, which was unstated.
+     - minor
+     - The specification states the rate.
+     - ``fliptraffic`` measures the slowest port during a walk
+   * - R14
+     - The die width summed to 334 um, and the boundary budget left out
+       data derate, divergent-tree OCV and the spread between trees.
+     - minor
+     - Figures restated in the specification.
+     - Flat timing script, open until routing
+   * - R15
+     - At queue depth 16 a partition has about 5,400 to 6,700 flops against
+       four chains of 1,400.
+     - minor
+     - The number of chains follows the flop count: five per partition at
+       depth 16.
+     - Chain-length item of the floorplan check, open until the chains are
+       stitched
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With every ingress and page queue full, a flip reaches the banks
+       before the queued events commit, and those events land in the new
+       epoch. The checkpoint misses them and no status shows when accepted
+       events have committed.
+     - serious
+     - An event belongs to the epoch in which it commits. ``EVENTS_IDLE``
+       and ``PAGES_IDLE`` in ``STATUS`` show when every accepted event has
+       committed and every page has reached the filter, and software stops
+       traffic and waits for them before it flips.
+     - ``fliptraffic``
+   * - S2
+     - An asynchronously asserted reset that gates ``ev_ready``,
+       ``cr_valid`` and ``qry_req_ready`` changes them just before a clock
+       edge, inside the setup window of a slice that is not being reset.
+     - serious
+     - Reset assertion is sampled by the synchronizers too, so these outputs
+       change only just after ``clk`` edges.
+     - ``resetcore``
+   * - S3
+     - A query and an insert that meet on one Bloom row in the same cycle
+       have no defined read result, and a recorded page can miss.
+     - serious
+     - The bit that is being written is forwarded into the read data as 1.
+     - ``query``
+   * - S4
+     - A flip that the core accepted before ``presetn`` completes, while the
+       plan said a command cut by reset is not executed. Software then
+       repeats it and gets an error.
+     - serious
+     - A command that reached the core executes once and its response is
+       lost. Software reads ``EPOCH`` and ``STATUS`` after an APB reset.
+     - ``resetapb``

@@ -1,0 +1,72 @@
+# Aosta-DLT: dirty-line tracker cluster
+
+Aosta-DLT is the dirty-line tracker of a four-slice last-level-cache cluster,
+in ASAP7 at 1.1 GHz (909 ps). It records which lines each slice dirties in the
+current epoch, and after an epoch flip it walks the closing epoch's lines and
+asks each slice to clean them. A four-hash Bloom filter per epoch parity
+answers the checkpoint engine's page queries. Four hardened, mirrored tracker
+partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
+quadrants around a spine that holds the epoch sequencer, the page merge, the
+Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
+
+![Placed partition](runs/p02_tracker_place.png)
+
+The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
+the ports and registers is in `doc/interface.rst`).
+
+## Status
+
+The design is **not signed off**. The RTL and testbench are complete at full
+size, and both levels are placed on the designed floorplan. Clock trees,
+scan stitching, routing, GDS and the full `signoff` runs are the next work.
+Figures below come from the runs named in the table; the commit that holds
+them is given in `runs/README.rst`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
+| Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
+| Partition cells (synthesis, depth 16) | estimate 25,000 | 23,548 | r01 |
+| Top cells of its own (synthesis) | estimate 11,000 | 7,129 | r01 |
+| Partition utilization | 53% | 52.9% | r02 |
+| Plain channels | 12 um | 10.8 um edge, 9.7 um middle | r03 |
+| Partition setup at SS, placed, ideal clocks | WNS no worse than -45 ps | 0 ps (worst +34 ps) | r02 |
+| Top setup at SS, placed, ideal clocks | WNS no worse than -45 ps | see r04 | r04 |
+| Scan chains | 1,500 flops | open: not stitched (5 chains planned per partition) | - |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 15 ps | open: no clock tree yet | - |
+| Hold at SS and FF, hold buffers | met, under 10% of area | open: no clock tree yet | - |
+| SLVT share | 25% of cells | 0% (LVT and RVT only) | r01 |
+| Static IR drop | 2.25% top, 0.75% partition | open: not analysed | - |
+| Flat timing over both levels | met | open: not routed | - |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout's Python module, Python 3 with pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` needs the Debian
+package rumur.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants` at both levels, the flow of both levels through
+placement (it fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), `signoff run --early`
+on the placed partition and the synthesized top, and the floorplan check
+(`tools/check_floorplan.py`).
+
+Other targets: `make synth-<level>`, `floorplan-<level>`, `pdn-<level>`,
+`place-<level>`, `abstract-dlt_tracker`, `views` (the two-port macro's
+generated views) and `model` (the Murphi models, outside CI). A stage is
+redone only when the content of its inputs changes. `build/` is a link to a
+cache folder made by hand; a clean checkout builds into a plain folder.
+
+## Open items
+
+The open items of `signoff` and of the project's own checks are listed in
+`signoff/pending` with their reasons.
