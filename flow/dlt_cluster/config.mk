@@ -38,5 +38,8 @@ MAX_ROUTING_LAYER = M7
 # CONSTRAINT CHECK
 # The first stages of the reset synchronizers are bounded by set_max_delay
 # from the raw reset pins, which carry no input delay, so check_setup lists
-# them as unconstrained. signoff's constrained check judges them.
-SETUP_CHECK_EXEMPT = u_*reset*sync*stage1*
+# them as unconstrained. signoff's constrained check judges them. Until the
+# chains are stitched, the partitions' scan outputs are tied low and have no
+# arc in the partition's timing view, so the top's scan outputs 0 to 19 are
+# exempt too. That entry goes with the stitching.
+SETUP_CHECK_EXEMPT = u_*reset*sync*stage1* scan_out[[][0-9][]] scan_out[[]1[0-9][]]

@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run at SS (0.63 V, 100 C) with 5% derates, 10% on the memories'
+typical-only views, 27 ps setup uncertainty and ideal clocks, unless its
+record says otherwise. Hold is not judged before the clock tree. Overflow is
+from a global route made by hand on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - both
+     - synthesis, depth 8 then 16
+     - +57.8 / +168 (no wires)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 2,881 / 1,024 (depth 8)
+   * - r02
+     - ``dlt_tracker``
+     - detailed placement
+     - 0 (worst +34.1)
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 4,061
+   * - r03
+     - ``dlt_cluster``
+     - detailed placement, first
+     - -337.0
+     - -26,452
+     - not judged
+     - 0
+     - not run
+     - 1,247
+   * - r03
+     - ``dlt_cluster``
+     - detailed placement, clear copies and setup repair
+     - -13.8
+     - -243
+     - not judged
+     - not run
+     - not run
+     - 1,246
+
+Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
+``r03_cluster_place.rst``. The figures of r02 and r03 are from the commit
+that adds r03's last row.

@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Placed partition](runs/p02_tracker_place.png)
+![Placed block, partitions as abstracts](runs/p03_cluster_place.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
 the ports and registers is in `doc/interface.rst`).
@@ -29,9 +29,9 @@ them is given in `runs/README.rst`.
 | Partition cells (synthesis, depth 16) | estimate 25,000 | 23,548 | r01 |
 | Top cells of its own (synthesis) | estimate 11,000 | 7,129 | r01 |
 | Partition utilization | 53% | 52.9% | r02 |
-| Plain channels | 12 um | 10.8 um edge, 9.7 um middle | r03 |
+| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r03 |
 | Partition setup at SS, placed, ideal clocks | WNS no worse than -45 ps | 0 ps (worst +34 ps) | r02 |
-| Top setup at SS, placed, ideal clocks | WNS no worse than -45 ps | see r04 | r04 |
+| Top setup at SS, placed, ideal clocks | WNS no worse than -45 ps | -13.8 ps | r03 |
 | Scan chains | 1,500 flops | open: not stitched (5 chains planned per partition) | - |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 15 ps | open: no clock tree yet | - |
 | Hold at SS and FF, hold buffers | met, under 10% of area | open: no clock tree yet | - |
