@@ -101,11 +101,6 @@ module dlt_bank (
   logic [31:0] issue_line;
   logic [1:0]  forward_code_next;
   logic [1:0]  forward_code;
-  logic [1:0]  forward_dirty_next;        // some line dirty in parity 0, 1
-  logic [1:0]  forward_dirty;
-  logic [1:0]  read_dirty;
-  logic [1:0]  old_dirty;
-  logic        any_closing;
   logic [63:0] old_row;
   logic [19:0] old_count;
   logic [31:0] read_low;
@@ -120,7 +115,7 @@ module dlt_bank (
   logic [1:0]  increment;
   logic [1:0]  decrement;
   logic [31:0] closing_mask;
-  logic        closing_counts;
+  logic [1:0]  closing_set;                 // set half with a closing count
   logic        line_changed;
   logic        changed;
   logic [63:0] new_row;
@@ -264,8 +259,8 @@ module dlt_bank (
   // READ DATA AND FORWARD SELECT
   // The write-data register always holds the newest copy of its row, even
   // when its write slot stays idle, so a row match alone selects it. Its
-  // line code and its dirty summary are picked out a cycle ahead, while the
-  // operation still waits in the issue register, to keep the merge short.
+  // line code is picked out a cycle ahead, while the operation still waits
+  // in the issue register, to keep the merge short.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       issue_line[i] = {issue_set[0], issue_way} == 5'(i);
@@ -279,23 +274,11 @@ module dlt_bank (
     end
   end
 
-  always_comb begin
-    forward_dirty_next = '0;
-    read_dirty         = '0;
-    for (int i = 0; i < 32; i++) begin
-      forward_dirty_next[0] = forward_dirty_next[0] | write_state[2*i +: 2] == 2'b01;
-      forward_dirty_next[1] = forward_dirty_next[1] | write_state[2*i +: 2] == 2'b10;
-      read_dirty[0]         = read_dirty[0] | read_state[2*i +: 2] == 2'b01;
-      read_dirty[1]         = read_dirty[1] | read_state[2*i +: 2] == 2'b10;
-    end
-  end
-
   always_ff @(posedge clk) begin
     read_state    <= state_rdata;
     read_count    <= {count_rdata[25:16], count_rdata[9:0]};
     forward       <= issue_set[8:1] == write_row;
     forward_code  <= forward_code_next;
-    forward_dirty <= forward_dirty_next;
   end
 
   // MERGE
@@ -323,17 +306,16 @@ module dlt_bank (
   assign dirty_closing = parity ? 2'b01 : 2'b10;
 
   // Row scan
+  // A scan cleans the closing lines of a set only when the set's closing
+  // count says that it has any, so the scan is driven by the counts.
+  assign closing_set[0] = parity ? old_count[4:0] != '0 : old_count[9:5] != '0;
+  assign closing_set[1] = parity ? old_count[14:10] != '0 : old_count[19:15] != '0;
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      closing_mask[i] = old_row[2*i +: 2] == dirty_closing;
+      closing_mask[i] = old_row[2*i +: 2] == dirty_closing & closing_set[i / 16];
     end
   end
-
-  assign old_dirty   = forward ? forward_dirty : read_dirty;
-  assign any_closing = parity ? old_dirty[0] : old_dirty[1];
-
-  assign closing_counts = parity ? (old_count[4:0] != '0 | old_count[14:10] != '0)
-                                 : (old_count[9:5] != '0 | old_count[19:15] != '0);
 
   // New rows
   // Count field 2h+x holds parity x of set half h. A candidate value is
@@ -377,7 +359,7 @@ module dlt_bank (
     end
   end
 
-  assign changed = scan_probe ? (any_closing | closing_counts) : line_changed;
+  assign changed = scan_probe ? closing_set != '0 : line_changed;
 
   // WRITE-DATA REGISTER
   dlt_clock_gate u_write_gate (
@@ -422,7 +404,7 @@ module dlt_bank (
       clean_hit    <= merge_active & log_probe & decrement != '0;
       probe_done   <= merge_active & log_probe;
       scan_done    <= merge_active & scan_probe;
-      scan_hit     <= merge_active & scan_probe & any_closing;
+      scan_hit     <= merge_active & scan_probe & closing_mask != '0;
     end
   end
 
