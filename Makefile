@@ -36,6 +36,6 @@ test-function:
 	signoff run signoff/dlt_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.function
 	signoff run signoff/dlt_tracker.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.function
 
-test-early: place-dlt_tracker synth-dlt_cluster
+test-early: place-dlt_tracker abstract-dlt_tracker synth-dlt_cluster
 	signoff run signoff/dlt_tracker.toml --early build/dlt_tracker/4_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.early
 	signoff run signoff/dlt_cluster.toml --early build/dlt_cluster/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.early

@@ -194,8 +194,12 @@ is an estimate until the bench measures it.
 After an overflow the walker ignores the log and probes all 256 rows of each
 bank, 1,024 row probes a partition. A row probe reads the state and count rows
 like any other operation, and its one read-modify-write cleans every way of
-both sets that is dirty in the closing parity (up to 32 lines). A row with no
-such line leaves its write slot idle.
+both sets that is dirty in the closing parity (up to 32 lines). The scan is
+driven by the set counts: a set's closing lines are cleaned only when its
+closing count is non-zero, and both closing counts of the row are written to
+zero. A row whose closing counts are zero leaves its write slot idle. The
+invariant that counts equal dirty lines makes this the same set of lines as
+the state row shows, which the Murphi models check.
 
 We estimate the length of an overflow walk as follows.
 

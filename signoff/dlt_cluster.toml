@@ -29,9 +29,9 @@ model = ["models/dlt_ram2p_128x64.sv"]
 
 [[macro]]
 name = "dlt_tracker"
-lef = "build/dlt_tracker/abstract/dlt_tracker.lef"
+lef = "build/dlt_tracker/dlt_tracker.lef"
 gds = "build/dlt_tracker/6_final.gds"
-lib = { slow = "build/dlt_tracker/abstract/dlt_tracker_ss.lib", typical = "build/dlt_tracker/abstract/dlt_tracker_tt.lib", fast = "build/dlt_tracker/abstract/dlt_tracker_ff.lib" }
+lib = { slow = "build/dlt_tracker/dlt_tracker_SS.lib", typical = "build/dlt_tracker/dlt_tracker_TT.lib", fast = "build/dlt_tracker/dlt_tracker_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

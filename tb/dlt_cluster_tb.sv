@@ -178,6 +178,7 @@ module dlt_cluster_tb;
   int recent_count = 0;
 
   int sb_epoch = 0;
+  bit flip_required = 0;                 // the open flip is known to have reached the core
   bit sb_parity = 0;
   bit window_open = 0;
   longint unsigned window_start = 0;
@@ -522,12 +523,15 @@ module dlt_cluster_tb;
 
   function automatic void epoch_seen(logic [31:0] data);
     if (window_open) begin
-      if (data == sb_epoch + 1)
+      if (data == sb_epoch + 1) begin
         flip_resolved(1);
-      else if (data == sb_epoch)
+      end else if (data == sb_epoch) begin
+        if (flip_required)
+          fail($sformatf("FLIP accepted by the core before an APB reset did not execute: EPOCH %0d", data));
         flip_resolved(0);
-      else
+      end else begin
         fail($sformatf("EPOCH %0d after a cut flip from epoch %0d", data, sb_epoch));
+      end
     end else if (data != sb_epoch) begin
       fail($sformatf("EPOCH %0d, expected %0d", data, sb_epoch));
     end
@@ -577,6 +581,68 @@ module dlt_cluster_tb;
       pages_min = 0;
       pages_max = 0;
     end
+  endfunction
+
+  // RESETS SEEN FROM PCLK
+  realtime core_edge0 = -1;              // first pclk edge with rst_n low in the last core reset
+  realtime core_edge_release = -1;       // first pclk edge with rst_n high again, -1 while low
+  realtime apb_edge0 = -1;               // the same for presetn
+  realtime apb_edge_release = -1;
+  int core_window_accesses = 0;
+
+  always @(posedge pclk) begin
+    if (!rst_n && (core_edge0 < 0 || core_edge_release >= 0)) begin
+      core_edge0 = $realtime;
+      core_edge_release = -1;
+    end else if (rst_n && core_edge0 >= 0 && core_edge_release < 0) begin
+      core_edge_release = $realtime;
+    end
+    if (!presetn && (apb_edge0 < 0 || apb_edge_release >= 0)) begin
+      apb_edge0 = $realtime;
+      apb_edge_release = -1;
+    end else if (presetn && apb_edge0 >= 0 && apb_edge_release < 0) begin
+      apb_edge_release = $realtime;
+    end
+  end
+
+  function automatic int pclk_edges(realtime time_ns, realtime edge0);
+    if (edge0 < 0)
+      return -1000;
+    return $rtoi((time_ns - edge0) / 10.0 + 1000.5) - 1000;
+  endfunction
+
+  // An access that ends from edge 3 to edge R+2 of a core reset sees the core in reset, and
+  // one that was waiting for the core at edge 3 ends there.
+  function automatic void core_reset_response(bit write, logic [11:0] address, logic [31:0] rdata, bit error,
+                                              realtime setup_edge_time, realtime end_time);
+    int end_edge = pclk_edges(end_time, core_edge0);
+    int setup_edge = pclk_edges(setup_edge_time, core_edge0);
+    int release_edge = core_edge_release < 0 ? 1 << 30 : pclk_edges(core_edge_release, core_edge0);
+    if (core_edge0 < 0)
+      return;
+    if (setup_edge <= 2 && end_edge > 3) begin
+      fail($sformatf("access to %h set up at edge %0d of a core reset ended at edge %0d", address, setup_edge,
+                     end_edge));
+    end
+    if (end_edge < 3 || end_edge > release_edge + 2)
+      return;
+    core_window_accesses++;
+    if (!write && address[11:2] == REG_STATUS[11:2]) begin
+      if (error || rdata != 32'h8)
+        fail($sformatf("STATUS at edge %0d of a core reset: %h error %0d", end_edge, rdata, error));
+    end else if (!write && address[11:2] == REG_ID[11:2]) begin
+      if (error || rdata != ID_VALUE)
+        fail($sformatf("ID at edge %0d of a core reset: %h error %0d", end_edge, rdata, error));
+    end else if (!error) begin
+      fail($sformatf("%s of %h ended OKAY at edge %0d of a core reset", write ? "write" : "read", address, end_edge));
+    end
+  endfunction
+
+  // The slave sees presetn from its edge 1, so a setup phase that it samples from edge 2 of an APB
+  // reset on was written after the reset was seen.
+  function automatic bit setup_after_apb_reset(realtime setup_edge_time);
+    return apb_edge0 >= 0 && pclk_edges(setup_edge_time, apb_edge0) >= 2 &&
+           (apb_edge_release < 0 || setup_edge_time < apb_edge_release);
   endfunction
 
   // APB MASTER
@@ -648,6 +714,9 @@ module dlt_cluster_tb;
           @(posedge pclk);
           done = presetn;
           apb_complete_time = $realtime;
+          #0.001;
+          if (done)
+            core_reset_response(write, address, rdata, error, apb_setup_time + 5.0, apb_complete_time);
           break;
         end
         apb_waits++;
@@ -749,6 +818,10 @@ module dlt_cluster_tb;
     bit from_file;
     bit expect_hit;
     bit any_result;
+    bit trial;                           // query of a row collision trial
+    bit new_page;                        // of the page inserted in the trial
+    bit trial_start;
+    longint unsigned accepted;
   } query_t;
 
   query_t query_queue [$];
@@ -805,6 +878,7 @@ module dlt_cluster_tb;
   function automatic query_t make_query();
     query_t query;
     query.from_file = 0;
+    query.trial = 0;
     query.parity = chance(70) ? sb_parity : !sb_parity;
     if (recent_count > 0 && chance(50)) begin
       logic [36:0] entry = recent_pages[below(recent_count < 256 ? recent_count : 256)];
@@ -846,9 +920,36 @@ module dlt_cluster_tb;
                                    cr_valid[0], cr_valid[1], cr_valid[2], cr_valid[3],
                                    qry_req_ready, qry_rsp_valid};
 
-  always @(handshake_outputs)
+  // The same outputs are also sampled between edges: at every falling edge, and while the core is in
+  // reset or was just released, also just before the next rising edge and just after a reset changes.
+  logic [25:0] outputs_after_edge = '0;
+  int resets_with_outputs_high = 0;
+
+  always @(handshake_outputs) begin
     if (running && $realtime != clk_rise_time)
       fail($sformatf("handshake outputs changed at %0t, away from a clk edge", $realtime));
+    if ($realtime == clk_rise_time)
+      outputs_after_edge = handshake_outputs;
+  end
+
+  function automatic void compare_outputs(string where);
+    if (running && handshake_outputs != outputs_after_edge)
+      fail($sformatf("handshake outputs %h %s, %h after the clk edge", handshake_outputs, where, outputs_after_edge));
+  endfunction
+
+  always @(posedge clk)
+    if (!rst_n || reset_edge >= 0 || (since_release >= 0 && since_release < 20)) begin
+      #(period_ns - 0.01);
+      compare_outputs("just before the rising edge");
+    end
+
+  always @(rst_n or presetn) begin
+    if (running && !rst_n && handshake_outputs != 0)
+      resets_with_outputs_high++;
+    #0.01;
+    if ($realtime - clk_rise_time > 0.01)
+      compare_outputs("just after a reset changed");
+  end
 
   // PORT DRIVERS AND MONITORS
   bit [15:0] ready_since_release;
@@ -856,6 +957,7 @@ module dlt_cluster_tb;
 
   always @(negedge clk) begin
     if (running) begin
+      compare_outputs("at the falling edge");
       check_reset_outputs();
       drive_events();
       drive_queries();
@@ -939,6 +1041,42 @@ module dlt_cluster_tb;
     return data[37:36] == OP_DIRTY && !line_ambiguous[index] && line_state[index] != 1 + sb_parity;
   endfunction
 
+  // ROW COLLISION TRIALS
+  // The queries of a trial read the rows of the page being inserted in consecutive cycles. Its
+  // last miss and first hit bracket the cycle of its write, and every read between them is on its
+  // rows, so one of them met the write in the same cycle.
+  typedef struct {
+    longint unsigned cycle;
+    bit new_page;
+    bit hit;
+  } trial_query_t;
+
+  trial_query_t trial_queries [$];
+  int collision_trials = 0;
+  int collisions_own = 0;                // the read in the write's cycle was the new page's
+  int collisions_either = 0;             // it was the new page's or its partner's
+
+  function automatic void close_collision_trial();
+    int first_hit = -1;
+    int last_miss = -1;
+    if (trial_queries.size() == 0)
+      return;
+    collision_trials++;
+    foreach (trial_queries[i])
+      if (first_hit < 0 && trial_queries[i].new_page && trial_queries[i].hit)
+        first_hit = i;
+    for (int i = first_hit - 1; i >= 0; i--)
+      if (last_miss < 0 && trial_queries[i].new_page)
+        last_miss = i;
+    if (last_miss >= 0 && trial_queries[first_hit].cycle - trial_queries[last_miss].cycle == first_hit - last_miss) begin
+      if (first_hit - last_miss == 1)
+        collisions_own++;
+      else
+        collisions_either++;
+    end
+    trial_queries.delete();
+  endfunction
+
   task automatic drive_queries();
     int answer = int'((cycle + 4) % 8);
     int slot = int'(cycle % 8);
@@ -972,6 +1110,7 @@ module dlt_cluster_tb;
         bit parity = query_current.parity;
         flight_valid[slot] = 1;
         flight_query[slot] = query_current;
+        flight_query[slot].accepted = cycle;
         flight_must[slot] = all_bits(DEFINITE, parity, query_current.page) ||
                             (clear_state[parity] == CLEAR_RUNNING && cycle >= clear_response_cycle[parity] &&
                              cycle < clear_response_cycle[parity] + 64);
@@ -998,14 +1137,29 @@ module dlt_cluster_tb;
       hit_seen[key] = clear_generation[query.parity];
     else if (hit_seen.exists(key) && hit_seen[key] == clear_generation[query.parity])
       fail($sformatf("query of page %h parity %0d missed after an earlier hit", query.page, query.parity));
+    if (query.trial) begin
+      if (query.trial_start)
+        close_collision_trial();
+      trial_queries.push_back('{query.accepted, query.new_page, hit});
+    end
   endtask
+
+  // While a row scan is followed, a clean request from a row below FOLLOW_ROWS is answered by a
+  // reserved event to the next row of its bank. That event runs before the scan reaches the next
+  // row, so the scan reads that row from the bank's write-data register.
+  localparam int FOLLOW_ROWS = 32;
+  bit follow_scan = 0;
 
   task automatic drive_clean_requests();
     for (int s = 0; s < 4; s++) begin
       bit ready = !clean_hold[s] && chance(clean_percent);
       cr_ready[s] = ready;
-      if (ready && cr_valid[s] && reset_edge < 0)
+      if (ready && cr_valid[s] && reset_edge < 0) begin
         clean_request(s * 32768 + int'(cr_data[s]));
+        if (follow_scan && cr_data[s][12:5] < FOLLOW_ROWS)
+          file_events[s * 4 + int'(cr_data[s][14:13])].push_back(
+              pack_event(int'(cr_data[s][12:5]) * 32 + 32, OP_RESERVED, random_page()));
+      end
     end
   endtask
 
@@ -1028,6 +1182,7 @@ module dlt_cluster_tb;
     while (query_queue.size() > 0 || query_held)
       @(negedge clk);
     cycles(6);
+    close_collision_trial();
   endtask
 
   task automatic wait_idle();
@@ -1097,7 +1252,7 @@ module dlt_cluster_tb;
 
   task automatic query_definite_pages();
     foreach (definite_pages[i])
-      query_queue.push_back('{definite_pages[i][35:0], definite_pages[i][36], 0, 1, 0});
+      query_queue.push_back('{definite_pages[i][35:0], definite_pages[i][36], 0, 1, 0, 0, 0, 0, 0});
     drain_queries();
   endtask
 
@@ -1134,17 +1289,13 @@ module dlt_cluster_tb;
     repeat (6) @(negedge pclk);
     expect_read(REG_STATUS, 32'h8, 32'hFFFFFFFF, 0);
     expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 1);
-    if (apb_waits != 0)
-      fail("EPOCH read in core reset did not end at once");
     expect_write(REG_CMD, CMD_CLRCNT, 1);
-    if (apb_waits != 0)
-      fail("command in core reset did not end at once");
     expect_read(REG_ID, ID_VALUE, 32'hFFFFFFFF, 0);
     expect_read(REG_PAGES, 0, 32'hFFFFFFFF, 1);
   endtask
 
   // PROGRAMS FROM THE REFERENCE MODEL
-  logic [63:0] program_words [0:16383];
+  logic [63:0] program_words [0:32767];
 
   task automatic run_program(string path);
     logic [63:0] word;
@@ -1160,10 +1311,18 @@ module dlt_cluster_tb;
       request_seen[i] = 0;
       request_expect[i] = 0;
     end
-    for (int pc = 0; pc < 16384; pc++) begin
+    for (int pc = 0; pc < 32768; pc++) begin
       word = program_words[pc];
       case (word[63:60])
-        4'd0: return;
+        4'd0: begin
+          if (collision_trials > 0) begin
+            $display("row collision trials %0d: a read met the insert's write on its rows in %0d, %0d of them the new page's own",
+                     collision_trials, collisions_own + collisions_either, collisions_own);
+            if (collisions_own + collisions_either == 0)
+              fail("no query met an insert on its rows in the same cycle");
+          end
+          return;
+        end
         4'd1: file_events[word[59:58] * 4 + word[57:56]].push_back(word[50:0]);
         4'd2: begin
           if (word[59])
@@ -1176,9 +1335,12 @@ module dlt_cluster_tb;
           mask = 32'hFFFFFFFF;
         end
         4'd5: mask = word[31:0];
-        4'd6: query_queue.push_back('{word[35:0], word[36], 1, word[59], word[58]});
+        4'd6: query_queue.push_back('{word[35:0], word[36], 1, word[59], word[58], word[57], word[56], word[55], 0});
         4'd7: drain_queries();
-        4'd8: clean_hold = word[3:0];
+        4'd8: begin
+          clean_hold = word[3:0];
+          follow_scan = word[59];
+        end
         4'd9: begin
           cycles(3);
           if (word[31:0] >= 1000) begin
@@ -1440,14 +1602,14 @@ module dlt_cluster_tb;
   endtask
 
   // A command crossing cut by a minimum-length reset, delay in ns from its setup phase
+  int flip_end_edges [6];                // ended before edge 0, at edges 0 to 2 with PSLVERR, with OKAY, at edge 3, later, cut
+
   task automatic crossing_trial(input bit core, input bit apb_side, input real delay_ns);
     logic [31:0] data;
     bit error;
     bit done;
-    bit ready_at_reset = 0;
-    bit cut_before_sampled = 0;
-    realtime reset_time;
-    realtime setup_time;
+    realtime setup_edge_time;
+    int end_edge;
     bit flip_allowed = !walk_open[0] && !walk_open[1] && !walk_open[2] && !walk_open[3] && cleared_since[!sb_parity];
     int epoch_before = sb_epoch;
     @(negedge pclk);
@@ -1457,20 +1619,25 @@ module dlt_cluster_tb;
         #(10.0 + delay_ns);
         while (near_edge())
           #0.07;
-        reset_time = $realtime;
-        ready_at_reset = apb_psel && apb_penable && apb_pready;
-        cut_before_sampled = !apb_psel || (!apb_penable && pclk_rise_time < apb_setup_time);
         reset_pulse(core, apb_side, 40.0);
       end
     join
-    setup_time = apb_setup_time;
+    setup_edge_time = apb_setup_time + 5.0;
     while (!rst_n || !presetn)
       @(negedge clk);
 
     if (core) begin
-      if (done && !error && !ready_at_reset && apb_complete_time > reset_time && !apb_side)
-        fail($sformatf("FLIP cut by a core reset ended OKAY: setup at %0t, rst_n low at %0t, response at %0t",
-                       setup_time, reset_time, apb_complete_time));
+      end_edge = pclk_edges(apb_complete_time, core_edge0);
+      if (!done)
+        flip_end_edges[5]++;
+      else if (apb_complete_time < core_edge0)
+        flip_end_edges[0]++;
+      else if (end_edge <= 2)
+        flip_end_edges[error ? 1 : 2]++;
+      else if (end_edge == 3)
+        flip_end_edges[3]++;
+      else
+        flip_end_edges[4]++;
       wait_init();
       expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 0);
       cycles(200);
@@ -1479,9 +1646,8 @@ module dlt_cluster_tb;
     end else begin
       if (!done)
         expect_read(REG_EPOCH, 0, 32'h0, 0);
-      if (!done && cut_before_sampled && sb_epoch != epoch_before)
-        fail($sformatf("FLIP cut by an APB reset before its setup edge was executed: setup at %0t, presetn low at %0t",
-                       setup_time, reset_time));
+      if (!done && setup_after_apb_reset(setup_edge_time) && sb_epoch != epoch_before)
+        fail($sformatf("FLIP set up at edge %0d of an APB reset was executed", pclk_edges(setup_edge_time, apb_edge0)));
       if (sb_epoch != epoch_before && !flip_allowed)
         fail("refused FLIP executed");
       cycles(200);
@@ -1489,6 +1655,119 @@ module dlt_cluster_tb;
       if (sb_epoch != epoch_before)
         settle_after_flip();
     end
+  endtask
+
+  // A FLIP set up while presetn is low, sampled at edge setup_edge of the APB reset. From edge 2 on the
+  // slave has seen the reset, so the command was never written and must not execute.
+  int unwritten_flips = 0;
+
+  task automatic flip_in_apb_reset(input int setup_edge);
+    bit may_execute = setup_edge < 2;
+    int epoch_before = sb_epoch;
+    int sampled;
+    if (walk_open[0] || walk_open[1] || walk_open[2] || walk_open[3])
+      wait_walks();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+    @(negedge pclk);
+    #2.0;
+    while (near_edge())
+      #0.07;
+    presetn = 0;
+    repeat (setup_edge)
+      @(negedge pclk);
+    if (may_execute)
+      command_started(CMD_FLIP);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = REG_CMD;
+    apb_pwdata = CMD_FLIP;
+    sampled = pclk_edges($realtime + 5.0, apb_edge0);
+    @(negedge pclk);
+    apb_penable = 1;
+    repeat (2)
+      @(negedge pclk);
+    if (sampled != setup_edge)
+      fail($sformatf("FLIP meant for edge %0d of an APB reset was set up at edge %0d", setup_edge, sampled));
+    apb_psel = 0;
+    apb_penable = 0;
+    #2.0;
+    while (near_edge())
+      #0.07;
+    presetn = 1;
+    expect_read(REG_EPOCH, 0, 32'h0, 0);
+    if (!may_execute)
+      unwritten_flips++;
+    cycles(200);
+    expect_read(REG_EPOCH, 0, 32'h0, 0);
+    if (sb_epoch != epoch_before)
+      settle_after_flip();
+  endtask
+
+  // A FLIP that the core has accepted, as its walk's first clean request shows, while its response has
+  // not reached the master. presetn then cuts the response, but the flip completes and software finds it
+  // by reading EPOCH and STATUS.
+  int accepted_flip_cuts = 0;
+
+  task automatic accepted_flip_trial();
+    logic [31:0] data;
+    bit error;
+    bit done;
+    bit cut = 0;
+    logic [3:0] hold = 0;
+    int epoch_before;
+    random_traffic_on();
+    cycles(200);
+    quiesce();
+    if (walk_open[0] || walk_open[1] || walk_open[2] || walk_open[3])
+      wait_walks();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+
+    // Slices with lines to walk hold their clean requests, so their walks stay busy
+    for (int s = 0; s < 4; s++)
+      for (int index = s * 32768; index < (s + 1) * 32768 && !hold[s]; index++)
+        if (line_state[index] == 1 + sb_parity && !line_ambiguous[index])
+          hold[s] = 1;
+    clean_hold = hold;
+    epoch_before = sb_epoch;
+    fork
+      apb(1, REG_CMD, CMD_FLIP, data, error, done);
+      begin
+        int waited = 0;
+        @(negedge clk);
+        while (!(cr_valid[0] || cr_valid[1] || cr_valid[2] || cr_valid[3]) && waited < 4 * crossing_cycles) begin
+          @(negedge clk);
+          waited++;
+        end
+        #0.1;
+        while (near_edge())
+          #0.07;
+        if (apb_psel && apb_complete_time < apb_setup_time && presetn) begin
+          cut = 1;
+          reset_pulse(0, 1, 40.0);
+        end
+      end
+    join
+    while (!presetn)
+      @(negedge clk);
+    if (cut) begin
+      if (done)
+        fail("access of a FLIP ended although presetn was low at its end");
+      accepted_flip_cuts++;
+      flip_required = 1;
+      expect_read(REG_EPOCH, 0, 32'h0, 0);
+      flip_required = 0;
+      read_register(REG_STATUS, data, error);
+      if (error || (data[7:4] & hold) != hold)
+        fail($sformatf("STATUS %h after an APB reset cut an accepted FLIP: walks of slices %b should be busy", data,
+                       hold));
+    end
+    if (sb_epoch != epoch_before + 1)
+      fail($sformatf("EPOCH %0d after an accepted FLIP from epoch %0d", sb_epoch, epoch_before));
+    clean_hold = 0;
+    wait_walks();
   endtask
 
   task automatic resets(input bit core, input bit apb_side);
@@ -1554,6 +1833,31 @@ module dlt_cluster_tb;
       random_traffic_on();
       cycles(100 + below(200));
       crossing_trial(core, apb_side, edge_delays[i]);
+    end
+
+    if (core) begin
+      $display("FLIPs cut by a core reset: %0d ended before edge 0, %0d with PSLVERR and %0d OKAY at edges 0 to 2, %0d at edge 3, %0d later, %0d cut",
+               flip_end_edges[0], flip_end_edges[1], flip_end_edges[2], flip_end_edges[3], flip_end_edges[4],
+               flip_end_edges[5]);
+      $display("accesses that ended while the core was seen in reset: %0d", core_window_accesses);
+      $display("core resets asserted with a ready or valid output high: %0d", resets_with_outputs_high);
+      if ((core_window_accesses == 0 && !apb_side) || resets_with_outputs_high == 0)
+        fail("no access met a core reset, or no reset met a ready or valid output high");
+    end
+
+    // Commands set up after the slave has seen presetn, and accepted commands whose response is cut
+    if (apb_side && !core) begin
+      for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+        random_traffic_on();
+        cycles(100);
+        flip_in_apb_reset(setup_edge);
+      end
+      for (int trial = 0; trial < 3; trial++)
+        accepted_flip_trial();
+      $display("FLIPs set up after presetn was seen: %0d; accepted FLIPs cut by presetn: %0d", unwritten_flips,
+               accepted_flip_cuts);
+      if (accepted_flip_cuts == 0)
+        fail("no APB reset cut the response of a FLIP that the core had accepted");
     end
 
     // Everything after the last reset is checked once traffic stops
