@@ -55,6 +55,25 @@ from a global route made by hand on the placed database.
      - not run
      - 1,246
 
+   * - r04
+     - ``dlt_tracker``
+     - detailed placement, count-driven scan
+     - 0 (worst +5.7)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3,999
+   * - r04
+     - ``dlt_cluster``
+     - detailed placement, count-driven scan
+     - 0 (worst +15.6)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1,245
+
 Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
-``r03_cluster_place.rst``. The figures of r02 and r03 are from the commit
-that adds r03's last row.
+``r03_cluster_place.rst``, ``r04_count_scan_place.rst``. Each record's
+figures come from the commit that adds it.

@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Placed block, partitions as abstracts](runs/p03_cluster_place.png)
+![Placed block, partitions as abstracts](runs/p04_cluster_place.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
 the ports and registers is in `doc/interface.rst`).
@@ -26,12 +26,12 @@ them is given in `runs/README.rst`.
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Partition cells (synthesis, depth 16) | estimate 25,000 | 23,548 | r01 |
-| Top cells of its own (synthesis) | estimate 11,000 | 7,129 | r01 |
-| Partition utilization | 53% | 52.9% | r02 |
+| Partition cells (synthesis, depth 16) | estimate 25,000 | 23,290 | r04 |
+| Top cells of its own (synthesis) | estimate 11,000 | 7,079 | r04 |
+| Partition utilization | 53% | 52.05% | r04 |
 | Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r03 |
-| Partition setup at SS, placed, ideal clocks | WNS no worse than -45 ps | 0 ps (worst +34 ps) | r02 |
-| Top setup at SS, placed, ideal clocks | WNS no worse than -45 ps | -13.8 ps | r03 |
+| Partition setup at SS, placed, ideal clocks | WNS no worse than -45 ps | 0 ps (worst +5.7 ps) | r04 |
+| Top setup at SS, placed, ideal clocks | WNS no worse than -45 ps | 0 ps (worst +15.6 ps) | r04 |
 | Scan chains | 1,500 flops | open: not stitched (5 chains planned per partition) | - |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 15 ps | open: no clock tree yet | - |
 | Hold at SS and FF, hold buffers | met, under 10% of area | open: no clock tree yet | - |
