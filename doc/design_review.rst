@@ -152,7 +152,9 @@ Second review
        and ``PAGES_IDLE`` in ``STATUS`` show when every accepted event has
        committed and every page has reached the filter, and software stops
        traffic and waits for them before it flips.
-     - ``fliptraffic``
+     - ``fullslots``, ``walkskip``, ``prevpage``: each flip follows a poll
+       of ``STATUS`` for both idle bits, and the walk and the queries must
+       find every event accepted before it
    * - S2
      - An asynchronously asserted reset that gates ``ev_ready``,
        ``cr_valid`` and ``qry_req_ready`` changes them just before a clock
@@ -166,7 +168,9 @@ Second review
        have no defined read result, and a recorded page can miss.
      - serious
      - The bit that is being written is forwarded into the read data as 1.
-     - ``query``
+     - ``query``: pages whose rows collide are queried in their insert's
+       cycle, and the run fails if no read meets a write (12 of 12 trials
+       met one in the last run)
    * - S4
      - A flip that the core accepted before ``presetn`` completes, while the
        plan said a command cut by reset is not executed. Software then
