@@ -19,13 +19,15 @@ the ports and registers is in `doc/interface.rst`).
 The design is **not signed off**. The RTL and testbench are complete at full
 size, and both levels are placed on the designed floorplan. Clock trees,
 scan stitching, routing, GDS and the full `signoff` runs are the next work.
-Figures below come from the runs named in the table; the commit that holds
-them is given in `runs/README.rst`.
+The placement and synthesis figures below come from run r04, made on commit
+6e59f87. The bench and mutant figures come from `make test` in a clean clone
+of commit d7c65ed. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition met; top 25 of 30 (pending) | CI `test-function` |
 | Partition cells (synthesis, depth 16) | estimate 25,000 | 23,290 | r04 |
 | Top cells of its own (synthesis) | estimate 11,000 | 7,079 | r04 |
 | Partition utilization | 53% | 52.05% | r04 |
@@ -58,7 +60,9 @@ lock,design,bench,mutants` at both levels, the flow of both levels through
 placement (it fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed partition and the synthesized top, and the floorplan check
-(`tools/check_floorplan.py`).
+(`tools/check_floorplan.py`). On this machine it takes about 35 minutes, of
+which the mutants take about 12 minutes a level; that is over the 20-minute
+aim.
 
 Other targets: `make synth-<level>`, `floorplan-<level>`, `pdn-<level>`,
 `place-<level>`, `abstract-dlt_tracker`, `views` (the two-port macro's
