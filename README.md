@@ -70,7 +70,25 @@ generated views) and `model` (the Murphi models, outside CI). A stage is
 redone only when the content of its inputs changes. `build/` is a link to a
 cache folder made by hand; a clean checkout builds into a plain folder.
 
-## Open items
+## Closed and open
+
+Closed in this state of the repository:
+
+- the specification, the interface note, the design review table and the
+  Murphi models (`make model`, both pass)
+- the full RTL of both levels and the block testbench, whose twelve runs pass
+  at both levels
+- both levels synthesized and placed on the designed floorplan with setup met
+  at SS (r04), and the floorplan check passing but for the scan chains
+
+Open:
+
+- mutants at the top: 25 of 30 caught against a bar of 26
+- scan chains are swapped in but not stitched
+- clock trees, hold, routing, GDS, hand-off views, the full `signoff` runs,
+  flat timing and supply drop
+- five max-slew misses at the top after placement (r04)
+- coverage, which CI runs from RTL freeze on
 
 The open items of `signoff` and of the project's own checks are listed in
 `signoff/pending` with their reasons.
