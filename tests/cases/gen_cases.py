@@ -34,6 +34,10 @@ COLLISION_TRIALS = 12
 # Rows of a followed scan; the bench answers a clean request from row r below it with an event to row r + 1
 FOLLOW_ROWS = 32
 
+# Sets whose counts are churned before the two scans of the walk case
+COUNT_SETS = (300, 302)
+REDIRTY_SET = 310
+
 # Size of the bench's program memory; the last word must stay zero
 PROGRAM_WORDS = 32768
 
@@ -387,13 +391,66 @@ def walk_skip():
     skip_epoch(lines, program.new_page())
     program.next_epoch()
 
+    # Every line of a set of each bank is dirtied, half of them are dirtied again in the next epoch
+    # before the walk reaches them, and all are dirtied once more two epochs later. The set's
+    # parity-0 count must then be 16; a count that moved the wrong way in between reaches 32 and
+    # hides the set from the scan.
+    redirty_during_walk(program, REDIRTY_SET)
+    count_churn(program, COUNT_SETS[0])
+    program.next_epoch()
+
     # Scans that read rows from the forward path, closing parity 0 and then 1, and the lines that
-    # they cleaned dirtied again two epochs later: those must be first-dirtying events again
-    scanned = [forward_scan(program, 0), forward_scan(program, 16)]
+    # they cleaned dirtied again two epochs later: those must be first-dirtying events again. Each
+    # scan also meets a set whose other parity's lines were churned in the epoch before.
+    scanned = []
+    for n, flip_position in enumerate((0, 16)):
+        lines = [(slice_, bank, COUNT_SETS[n], 1) for slice_ in range(SLICES) for bank in range(BANKS)]
+        if n == 0:
+            lines += [(slice_, bank, REDIRTY_SET, way) for slice_ in range(SLICES) for bank in range(BANKS)
+                      for way in range(16)]
+        dirty_lines(program, lines, program.new_page())
+        program.idle()
+        if n == 0:
+            count_churn(program, COUNT_SETS[1])
+        scanned.append(forward_scan(program, flip_position))
     for lines in scanned:
         dirty_lines(program, lines, program.new_page())
         program.next_epoch()
     return program
+
+
+def redirty_during_walk(program, set_):
+    """Every line of the set in every bank is dirtied last in this epoch, and half of them again during the walk."""
+    # Other lines are logged first and clean requests are held, so the stalled walk has not
+    # reached the set when its lines are dirtied again.
+    lines = lines_of(program, 12, sets=range(320, 384))
+    dirty_lines(program, lines, program.new_page())
+    program.idle()
+    dirty_lines(program, [(slice_, bank, set_, way) for slice_ in range(SLICES) for bank in range(BANKS)
+                          for way in range(16)], program.new_page())
+    program.idle()
+    again = [(slice_, bank, set_, way) for slice_ in range(SLICES) for bank in range(BANKS) for way in range(8)]
+    if not program.model.filter_clear[1 - program.model.parity]:
+        program.clear()
+        program.clear_end()
+    program.hold_clean_requests(0xF)
+    program.flip()
+    dirty_lines(program, again, program.new_page())
+    program.idle()
+    program.walk_end(len(again) // SLICES)
+
+
+def count_churn(program, set_):
+    """One line of the set in every bank is dirtied and cleaned 31 times in the current epoch."""
+    # Only the current parity's count of the set may move. With one line dirty in the next epoch,
+    # a stray count of the other parity would reach 32 and could hide that line from a scan.
+    page = program.new_page()
+    for _ in range(31):
+        for slice_ in range(SLICES):
+            for bank in range(BANKS):
+                program.event(slice_, bank, set_, 0, OP_DIRTY, page)
+                program.event(slice_, bank, set_, 0, OP_CLEAN)
+    program.idle()
 
 
 def forward_scan(program, flip_position):

@@ -20,14 +20,15 @@ The design is **not signed off**. The RTL and testbench are complete at full
 size, and both levels are placed on the designed floorplan. Clock trees,
 scan stitching, routing, GDS and the full `signoff` runs are the next work.
 The placement and synthesis figures below come from run r04, made on commit
-6e59f87. The bench and mutant figures come from `make test` in a clean clone
-of commit d7c65ed. Run records are in `runs/`.
+6e59f87. The bench figures come from `make test` in a clean clone of commit
+d7c65ed, and the mutant scores from `signoff run --only bench,mutants` on the
+commit that added the longer walk-skip case. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | partition met; top 25 of 30 (pending) | CI `test-function` |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | met at both levels | `signoff --only bench,mutants` |
 | Partition cells (synthesis, depth 16) | estimate 25,000 | 23,290 | r04 |
 | Top cells of its own (synthesis) | estimate 11,000 | 7,079 | r04 |
 | Partition utilization | 53% | 52.05% | r04 |
@@ -83,7 +84,6 @@ Closed in this state of the repository:
 
 Open:
 
-- mutants at the top: 25 of 30 caught against a bar of 26
 - scan chains are swapped in but not stitched
 - clock trees, hold, routing, GDS, hand-off views, the full `signoff` runs,
   flat timing and supply drop
