@@ -28,7 +28,7 @@ commit that added the longer walk-skip case. Run records are in `runs/`.
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | met at both levels | `signoff --only bench,mutants` |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | top 26 of 30 and 19 of 20; partition met | `signoff --only bench,mutants` |
 | Partition cells (synthesis, depth 16) | estimate 25,000 | 23,290 | r04 |
 | Top cells of its own (synthesis) | estimate 11,000 | 7,079 | r04 |
 | Partition utilization | 53% | 52.05% | r04 |
