@@ -360,9 +360,12 @@ rules and exits non-zero on any failure or open item:
   routing layer,
 * scan chains of at most 1,500 flops.
 
-The chains are not stitched yet, so the last rule reports ``OPEN ... not
-stitched`` on both levels and the target fails. All other rules passed in the
-run above. The chain rule follows each ``SI`` back through buffers, inverters
+The chains are not stitched yet, so the last rule reports ``not stitched``
+on both levels. An item that misses can stand in ``signoff/pending`` under
+``floorplan_ITEM`` (colon as underscore) with its reason. It is then printed
+as ``PEND`` and does not fail the target, and a listed item that passes
+fails, so that a stale row is removed. The chain item is listed there until
+the chains are stitched. All other rules passed in the run above. The chain rule follows each ``SI`` back through buffers, inverters
 and lockup latches to a flop's ``QN`` or to a ``scan_in`` port. On copies of
 the placed partition stitched by hand, one chain of 6,724 flops failed it and
 five chains of at most 1,345 flops passed.
@@ -375,6 +378,23 @@ named M6 as the top routing layer::
    FAIL  bank1:pins_face_pipeline         count MY pins east, state MY pins east
    OPEN  chains:stitched                  not stitched: 6724 of 6724 scan flops ...
    check_floorplan dlt_tracker: 57 passed, 2 failed, 1 open
+
+Constraint check at placement
+-----------------------------
+
+The place stage runs ``check_setup`` once the constraints are whole again,
+and ``flow/scripts/check_setup_log.py`` fails the stage on an unconstrained
+endpoint, a register without a clock, a combinational loop or an SDC line
+that matched nothing. The place stage itself stops on an unconnected supply
+pin, and ``check_placement`` on an illegal cell or macro. At the top, the
+first stages of the reset synchronizers (bounded by ``set_max_delay`` from
+the raw reset pins) and, until the chains are stitched, the scan outputs of
+the partitions are exempt by ``SETUP_CHECK_EXEMPT`` with that reason.
+
+The check was seen to fail: its first version ran while the place stage had
+lifted the case analysis on ``scan_en``, and it failed the partition on 6,868
+unconstrained ``SE`` pins. A log with one exempt and one plain unconstrained
+endpoint failed on the plain one alone.
 
 Open items
 ----------
