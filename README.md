@@ -28,7 +28,7 @@ commit that added the longer walk-skip case. Run records are in `runs/`.
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control | top 26 of 30 and 19 of 20; partition met | `signoff --only bench,mutants` |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only bench,mutants` |
 | Partition cells (synthesis, depth 16) | estimate 25,000 | 23,290 | r04 |
 | Top cells of its own (synthesis) | estimate 11,000 | 7,079 | r04 |
 | Partition utilization | 53% | 52.05% | r04 |
@@ -61,8 +61,8 @@ lock,design,bench,mutants` at both levels, the flow of both levels through
 placement (it fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed partition and the synthesized top, and the floorplan check
-(`tools/check_floorplan.py`). On this machine it takes about 35 minutes, of
-which the mutants take about 12 minutes a level; that is over the 20-minute
+(`tools/check_floorplan.py`). On this machine it takes about 35 to 45 minutes, of
+which the mutants take 11 to 18 minutes a level; that is over the 20-minute
 aim.
 
 Other targets: `make synth-<level>`, `floorplan-<level>`, `pdn-<level>`,
