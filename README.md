@@ -88,6 +88,10 @@ Open:
 - clock trees, hold, routing, GDS, hand-off views, the full `signoff` runs,
   flat timing and supply drop
 - five max-slew misses at the top after placement (r04)
+- known test gaps: no run fills a page queue to its last entries, so a
+  stuck write enable of page-queue entry 7 survives; the bench does not give
+  an insert latency, and its twelve runs take 33 to 35 s of the 40 s allowed
+  on a loaded machine
 - coverage, which CI runs from RTL freeze on
 
 The open items of `signoff` and of the project's own checks are listed in
