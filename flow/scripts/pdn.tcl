@@ -28,13 +28,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 # TOP STRAPS
 # M8 and M9 over the whole die. The vias from M5 to M8 stack through the
 # H-tree layers. pdngen's own cut pitches on V6 and V8 are too tight for the
-# kit's DRC deck.
+# kit's DRC deck. A full stack under a 1.6 um M8 strap left M6 pads 1.55 um
+# tall, over the deck's 640 nm limit on M6's vertical width (run r07, 641
+# markers): six rows of cuts keep them at 454 nm.
 if {$top_layer eq "M9"} {
   add_pdn_stripe -grid core -layer M8 -width $::env(PDN_TOP_WIDTH) -spacing 0.4 \
     -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET) -extend_to_boundary
   add_pdn_stripe -grid core -layer M9 -width $::env(PDN_TOP_WIDTH) -spacing 0.4 \
     -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET) -extend_to_boundary
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 }
 
@@ -60,7 +62,7 @@ if {[llength $memories] > 0} {
 }
 if {[llength $partitions] > 0} {
   define_pdn_grid -macro -name partitions -cells [lsort -unique $partitions] -voltage_domains CORE -halo $halos
-  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 }
 
 pdngen
