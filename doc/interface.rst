@@ -74,12 +74,14 @@ block reacts only at ``clk`` edges:
   ``pclk``. Let edge 0 be the first rising edge of ``pclk`` at which
   ``rst_n`` is low, and edge ``R`` the first at which it is high again. An
   access ends at the edge at which the master samples ``apb_pready`` high.
-  Every access that ends from edge 3 up to edge ``R+2`` sees the core in
-  reset: ``STATUS`` reads with only ``CORE_RESET`` set, ``ID`` reads
-  normally, and any other access ends with ``PSLVERR`` and executes nothing.
-  An access that was waiting for the core ends at edge 3 at the latest. One
-  that ends at edge 2 or earlier keeps the core's response, and whatever its
-  command did in the core is cleared by the reset.
+  Every access that starts after the reset is seen and ends from edge 3 up to
+  edge ``R+2`` sees the core in reset: ``STATUS`` reads with only
+  ``CORE_RESET`` set, ``ID`` reads normally, and any other access ends with
+  ``PSLVERR`` and executes nothing. An access that was already waiting for
+  the core ends at edge 3 at the latest; if the reset ends it, it ends with
+  ``PSLVERR`` and read data zero, whichever register it addresses, ``STATUS``
+  included. One that ends at edge 2 or earlier keeps the core's response, and
+  whatever its command did in the core is cleared by the reset.
 
 Reset of the APB interface alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
