@@ -294,7 +294,13 @@ spine taps stand beside them at the ends of the arms, so that all six see the
 same wire from the centre at every corner, and their nets run back along the
 channel into the spine, where the tree builder makes the top's own tree below
 them (north half and south half). The trunk, arms and legs are left out of
-the tree builder.
+the tree builder. The spine's own tree is far shorter than a partition's, so
+after the tree is built each spine tap's net gets buffers in series behind
+the tap until the spine registers' mean arrival is within 15 ps of the
+partitions' (the arrival at their clock pins plus ``PARTITION_CLOCK_LATENCY``,
+248 ps at SS, the mean from the clock pin to the registers of the routed
+partition of run r06). Without them the spine was clocked about 160 ps before
+the partitions (run r07).
 
 Inside a partition and below the spine taps the tree builder puts the clock
 gates on a tree of their own and delays the ungated registers to match, by
@@ -303,6 +309,16 @@ delay buffers that does not widen the spread of the arrivals. Every SRAM gets
 a clock buffer of its own beside its clock pin, fed from the net that feeds
 the leaf buffer of its nearest flop, because the SRAM's clock pin alone slowed
 that leaf and gave itself a slow edge.
+
+The builder starts each gated branch at its clock gate, so the gate's delay
+and the wire from the gate to its branch come on top of the leaf's arrival.
+Before the tree, every clock gate therefore takes a cell of four times the
+RTL's drive (``CLOCK_GATE_CELL``) and moves to the centre of the registers
+that it clocks. In run r06 the placer had left the ingress entries' gates at
+the slice edge, up to 16 um from their registers, and they were clocked up to
+128 ps after the mean arrival. The gated branches still arrive later after
+routing than the placement estimates say (run r08), and what that leaves in
+hold is repaired on the routed database (the ECO stage, ``eco.tcl``).
 
 =============================================================  ===========
 Segment (SS)                                                   Budget (ps)

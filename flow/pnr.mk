@@ -95,9 +95,10 @@ STITCH_TARGETS := $(addprefix stitch-,$(PNR_LEVELS))
 CTS_TARGETS := $(addprefix cts-,$(PNR_LEVELS))
 GRT_TARGETS := $(addprefix grt-,$(PNR_LEVELS))
 ROUTE_TARGETS := $(addprefix route-,$(PNR_LEVELS))
+ECO_TARGETS := $(addprefix eco-,$(PNR_LEVELS))
 FINAL_TARGETS := $(addprefix final-,$(PNR_LEVELS))
 GDS_TARGETS := $(addprefix gds-,$(PNR_LEVELS))
-.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
+.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
 
 $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,PLACEMENT CLOCK_TREE ROUTING) \
@@ -129,9 +130,17 @@ $(ROUTE_TARGETS): route-%: grt-%
 	  -i flow/scripts/route.tcl -o $(PNR_BUILD)/$*/5_2_route.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_2_route.log flow/scripts/route.tcl
 
+# ECO
+# Slew, setup and hold repair on the routed database with extracted
+# parasitics, and the touched nets routed again.
+$(ECO_TARGETS): eco-%: route-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_3_eco.stamp $(call corner_inputs,$*) $(call sections,$*,CLOCK_TREE ROUTING ECO) -i $(PNR_BUILD)/$*/5_2_route.odb \
+	  -i flow/scripts/eco.tcl -o $(PNR_BUILD)/$*/5_3_eco.odb \
+	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_3_eco.log flow/scripts/eco.tcl
+
 # FILL, NETLISTS AND PARASITICS
-$(FINAL_TARGETS): final-%: route-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_2_route.odb \
+$(FINAL_TARGETS): final-%: eco-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_3_eco.odb \
 	  -i flow/scripts/final.tcl -o $(PNR_BUILD)/$*/6_final.odb -o $(PNR_BUILD)/$*/6_final.def \
 	  -o $(PNR_BUILD)/$*/6_final.v -o $(PNR_BUILD)/$*/6_final.spef \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/6_final.log flow/scripts/final.tcl

@@ -53,11 +53,26 @@ HTREE_CLOCK = clk
 HTREE_ROOT_CELL = BUFx16f_ASAP7_75t_L
 HTREE_TAP_CELL = BUFx12f_ASAP7_75t_L
 HTREE_OTHER_CLOCKS = pclk
+# Mean arrival from a partition's clock pin to its registers at SS, from the
+# routed partition of run r06 (248.2 ps). The spine taps get delay buffers
+# until the spine's registers are clocked within the tolerance of the
+# partitions' (cts_tree.tcl).
+PARTITION_CLOCK_LATENCY = 248
+SPINE_LATENCY_TOLERANCE = 15
+SPINE_DELAY_CELL = BUFx4_ASAP7_75t_L
+SPINE_DELAY_MAX_PAIRS = 12
 # Margins for what routing and the other level take. Flat timing reads hold
 # inside a partition a few ps worse than the partition alone.
 SETUP_MARGIN = 10
 HOLD_MARGIN = 8
 HOLD_MAX_BUFFER_PERCENT = 30
+# Every clock gate takes this cell before the tree and moves to the centre of
+# its registers (cts_tree.tcl).
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# Slew repair keeps this many percent below the limit, for the wire that
+# routing adds to the estimate: run r06 routed 27 pins up to 50 ps over the
+# 320 ps limit.
+SLEW_MARGIN = 20
 
 # ROUTING
 MIN_ROUTING_LAYER = M2
@@ -68,6 +83,14 @@ MAX_ROUTING_LAYER = M7
 ROUTING_ADJUSTMENT = 0.15
 ROUTING_ITERATIONS = 20
 DETAILED_ROUTE_ITERATIONS = 64
+
+# ECO
+# Repair on the routed database with extracted parasitics (eco.tcl): setup
+# with the scan enable low, then hold with it free. The hold margin leaves
+# room for the few ps that the top's flat timing reads worse.
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 4
+ECO_MAX_BUFFER_PERCENT = 10
 
 # CONSTRAINT CHECK
 # The first stages of the reset synchronizers are bounded by set_max_delay

@@ -56,6 +56,13 @@ PORT_REGISTER_REACH = 20
 SETUP_MARGIN = 10
 HOLD_MARGIN = 8
 HOLD_MAX_BUFFER_PERCENT = 30
+# Every clock gate takes this cell before the tree and moves to the centre of
+# its registers (cts_tree.tcl).
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# Slew repair keeps this many percent below the limit, for the wire that
+# routing adds to the estimate: run r06 routed 27 pins up to 50 ps over the
+# 320 ps limit.
+SLEW_MARGIN = 20
 
 # ROUTING
 MIN_ROUTING_LAYER = M2
@@ -66,3 +73,11 @@ MAX_ROUTING_LAYER = M5
 ROUTING_ADJUSTMENT = 0.15
 ROUTING_ITERATIONS = 20
 DETAILED_ROUTE_ITERATIONS = 64
+
+# ECO
+# Repair on the routed database with extracted parasitics (eco.tcl): setup
+# with the scan enable low, then hold with it free. The hold margin leaves
+# room for the few ps that the top's flat timing reads worse.
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 4
+ECO_MAX_BUFFER_PERCENT = 10

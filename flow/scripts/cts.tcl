@@ -20,13 +20,18 @@ set_propagated_clock [all_clocks]
 # The chain outputs' AND gates were dropped at their ports by the stitching.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # TIMING REPAIR
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+# The repair stops with RSZ-0060 at the buffer limit; what it inserted up to
+# then stays, and the reports give what is left.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 21 "cts: hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

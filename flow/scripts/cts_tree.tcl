@@ -59,6 +59,58 @@ foreach inst [$block getInsts] {
 }
 utl::report "[llength $::memory_pins] memory clock pins taken off the tree"
 
+# CLOCK GATES
+# The builder starts each gated branch at its gate and balances it only within
+# itself, so the gate's own delay and the wire from the gate to its branch
+# come on top of the leaf's arrival. In run r06 the placer had left the
+# ingress entries' gates at the port edge, up to 16 um from their registers,
+# and a gate of the RTL's size took 110 ps to drive that wire: those entries
+# were clocked up to 128 ps after the mean. Each gate therefore gets the
+# configured size and moves to the centre of the registers that it clocks,
+# where the builder puts the root of its branch; the legalisation after the
+# tree settles it on a site.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 11 "no clock gate cell $::env(CLOCK_GATE_CELL)"
+}
+set gates 0
+set gate_moves {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set net [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} {
+    utl::error FLW 12 "clock gate [$inst getName] clocks nothing"
+  }
+  lassign [$inst getLocation] x0 y0
+  set x [expr {$sum_x / $loads - [$gate_master getWidth] / 2}]
+  set y [expr {$sum_y / $loads - [$gate_master getHeight] / 2}]
+  lappend gate_moves [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+  $inst setLocation $x $y
+  incr gates
+}
+if {$gates > 0} {
+  utl::report [format "%d clock gates set to %s and moved to their registers' centre, by up to %.1f um" \
+    $gates $::env(CLOCK_GATE_CELL) [tcl::mathfunc::max {*}$gate_moves]]
+}
+
 # CLOCK TREE
 # At the top the H-tree comes first, and the builder works below its taps.
 set cts_options {}
@@ -108,8 +160,93 @@ foreach pair $::memory_pins {
   incr index
 }
 
+proc leaf_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# SPINE LATENCY
+# The partitions' registers are clocked through the H-tree leg and then the
+# partition's own tree, the spine's through a spine tap and the top's tree,
+# which is far shorter: in run r07 the spine was clocked about 160 ps before
+# the partitions, and the top took hold buffers for 23% of its cell area.
+# Each spine tap's net therefore gets buffers in series behind the tap, one
+# pair at a time, until the spine registers' mean arrival comes within
+# SPINE_LATENCY_TOLERANCE of the partitions' (the arrival at their clock pins
+# plus PARTITION_CLOCK_LATENCY, the mean from a partition's clock pin to its
+# registers).
+proc spine_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of $pin]
+    if {[string match SDF* [get_property $cell ref_name]] && [get_full_name [get_property $pin clocks]] eq $::env(HTREE_CLOCK)} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+}
+
+if {[info exists ::env(HTREE_CLOCK)] && [info exists ::env(PARTITION_CLOCK_LATENCY)]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+      set pin [get_pins [$inst getName]/$::env(HTREE_CLOCK)]
+      lappend targets [expr {[get_property $pin arrival_max_rise] + $::env(PARTITION_CLOCK_LATENCY)}]
+    }
+  }
+  set target [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$targets]] / [llength $targets]}]
+  set delay_master [[ord::get_db] findMaster $::env(SPINE_DELAY_CELL)]
+  set spine_nets [lrange $::cts_nets 0 1]
+  set before [spine_mean]
+  set mean $before
+  set pairs 0
+  while {$mean < $target - $::env(SPINE_LATENCY_TOLERANCE) && $pairs < $::env(SPINE_DELAY_MAX_PAIRS)} {
+    foreach net $spine_nets {
+      set tap [leaf_driver_of $net]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      set name "spine_delay_${pairs}_[lsearch $spine_nets $net]"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      lassign [$tap getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr pairs
+    estimate_parasitics -placement
+    set mean [spine_mean]
+  }
+  utl::report [format "spine latency: %d buffers behind each spine tap, spine registers' mean arrival %.1f ps (%.1f before), partitions' %.1f ps" \
+    $pairs $mean $before $target]
+}
+
 # PLACEMENT OF THE TREE
-# The H-tree's buffers stay where they are from here on.
+# The H-tree's buffers, fixed during the tree builder, are legalised with the
+# rest (the centre buffer stood on a tap cell), and stay where they are from
+# here on.
+if {[info exists ::env(HTREE_CLOCK)]} {
+  foreach inst $::htree_buffers {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 if {[info exists ::env(HTREE_CLOCK)]} {
   foreach inst $::htree_buffers {

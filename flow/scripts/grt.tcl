@@ -30,21 +30,27 @@ global_route -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt -verbo
 
 # TIMING REPAIR
 # Repair on global-route parasitics, with the touched nets routed again.
-# Setup repair holds the scan enable low, as in the tree stage.
+# Setup repair holds the scan enables of the flops and clock gates low rather
+# than the port, so that the paths from the chains' last flops through their
+# AND gates to the scan outputs meet the functional port budget too. In
+# functional mode the port holds those outputs low, but a timing view keeps
+# their arcs, and the top's run r07 timed them 86.5 ps over its budget.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 report_worst_slack -max
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set scan_enable_pins [get_pins -hierarchical */SE]
+set_case_analysis 0 $scan_enable_pins
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+unset_case_analysis $scan_enable_pins
 # Hold is not repaired here: with incremental routing the repair routes
 # again after every buffer, and at 1,505 endpoints it had not ended after 40
-# minutes. Hold is repaired after the tree only, and what routing leaves is
-# open.
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+# minutes; global-route parasitics cannot be frozen either, since write_spef
+# writes only extracted ones. What routing leaves is repaired in the ECO
+# stage on extracted parasitics.
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_incremental.rpt \
   -allow_congestion

@@ -109,7 +109,14 @@ set index 0
 foreach pin $partition_pins {
   set leg [htree_net htree_leg_$index]
   set x [[$pin getBBox] xCenter]
-  set tap [htree_buffer htree_tap_$index $::env(HTREE_TAP_CELL) $x $centre_y $arms $leg]
+  # A north and a south partition share a clock pin x: their taps stand one
+  # row above and one row below the arms' axis.
+  if {[[$pin getBBox] yCenter] > $centre_y} {
+    set y [expr {$centre_y + $row_height}]
+  } else {
+    set y [expr {$centre_y - $row_height}]
+  }
+  set tap [htree_buffer htree_tap_$index $::env(HTREE_TAP_CELL) $x $y $arms $leg]
   $pin connect $leg
   lappend taps $tap
   incr index
@@ -120,7 +127,8 @@ foreach pin $partition_pins {
 # same cell, so that all six see the same wire from the centre at every
 # corner. Their nets run back along the channel into the spine.
 set spine_nets {}
-foreach side {north south} x [list $west_x $east_x] {
+set beside [expr {[[htree_master $::env(HTREE_TAP_CELL)] getWidth] + 4 * $site_width}]
+foreach side {north south} x [list [expr {$west_x + $beside}] [expr {$east_x - $beside}]] {
   set net [htree_net htree_spine_$side]
   set tap [htree_buffer htree_tap_$index $::env(HTREE_TAP_CELL) $x $centre_y $arms $net]
   lappend taps $tap
@@ -154,6 +162,12 @@ foreach name $::env(HTREE_OTHER_CLOCKS) {
   lappend ::cts_nets [[$block findBTerm $name] getNet]
 }
 set ::htree_buffers [concat [list $root $centre] $taps]
+# The H-tree's buffers are fixed from here on. Left movable, the spine taps
+# were found up to 93 um from the arms' ends after the tree builder (run r08,
+# first top tree), which spread the tap arrivals.
+foreach inst $::htree_buffers {
+  $inst setPlacementStatus FIRM
+}
 
 proc htree_report {file} {
   set stream [open $file w]

@@ -141,6 +141,18 @@ and_master = master(os.environ.get("SCAN_OUT_GATE", "AND2x2_ASAP7_75t_L"))
 buffer_master = master(os.environ.get("SCAN_OUT_BUFFER", "BUFx2_ASAP7_75t_L"))
 report = {"chains": []}
 
+
+def place_at_pin(inst, port):
+    # The cell goes to the core point nearest the port's pin; the
+    # legalisation after the stitching gives it a site.
+    pins = port.getBBox()
+    core = block.getCoreArea()
+    x = min(max(pins.xCenter(), core.xMin()), core.xMax() - inst.getMaster().getWidth())
+    y = min(max(pins.yCenter(), core.yMin()), core.yMax() - inst.getMaster().getHeight())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+
+
 for clock, ports in plan:
     members = leaf_order(flops[clock])
     count = len(ports)
@@ -161,10 +173,16 @@ for clock, ports in plan:
         scan_in = block.findBTerm(f"scan_in[{port}]")
         if scan_in is None:
             fail(f"no port scan_in[{port}]")
-        previous = scan_in.getNet()
-        if previous is None:
-            previous = odb.dbNet_create(block, f"scan_in_{port}")
-            scan_in.connect(previous)
+        port_net = scan_in.getNet()
+        if port_net is None:
+            port_net = odb.dbNet_create(block, f"scan_in_{port}")
+            scan_in.connect(port_net)
+        # A port buffer at the pin, as at every other port, drives the chain.
+        in_buffer = odb.dbInst_create(block, buffer_master, f"scan_in_{port}_buffer")
+        previous = odb.dbNet_create(block, f"scan_in_{port}_buffered")
+        in_buffer.findITerm("A").connect(port_net)
+        in_buffer.findITerm("Y").connect(previous)
+        place_at_pin(in_buffer, scan_in)
 
         # STITCH
         for flop in chain:
@@ -198,13 +216,8 @@ for clock, ports in plan:
         buffer = odb.dbInst_create(block, buffer_master, f"scan_out_{port}_buffer")
         buffer.findITerm("A").connect(gated_net)
         buffer.findITerm("Y").connect(out_net)
-        pins = scan_out.getBBox()
-        core = block.getCoreArea()
         for inst in (gate, buffer):
-            x = min(max(pins.xCenter(), core.xMin()), core.xMax() - inst.getMaster().getWidth())
-            y = min(max(pins.yCenter(), core.yMin()), core.yMax() - inst.getMaster().getHeight())
-            inst.setLocation(x, y)
-            inst.setPlacementStatus("PLACED")
+            place_at_pin(inst, scan_out)
 
         report["chains"].append({"port": port, "clock": clock, "length": len(chain),
                                  "first": chain[0].getName(), "last": chain[-1].getName(),

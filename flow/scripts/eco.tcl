@@ -1,0 +1,155 @@
+source $::env(SCRIPTS_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# PARASITICS
+# The kit's one set of extraction rules serves both corners. The extracted
+# parasitics are read into each corner, as the final stage and sign-off do.
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(BUILD_DIR)/5_3_eco_extracted.spef
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_report {label} {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  set setup [worst_slack -max]
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set hold [worst_slack -min]
+  set violators [sta::max_slew_violation_count]
+  utl::report [format "eco %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations" \
+    $label $setup $hold $violators]
+}
+
+# The global router starts in incremental mode before any change, so that it
+# follows the repair's changes and routes only the touched nets at the end.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental -allow_congestion
+extract
+slack_report "before"
+
+# SNAPSHOT
+# Each cell's master and place, and each net's pins, so that the nets that
+# the repair touches can be found afterwards.
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+array set cells {}
+foreach inst [$block getInsts] {
+  set cells([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+# REPAIR
+# The repair runs on the extracted parasitics of the routed nets. Slew is
+# repaired against the limit itself: the margin of the earlier stages allows
+# for wire that routing has now drawn. For setup the scan enables of the
+# flops and clock gates are held low rather than the port, so that the paths
+# from the chains' last flops through their AND gates to the scan outputs are
+# timed against the functional port budget too: in functional mode the port
+# holds those outputs low, but a timing view keeps their arcs, and the top's
+# run r07 timed them 86.5 ps over its budget. Hold leaves the scan enable
+# free, so that the shift paths are repaired too.
+repair_design
+set scan_enable_pins [get_pins -hierarchical */SE]
+set_case_analysis 0 $scan_enable_pins
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+unset_case_analysis $scan_enable_pins
+# The repair stops with RSZ-0060 when it reaches the buffer limit; what it
+# inserted up to then stays, and the report below gives what is left.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 20 "eco: hold repair stopped: $message"
+}
+
+# LEGALISATION
+# Only new and changed cells move: the others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+# A net whose pins changed, or which reaches a cell that was added, resized or
+# moved, gets a new global route.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cells($name)] && $cells($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set added [expr {[llength [$block getInsts]] - [array size cells]}]
+utl::report "eco: [dict size $touched] nets to route again, $added cells more than before"
+
+# ROUTING
+# The touched nets get new global routes. The detailed router then routes
+# every net again from the guides: on a trial ECO of run r06's partition
+# with only the touched nets' wires removed, the router's first pass took as
+# long as a full route and stood at 447,834 markers half-way, while a route
+# from guides is the one that the route stage has shown to converge. With no
+# touched net the routed database stays as it is.
+global_route -end_incremental -allow_congestion
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
+write_db $::env(BUILD_DIR)/5_3_eco.odb
+
+# REPORT
+extract
+slack_report "after"

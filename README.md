@@ -101,7 +101,10 @@ project's own checks: `check-floorplan`, `test-four-state`,
 fails at the end if any failed.
 
 Stage targets: `synth-`, `floorplan-`, `pdn-`, `place-`, `tree-`, `stitch-`,
-`cts-`, `grt-`, `route-`, `final-`, `gds-` and `abstract-LEVEL`. A stage is
+`cts-`, `grt-`, `route-`, `eco-`, `final-`, `gds-` and `abstract-LEVEL`. The
+ECO stage (`flow/scripts/eco.tcl`) repairs slew, setup and hold on the routed
+database with extracted parasitics and, if it changed anything, routes all
+nets again from their guides. A stage is
 redone only when the content of its inputs, the settings sections that it
 reads or its command change. The thread count is part of the command, so it
 is left at its default of 8. `BLOCK_VIEWS=ready` runs the top on the
