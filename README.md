@@ -9,24 +9,24 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top, partitions as abstracts](runs/p06_cluster_final.png)
+![Routed top, partitions as abstracts (run r08)](runs/p08_cluster_final.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
 the ports and registers is in `doc/interface.rst`).
 
 ## Status
 
-The design is **not signed off**. The first full pass through the clock
-trees, routing and sign-off is done. Both levels are routed, filled and
-extracted (run r06): the
-partition with 2 router violations left, the top with none, on the
-partition's views from its clock tree stage. Both levels have a GDS and the
-partition's routed views. `signoff` ran in full on the partition (run r07):
-SIGNOFF FAIL, 23 checks passed, and routing, slack, clocks, electrical and
-record failed. On the top (run r07): SIGNOFF FAIL, 21 checks passed, and
-structure, crossings, DRC, slack, constrained, levels and record failed,
-clocks and electrical open. No level is signed off and the RTL is not
-frozen. Both final netlists pass the scan shift simulation.
+The design is **not signed off**. Run r08 (flow of commit 946209f) is in
+progress: both levels went through the flow again with the clock gates
+resized and moved to their registers, delay buffers behind the spine taps,
+the H-tree fixed during the tree builder, scan input buffers and a new ECO
+stage after routing (`runs/r08_clock_gates_spine_eco.rst`). The top, run on
+the partition's clock-tree views, is routed with no router violation and met
+the flow's own setup (+40.8 ps) and hold (+2.5 ps) after its ECO; its
+tree-stage hold repair fell from 4,305 to 443 buffers. The partition's ECO
+(586 hold buffers for -66.2 ps before it) was still routing when this was
+written. The table below still gives the figures of runs r06 and r07, the
+last full sign-off, except where it names r08.
 
 The figures below come from the runs named in the table. In run r06 the
 top and the partition's stages up to the clock tree ran on the flow of
@@ -55,7 +55,7 @@ Run records are in `runs/`.
 | Partition setup and hold, flow's own report after extraction | met | open: setup -15.6 ps at SS (TNS -28.5 ps), hold -91.8 ps at FF | r06 |
 | Partition routing | no violation | open: 2 router violations, 208,549 um of wire | r06 |
 | Partition, full `signoff` | SIGNOFF PASS | open: FAIL; bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, power, IR, DRC and LVS pass | r07 |
-| Top setup and hold, flow's own report after extraction | met | setup +12.6 ps at SS, hold -2.8 ps at FF, on the partition's clock-tree views | r06 |
+| Top setup and hold, flow's own report after extraction | met | setup +40.8 ps at SS, hold +2.5 ps at FF, on the partition's clock-tree views | r08 |
 | Top, full `signoff` | SIGNOFF PASS | open: FAIL; bench, coverage, mutants, gatesim, equiv, rtl, routing, placement, grid, macros, power, IR and LVS pass; DRC has 641 M6 width markers at the power grid's M5 to M8 via stacks | r07 |
 | Insertion delay | 595 ps | 550.7 ps at SS, 358.4 ps at FF, flat over both levels | r07, `check-clock` |
 | Skew over every flop and SRAM clock pin | 100 ps | open: 317.0 ps at SS, 209.3 ps at FF | r07, `check-clock` |
@@ -152,10 +152,9 @@ Open:
   script after run r06, and the partition view now keeps the scan arcs; both
   take effect at the next run
 - known test gaps: no run fills a page queue to its last entries, so a stuck
-  write enable of page-queue entry 7 survives; a STATUS read whose setup
-  falls on `pclk` edge 0 or 1 of a core reset ends at edge 3 with an error
-  and data 0, where the interface note says that it reads `CORE_RESET`
-  (no run places a read there); the bench takes 28 to 36 s of the 40 s
+  write enable of page-queue entry 7 survives; a STATUS read whose setup falls on `pclk` edge 0 or 1 of a core reset ends
+  at edge 3 with an error and data 0, as the interface note now says, but no
+  bench run places a read there; the bench takes 28 to 36 s of the 40 s
   allowed on a loaded machine
 - RTL freeze, which waits for these runs
 
