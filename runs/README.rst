@@ -112,11 +112,30 @@ from a global route made by hand on the placed database.
      - partition 2 router markers; top 641 M6 width markers
      - 4,470.8 / 1,731.5 (``signoff``)
 
+   * - r08
+     - ``dlt_tracker``
+     - routed, ECO, filled, extracted; full ``signoff``
+     - +6.3 (``signoff``)
+     - 0
+     - -18.4 (FF, ``signoff``)
+     - 0
+     - 2 router markers after the ECO's routing
+     - 4,498.9 (``signoff``)
+   * - r08
+     - ``dlt_cluster``
+     - routed, ECO, filled, extracted (partition views from its tree stage)
+     - +40.8
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (router)
+     - see the record
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
 Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r03_cluster_place.rst``, ``r04_count_scan_place.rst``,
 ``r05_partition_congestion.rst``, ``r06_first_routing.rst``,
-``r07_first_signoff.rst``. Each record's
+``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``. Each record's
 figures come from the commit that adds it.

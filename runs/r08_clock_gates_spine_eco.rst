@@ -106,6 +106,60 @@ route and after the ECO; the ECO found setup +36.3 ps, hold -2.7 ps and no
 slew violation, added 8 cells on 16 nets and routed all nets again, and left
 setup +40.8 ps and hold +2.5 ps.
 
-Partition after routing: setup -5.4 ps, hold -66.2 ps on 1,038 endpoints
-and 18 slew violations before the ECO, which inserted 586 hold buffers
-(1,129 nets to route again).
+Partition after routing (``r08/partition_flow.txt``): the route ended with no
+router violation; the ECO found setup -5.4 ps, hold -66.2 ps on 1,038
+endpoints (the ingress entries again) and 18 slew violations, inserted 586
+hold buffers (1,129 nets), and routed all nets again in 97 minutes, which
+left 2 router violations. After it: setup +4.2 ps, hold -17.3 ps at FF on
+``rst_n`` into the reset synchronizer's first stage, whose leaf net takes
+68.6 ps at FF, and 14 slew violations. The ECO's own hold repair works on
+the extraction before the new routing, and the routing again of every net
+changes the wires that it judged.
+
+.. image:: p08_tracker_final.png
+
+Sign-off and own checks
+-----------------------
+
+``signoff run`` in full on the partition (``r08/signoff_dlt_tracker.txt``)::
+
+   SIGNOFF FAIL dlt_tracker (not signed off): 23 passed; failed: slack,
+     electrical; open: routing, clocks, record
+
+Setup is met (+6.3 ps). Hold misses by 18.4 ps at FF on 7 endpoints (the
+spine inputs ``rst_n`` and ``ep_flip``), 14 pins exceed the 320 ps slew
+limit by up to 25 ps, 2 router markers stand beside bank 0's count memory,
+and bank 0's ingress entries still miss port skew (112.3 ps against
+45.5 ps) and clock slew (154.4 ps at TT against 60 ps). The rows of the scan
+port buffers and of setup passed and were removed from ``signoff/pending``.
+
+The project's own checks ran on the final databases of both levels, the top
+routed on the partition's clock-tree views and timed with its final
+SPEF and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-clock`` (``r08/clock.md``)
+     - insertion 493.6 ps at SS (met), tap spread 7.3 ps (met, 17.7 ps in
+       r07), skew 181.5 ps at SS (miss, 317.0 ps in r07)
+   * - ``check-flat-timing`` (``r08/flat_timing.md``)
+     - setup -26.1 ps at SS on block inputs into the partitions, hold
+       -7.7 ps at FF (-118.4 and -89.6 ps in r07); spine to partition and
+       partition to spine met at both corners
+   * - ``check-area`` (``r08/area.txt``)
+     - hold buffers: partition 4.21%, block 4.26%, the top within 10% (23.2%
+       in r07); SLVT 0%
+   * - ``check-ir`` (``r08/ir.txt``)
+     - partition 2.18% and 2.30%, top 2.47% and 5.14% (VDD, VSS) with
+       assumed bumps; the top's VDD is over 2.25% since the via stacks take
+       six rows of cuts
+   * - ``check-chains``, ``scan-sim-LEVEL``, ``check-utilization``,
+       ``test-four-state``, ``check-floorplan``
+     - pass, with utilization 44.4% and the unstitched placed top pending
+       as before
+
+Not run: ``make handoff``, since its targets would rebuild the top on the
+partition's final views.

@@ -16,17 +16,20 @@ the ports and registers is in `doc/interface.rst`).
 
 ## Status
 
-The design is **not signed off**. Run r08 (flow of commit 946209f) is in
-progress: both levels went through the flow again with the clock gates
-resized and moved to their registers, delay buffers behind the spine taps,
-the H-tree fixed during the tree builder, scan input buffers and a new ECO
-stage after routing (`runs/r08_clock_gates_spine_eco.rst`). The top, run on
+The design is **not signed off**. Run r08 (flow of commit 946209f) took both
+levels through the flow again with the clock gates resized and moved to
+their registers, delay buffers behind the spine taps, the H-tree fixed
+during the tree builder, scan input buffers and a new ECO stage after
+routing (`runs/r08_clock_gates_spine_eco.rst`). The partition is routed,
+repaired, filled and extracted; its full `signoff` run says FAIL with 23
+checks passed, setup met, and hold (-18.4 ps on 7 endpoints), slew (14
+pins), 2 router markers and bank 0's ingress clocks left. The top, run on
 the partition's clock-tree views, is routed with no router violation and met
-the flow's own setup (+40.8 ps) and hold (+2.5 ps) after its ECO; its
-tree-stage hold repair fell from 4,305 to 443 buffers. The partition's ECO
-(586 hold buffers for -66.2 ps before it) was still routing when this was
-written. The table below still gives the figures of runs r06 and r07, the
-last full sign-off, except where it names r08.
+the flow's own setup (+40.8 ps) and hold (+2.5 ps) after its ECO; its full
+`signoff` run on the partition's final views was still running when this was
+written, so its row still gives run r07. The project's own checks ran on
+both final databases of r08: tap spread, insertion, hold buffers, chains,
+scan shift and the four-state run pass; skew, flat timing and IR miss.
 
 The figures below come from the runs named in the table. In run r06 the
 top and the partition's stages up to the clock tree ran on the flow of
@@ -48,23 +51,23 @@ Run records are in `runs/`.
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants` |
 | Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | `make test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 23,290 | r04 |
-| Partition utilization | 53% | open: 43.7% at placement, 44.3% on the final partition, the outline made taller for routing | r05, r07 `check-utilization` |
+| Partition utilization | 53% | open: 43.7% at placement, 44.4% on the final partition, the outline made taller for routing | r05, r08 `check-utilization` |
 | Outline | about 1.6:1 | open: 350.352 x 237.6 um, 1.47:1, with the taller partitions | r05 |
-| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r07, `check-utilization` |
-| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 734, 733 (clk) and 48 (pclk) | r07, `check-chains` |
-| Partition setup and hold, flow's own report after extraction | met | open: setup -15.6 ps at SS (TNS -28.5 ps), hold -91.8 ps at FF | r06 |
-| Partition routing | no violation | open: 2 router violations, 208,549 um of wire | r06 |
-| Partition, full `signoff` | SIGNOFF PASS | open: FAIL; bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, power, IR, DRC and LVS pass | r07 |
+| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r08, `check-utilization` |
+| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 734, 733 (clk) and 48 (pclk) | r08, `check-chains` |
+| Partition setup and hold, flow's own report after extraction | met | open: setup +4.2 ps at SS, hold -17.3 ps at FF after the ECO stage (-66.2 ps before it) | r08 |
+| Partition routing | no violation | open: 2 router violations after the ECO stage's routing (none after the route stage), 208,750 um of wire | r08 |
+| Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 23 passed; slack (hold -18.4 ps at FF on 7 endpoints) and electrical (14 slew pins) fail, routing (2 markers), clocks (port skew 112.3 ps, clock slew 154.4 ps at bank 0's ingress) and record open | r08 |
 | Top setup and hold, flow's own report after extraction | met | setup +40.8 ps at SS, hold +2.5 ps at FF, on the partition's clock-tree views | r08 |
 | Top, full `signoff` | SIGNOFF PASS | open: FAIL; bench, coverage, mutants, gatesim, equiv, rtl, routing, placement, grid, macros, power, IR and LVS pass; DRC has 641 M6 width markers at the power grid's M5 to M8 via stacks | r07 |
-| Insertion delay | 595 ps | 550.7 ps at SS, 358.4 ps at FF, flat over both levels | r07, `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | open: 317.0 ps at SS, 209.3 ps at FF | r07, `check-clock` |
-| H-tree tap spread | 15 ps | open: 17.7 ps at SS, 16.2 ps at FF | r07, `check-clock` |
-| Hold buffers | under 10% of cell area | partition 3.82%, block 5.53%; open at the top: 23.2% | r07, `check-area` |
-| SLVT share | 25% of cells | 0% of 119,026 cells (LVT and RVT only) | r07, `check-area` |
-| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.07% and 2.20%, top 1.81% and 5.79% (VDD, VSS) with assumed 50 um bumps; `signoff`'s own IR check passes at both levels | r07, `check-ir` |
-| Flat timing over both levels | met | open: setup -118.4 ps at SS, hold -89.6 ps at SS and -65.3 ps at FF; spine to partition hold -7.3 ps at FF, partition to spine met | r07, `check-flat-timing` |
-| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains (34,940 bits) with the partitions' netlists | r07, `scan-sim-LEVEL` |
+| Insertion delay | 595 ps | 493.6 ps at SS, 345.7 ps at FF, flat over both levels | r08, `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | open: 181.5 ps at SS, 137.5 ps at FF, latest at bank 0's ingress entries | r08, `check-clock` |
+| H-tree tap spread | 15 ps | 7.3 ps at SS, 4.5 ps at FF | r08, `check-clock` |
+| Hold buffers | under 10% of cell area | partition 4.21%, block 4.26%, top within 10% | r08, `check-area` |
+| SLVT share | 25% of cells | 0% of 115,659 cells (LVT and RVT only) | r08, `check-area` |
+| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.18% and 2.30%, top 2.47% and 5.14% (VDD, VSS) with assumed 50 um bumps; `signoff`'s own IR check passes at both levels | r08, `check-ir` |
+| Flat timing over both levels | met | open: setup -26.1 ps at SS on the block inputs into the partitions, hold -7.7 ps at FF; spine to partition and partition to spine met | r08, `check-flat-timing` |
+| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains (34,940 bits) with the partitions' netlists | r08, `scan-sim-LEVEL` |
 
 ## Tools
 
