@@ -161,5 +161,20 @@ SPEF and netlist:
      - pass, with utilization 44.4% and the unstitched placed top pending
        as before
 
+``signoff run`` in full on the top, on its GDS merged with the partition's
+routed GDS and the partition's routed views (``r08/signoff_dlt_cluster.txt``)::
+
+   SIGNOFF FAIL dlt_cluster (not signed off): 24 passed; failed: drc, slack,
+     clocks, electrical; open: levels, record
+
+DRC, slack, electrical and port skew failed only on pending rows that nothing
+failed under any more: the M6 width markers are gone with the six-row via
+stacks, the scan outputs meet their functional budget, the slice input hold
+and the port skew pass, and the scan output buffers are in. They were
+removed from ``signoff/pending``. Left: the clock slew at ``lookup_page[0]``
+(118.1 ps at TT against 60 ps), levels (the two runs went side by side, so
+the top's read no finished partition run on this GDS; the partition's run
+says FAIL) and record.
+
 Not run: ``make handoff``, since its targets would rebuild the top on the
 partition's final views.

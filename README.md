@@ -20,16 +20,17 @@ The design is **not signed off**. Run r08 (flow of commit 946209f) took both
 levels through the flow again with the clock gates resized and moved to
 their registers, delay buffers behind the spine taps, the H-tree fixed
 during the tree builder, scan input buffers and a new ECO stage after
-routing (`runs/r08_clock_gates_spine_eco.rst`). The partition is routed,
-repaired, filled and extracted; its full `signoff` run says FAIL with 23
-checks passed, setup met, and hold (-18.4 ps on 7 endpoints), slew (14
-pins), 2 router markers and bank 0's ingress clocks left. The top, run on
-the partition's clock-tree views, is routed with no router violation and met
-the flow's own setup (+40.8 ps) and hold (+2.5 ps) after its ECO; its full
-`signoff` run on the partition's final views was still running when this was
-written, so its row still gives run r07. The project's own checks ran on
-both final databases of r08: tap spread, insertion, hold buffers, chains,
-scan shift and the four-state run pass; skew, flat timing and IR miss.
+routing (`runs/r08_clock_gates_spine_eco.rst`). `signoff` ran in full on both
+levels. The partition: FAIL with 23 checks passed, setup met, and hold
+(-18.4 ps on 7 endpoints), slew (14 pins), 2 router markers and bank 0's
+ingress clocks left. The top, routed on the partition's clock-tree views and
+judged with its routed views: FAIL with 24 checks passed; DRC (the M6 width
+markers are gone), slack, port skew and port buffers now pass, and what
+failed were only pending rows that nothing failed under any more (removed
+since) and one clock pin's slew (118.1 ps at TT on `lookup_page[0]`), with
+levels and record open. The project's own checks ran on both final
+databases: tap spread, insertion, hold buffers, chains, scan shift and the
+four-state run pass; skew, flat timing and IR miss.
 
 The figures below come from the runs named in the table. In run r06 the
 top and the partition's stages up to the clock tree ran on the flow of
@@ -59,7 +60,7 @@ Run records are in `runs/`.
 | Partition routing | no violation | open: 2 router violations after the ECO stage's routing (none after the route stage), 208,750 um of wire | r08 |
 | Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 23 passed; slack (hold -18.4 ps at FF on 7 endpoints) and electrical (14 slew pins) fail, routing (2 markers), clocks (port skew 112.3 ps, clock slew 154.4 ps at bank 0's ingress) and record open | r08 |
 | Top setup and hold, flow's own report after extraction | met | setup +40.8 ps at SS, hold +2.5 ps at FF, on the partition's clock-tree views | r08 |
-| Top, full `signoff` | SIGNOFF PASS | open: FAIL; bench, coverage, mutants, gatesim, equiv, rtl, routing, placement, grid, macros, power, IR and LVS pass; DRC has 641 M6 width markers at the power grid's M5 to M8 via stacks | r07 |
+| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 24 passed; DRC, slack and port skew pass; failed: pending rows left from r07 (removed since) and one clock pin's slew, 118.1 ps at TT; levels and record open | r08 |
 | Insertion delay | 595 ps | 493.6 ps at SS, 345.7 ps at FF, flat over both levels | r08, `check-clock` |
 | Skew over every flop and SRAM clock pin | 100 ps | open: 181.5 ps at SS, 137.5 ps at FF, latest at bank 0's ingress entries | r08, `check-clock` |
 | H-tree tap spread | 15 ps | 7.3 ps at SS, 4.5 ps at FF | r08, `check-clock` |
@@ -135,27 +136,30 @@ Closed in this state of the repository:
 
 Open:
 
-- the partition's `signoff` misses (2 router markers, setup and hold, clock
-  skew and slew at the ingress, 27 slew pins), the top's (M6 width at the
-  power grid's via stacks, scan output setup, slice input hold, port skew,
-  one clock slew; its structure and crossing entries were added after the
-  run), and the flat timing, clock, area, utilization and IR misses listed in
-  the table
-- hold after routing, which the flow does not repair yet: the partition's
-  ingress entries behind their clock gates are clocked up to 128 ps after
-  the mean arrival that the slice budgets count from
-- the spine taps of the H-tree, which do not stay at the arms' ends where the
-  script puts them (r06)
+- the partition's `signoff` misses of run r08 (hold -18.4 ps on 7 spine
+  input endpoints, 14 slew pins, 2 router markers left by the ECO stage's
+  routing, port skew and clock slew at bank 0's ingress entries), the top's
+  one clock slew pin (`lookup_page[0]`) and its levels and record items,
+  and the skew, flat timing, utilization and IR misses in the table
+- bank 0's ingress entries: their gated branches are routed later than the
+  placement estimates that the tree stage balances (up to 112 ps after the
+  mean at SS); moving the gates up the tree on those estimates changed
+  nothing (run r08)
+- the ECO stage routes every net again once it changes anything (97 minutes
+  on the partition in r08), because a route of only the touched nets stood
+  at 447,834 markers half-way through its first pass in a trial; its hold
+  repair judges the wires before that routing, so hold can move after it
+- the top runs on the partition's clock-tree views; a top run on the routed
+  partition's views rebuilds it from the floorplan, since every stage reads
+  the views
 - the partition utilization of 53% and the outline of about 1.6:1, both
   missed because global routing on M2 to M5 overflowed at the 53% outline
   (r05); the partitions are 10.8 um taller, which gives 43.7% and 1.47:1
 - the IR drop shares, which the placed databases miss with assumed feed
   points; the specification names no bump map
-- the top's scan outputs 20 to 22 gained a port buffer in the stitching
-  script after run r06, and the partition view now keeps the scan arcs; both
-  take effect at the next run
 - known test gaps: no run fills a page queue to its last entries, so a stuck
-  write enable of page-queue entry 7 survives; a STATUS read whose setup falls on `pclk` edge 0 or 1 of a core reset ends
+  write enable of page-queue entry 7 survives; a STATUS read whose setup
+  falls on `pclk` edge 0 or 1 of a core reset ends
   at edge 3 with an error and data 0, as the interface note now says, but no
   bench run places a read there; the bench takes 28 to 36 s of the 40 s
   allowed on a loaded machine
