@@ -32,7 +32,10 @@ levels and record open. The project's own checks ran on both final
 databases: tap spread, insertion, hold buffers, chains, scan shift and the
 four-state run pass; skew, flat timing and IR miss.
 
-The figures below come from the runs named in the table. In run r06 the
+The figures below come from the runs named in the table. Run r08's come
+from the flow of commit 946209f, with the top placed and routed on the
+partition's views from its clock tree stage and judged on its routed views.
+In run r06 the
 top and the partition's stages up to the clock tree ran on the flow of
 commit 5a93848, and the partition's global route, detailed route and views
 on that of commit bde4235 (global routing without hold repair, views with
