@@ -26,6 +26,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the chains are stitched after the clock tree"
 
+# PARTITION BENCH
+# The spine returns a page credit at least every fourth cycle, so the block's
+# bench never fills the page queue. This bench holds pg_credit itself.
+[[extra_bench]]
+top = "dlt_tracker_tb"
+files = ["tb/dlt_tracker_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=pagefill"]
+
 # PORT BUDGETS
 # Derived from the block's port delays and the spine's flop-to-flop budget
 # in the budgets note.

@@ -612,7 +612,8 @@ module dlt_cluster_tb;
   endfunction
 
   // An access that ends from edge 3 to edge R+2 of a core reset sees the core in reset, and
-  // one that was waiting for the core at edge 3 ends there.
+  // one that was waiting for the core at edge 3 ends there. A setup phase sampled at edge 1 or
+  // earlier comes before the slave sees the reset, so that access was already waiting.
   function automatic void core_reset_response(bit write, logic [11:0] address, logic [31:0] rdata, bit error,
                                               realtime setup_edge_time, realtime end_time);
     int end_edge = pclk_edges(end_time, core_edge0);
@@ -627,6 +628,12 @@ module dlt_cluster_tb;
     if (end_edge < 3 || end_edge > release_edge + 2)
       return;
     core_window_accesses++;
+    if (setup_edge <= 1 && end_edge == 3) begin
+      if (!error || (!write && rdata != 0))
+        fail($sformatf("%s of %h set up at edge %0d of a core reset ended at edge 3 with data %h error %0d",
+                       write ? "write" : "read", address, setup_edge, rdata, error));
+      return;
+    end
     if (!write && address[11:2] == REG_STATUS[11:2]) begin
       if (error || rdata != 32'h8)
         fail($sformatf("STATUS at edge %0d of a core reset: %h error %0d", end_edge, rdata, error));
@@ -1657,6 +1664,38 @@ module dlt_cluster_tb;
     end
   endtask
 
+  // A STATUS read whose setup phase is sampled at edge 0 or 1 of a minimum-length core reset,
+  // which falls at the given fraction of the pclk cycle before its edge 0.
+  int status_reads_ended [2] = '{0, 0};  // by setup edge, at edge 3 with PSLVERR
+
+  task automatic status_read_in_core_reset(input int setup_edge, input real fraction);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    int sampled;
+    @(negedge pclk);
+    fork
+      begin
+        @(negedge pclk);
+        #0.5;
+        apb(0, REG_STATUS, 0, data, error, done);
+      end
+      begin
+        #(15.3 - 10.0 * setup_edge + 9.4 * fraction);
+        reset_pulse(1, 0, 40.0);
+      end
+    join
+    sampled = pclk_edges(apb_setup_time + 5.0, core_edge0);
+    if (sampled != setup_edge)
+      fail($sformatf("STATUS read meant for edge %0d of a core reset was set up at edge %0d", setup_edge, sampled));
+    if (!done)
+      fail("STATUS read cut by a reset of the core alone");
+    else if (sampled == setup_edge && error && pclk_edges(apb_complete_time, core_edge0) == 3)
+      status_reads_ended[setup_edge]++;
+    wait_init();
+    expect_read(REG_EPOCH, 0, 32'hFFFFFFFF, 0);
+  endtask
+
   // A FLIP set up while presetn is low, sampled at edge setup_edge of the APB reset. From edge 2 on the
   // slave has seen the reset, so the command was never written and must not execute.
   int unwritten_flips = 0;
@@ -1875,6 +1914,22 @@ module dlt_cluster_tb;
       random_traffic_on();
       cycles(100 + below(200));
       crossing_trial(core, apb_side, edge_delays[i]);
+    end
+
+    // STATUS reads set up at edges 0 and 1 of a core reset
+    if (core && !apb_side) begin
+      for (int setup_edge = 0; setup_edge < 2; setup_edge++) begin
+        for (int k = 0; k < 3; k++) begin
+          random_traffic_on();
+          cycles(100 + below(200));
+          status_read_in_core_reset(setup_edge, (k + below(1000) / 1000.0) / 3.0);
+        end
+      end
+      $display("STATUS reads ended at edge 3 with PSLVERR by a core reset: %0d set up at edge 0, %0d at edge 1",
+               status_reads_ended[0], status_reads_ended[1]);
+      for (int setup_edge = 0; setup_edge < 2; setup_edge++)
+        if (status_reads_ended[setup_edge] == 0)
+          fail($sformatf("no STATUS read set up at edge %0d of a core reset was ended by it", setup_edge));
     end
 
     if (core) begin

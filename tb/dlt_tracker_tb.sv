@@ -1,0 +1,305 @@
+module dlt_tracker_tb;
+
+  localparam int CREDITS = 5;
+  localparam int LINES = 8192;           // per bank port
+  localparam int ROUNDS = 32;
+  localparam int INIT_CYCLES = 300;
+  localparam int TRICKLE_CYCLES = 500;
+  localparam int STALL_CYCLES = 40;      // ports quiet this long have stalled
+  localparam int HOLD_CYCLES = 32;
+  localparam int DRAIN_CYCLES = 2000;
+  localparam longint unsigned WATCHDOG_CYCLES = 40000;
+
+  localparam logic [1:0] OP_DIRTY = 0;
+
+  localparam int CREDIT_HELD = 0;
+  localparam int CREDIT_FREE = 1;
+  localparam int CREDIT_RANDOM = 2;
+
+  // CLOCK AND RESET
+  logic clk = 0;
+  logic rst_n = 0;
+  real period_ns = 0.909;
+  real clk_high_ns;
+  real clk_low_ns;
+  longint unsigned cycle = 0;
+  bit running = 0;
+
+  // DUT PORTS
+  logic [3:0] ev_valid = '0;
+  wire [3:0] ev_ready;
+  logic [203:0] ev_data = '0;
+  wire cr_valid;
+  wire [14:0] cr_data;
+  wire pg_valid;
+  wire [35:0] pg_page;
+  wire pg_parity;
+  logic pg_credit = 0;
+  wire wk_busy;
+  wire wk_overflow;
+  wire ev_idle;
+  wire init_busy;
+  wire [4:0] scan_out;
+
+  dlt_tracker dut (
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .test_mode(1'b0), .scan_in(5'b0), .scan_out(scan_out),
+    .ev_valid(ev_valid), .ev_ready(ev_ready), .ev_data(ev_data),
+    .cr_valid(cr_valid), .cr_ready(1'b1), .cr_data(cr_data),
+    .pg_valid(pg_valid), .pg_page(pg_page), .pg_parity(pg_parity), .pg_credit(pg_credit),
+    .ep_flip(1'b0), .ep_parity(1'b0), .wk_start(1'b0), .wk_busy(wk_busy), .wk_overflow(wk_overflow),
+    .ev_idle(ev_idle), .init_busy(init_busy)
+  );
+
+  // REPORTING
+  string test_name = "pagefill";
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  logic [63:0] prng = 64'h2545F4914F6CDD1D;
+
+  function automatic int unsigned random_word();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[63:32];
+  endfunction
+
+  function automatic int unsigned below(int unsigned n);
+    return random_word() % n;
+  endfunction
+
+  // PAGES
+  bit waiting [logic [35:0]];            // pages of accepted first-dirtying events, each one new
+  logic [35:0] page_base;
+  longint unsigned page_number = 0;
+  longint unsigned pages_sent = 0;
+  longint unsigned credits_returned = 0;
+  int credit_mode = CREDIT_FREE;
+  int credit_percent = 0;
+
+  function automatic logic [35:0] new_page();
+    logic [63:0] product;
+    page_number++;
+    product = page_number * 64'hB5297A4D;
+    return product[35:0] ^ page_base;
+  endfunction
+
+  task automatic watch_pages();
+    if (!pg_valid)
+      return;
+    pages_sent++;
+    if (pages_sent > credits_returned + CREDITS)
+      fail($sformatf("page %0d sent with %0d credits returned", pages_sent, credits_returned));
+    if (pg_parity !== 1'b0)
+      fail($sformatf("page %h sent with parity %b in epoch parity 0", pg_page, pg_parity));
+    if (waiting.exists(pg_page))
+      waiting.delete(pg_page);
+    else
+      fail($sformatf("page %h is not of an accepted first-dirtying event, or was sent twice", pg_page));
+  endtask
+
+  task automatic drive_credit();
+    pg_credit = pages_sent > credits_returned &&
+                (credit_mode == CREDIT_FREE || (credit_mode == CREDIT_RANDOM && below(100) < credit_percent));
+    if (pg_credit)
+      credits_returned++;
+  endtask
+
+  // EVENT PORTS
+  // Line n of a port is dirtied first by its n-th new event. A repeat dirties the port's last new
+  // line again, which commits after it and sends no page.
+  bit offer = 0;
+  logic [3:0] port_mask = 4'hF;
+  int repeat_percent = 0;
+  int next_line [4];
+  bit held [4];
+  bit held_new [4];
+  logic [50:0] held_data [4];
+  longint unsigned last_accept = 0;
+  int accepted [4];
+
+  function automatic logic [50:0] pack_event(int line, logic [35:0] page);
+    return {9'(line / 16), 4'(line % 16), OP_DIRTY, page};
+  endfunction
+
+  task automatic drive_events();
+    for (int b = 0; b < 4; b++) begin
+      if (!held[b] && offer && port_mask[b] && next_line[b] < LINES) begin
+        held_new[b] = next_line[b] == 0 || below(100) >= repeat_percent;
+        if (held_new[b]) begin
+          held_data[b] = pack_event(next_line[b], new_page());
+          next_line[b]++;
+        end else begin
+          held_data[b] = pack_event(next_line[b] - 1, {random_word(), random_word()});
+        end
+        held[b] = 1;
+      end
+      ev_valid[b] = held[b];
+      ev_data[51 * b +: 51] = held_data[b];
+      if (held[b] && ev_ready[b]) begin
+        if (held_new[b])
+          waiting[held_data[b][35:0]] = 1;
+        accepted[b]++;
+        last_accept = cycle;
+        held[b] = 0;
+      end
+    end
+  endtask
+
+  // MONITORS
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog");
+      $display("BENCH FAIL watchdog in %s", test_name);
+      $finish;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (running) begin
+      watch_pages();
+      drive_credit();
+      drive_events();
+      if (cr_valid)
+        fail($sformatf("clean request %h without a walk", cr_data));
+      if (wk_busy)
+        fail("wk_busy high without a flip");
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h in functional use", scan_out));
+    end
+  end
+
+  // FLOW HELPERS
+  // ev_idle may rise while the last page is still in the output register
+  task automatic wait_drained();
+    longint unsigned start = cycle;
+    int idle_cycles = 0;
+    while (idle_cycles < 8 || waiting.size() > 0) begin
+      @(negedge clk);
+      if (held[0] || held[1] || held[2] || held[3] || !ev_idle)
+        idle_cycles = 0;
+      else
+        idle_cycles++;
+      if (idle_cycles >= 8 && waiting.size() > 0) begin
+        fail($sformatf("%0d pages never sent, the partition reports idle", waiting.size()));
+        waiting.delete();
+      end
+      if (cycle - start > DRAIN_CYCLES) begin
+        fail($sformatf("partition not idle %0d cycles after the last event", DRAIN_CYCLES));
+        waiting.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_new_pages(int count);
+    int first = accepted[0];
+    port_mask = 4'b0001;
+    repeat_percent = 0;
+    offer = 1;
+    while (accepted[0] - first < count)
+      @(negedge clk);
+    offer = 0;
+  endtask
+
+  // A round starts from an idle partition, and its first new pages move the queue's write
+  // position. Credits then come back at a low random rate while the ports offer events, so the
+  // page queue runs full at changing positions. At the end they are held until every port has
+  // stalled, and then returned until every page is out.
+  task automatic fill_round(int round);
+    credit_mode = CREDIT_FREE;
+    send_new_pages(1 + round % 5);
+    wait_drained();
+
+    port_mask = round % 4 == 3 ? 4'b0101 : 4'b1111;
+    repeat_percent = round % 3 * 20;
+    credit_mode = CREDIT_RANDOM;
+    credit_percent = 5 + below(20);
+    offer = 1;
+    repeat (TRICKLE_CYCLES)
+      @(negedge clk);
+    credit_mode = CREDIT_HELD;
+    while (cycle - last_accept < STALL_CYCLES)
+      @(negedge clk);
+    repeat (HOLD_CYCLES) begin
+      @(negedge clk);
+      if (ev_idle)
+        fail("ev_idle high with pages waiting in the partition");
+    end
+    if (pages_sent != credits_returned + CREDITS)
+      fail($sformatf("%0d pages sent on %0d returned credits while pages wait", pages_sent, credits_returned));
+
+    offer = 0;
+    credit_mode = CREDIT_FREE;
+    wait_drained();
+  endtask
+
+  task automatic page_fill();
+    longint unsigned start = cycle;
+    while (init_busy) begin
+      if (cycle - start > INIT_CYCLES) begin
+        fail("init_busy still high");
+        return;
+      end
+      @(negedge clk);
+    end
+    for (int round = 0; round < ROUNDS; round++)
+      fill_round(round);
+    $display("pages sent %0d over %0d rounds in %0d cycles, events accepted by port %0d %0d %0d %0d", pages_sent,
+             ROUNDS, cycle, accepted[0], accepted[1], accepted[2], accepted[3]);
+  endtask
+
+  // MAIN
+  initial begin
+    #0.001;
+    forever begin
+      #(clk_low_ns);
+      clk = 1;
+      #(clk_high_ns);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    prng = prng ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    void'(random_word());
+    page_base = {random_word(), random_word()};
+    clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    for (int b = 0; b < 4; b++) begin
+      next_line[b] = 0;
+      held[b] = 0;
+      held_new[b] = 0;
+      held_data[b] = '0;
+      accepted[b] = 0;
+    end
+    $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+    repeat (4) @(negedge clk);
+    running = 1;
+    case (test_name)
+      "pagefill": page_fill();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20) @(negedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
