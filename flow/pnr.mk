@@ -96,9 +96,10 @@ CTS_TARGETS := $(addprefix cts-,$(PNR_LEVELS))
 GRT_TARGETS := $(addprefix grt-,$(PNR_LEVELS))
 ROUTE_TARGETS := $(addprefix route-,$(PNR_LEVELS))
 ECO_TARGETS := $(addprefix eco-,$(PNR_LEVELS))
+ECO_TOUCH_TARGETS := $(addprefix eco-touch-,$(PNR_LEVELS))
 FINAL_TARGETS := $(addprefix final-,$(PNR_LEVELS))
 GDS_TARGETS := $(addprefix gds-,$(PNR_LEVELS))
-.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
+.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(ECO_TOUCH_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
 
 $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,PLACEMENT CLOCK_TREE ROUTING) \
@@ -132,15 +133,22 @@ $(ROUTE_TARGETS): route-%: grt-%
 
 # ECO
 # Slew, setup and hold repair on the routed database with extracted
-# parasitics, and the touched nets routed again.
+# parasitics, clock leaves split, and the touched nets routed again.
 $(ECO_TARGETS): eco-%: route-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_3_eco.stamp $(call corner_inputs,$*) $(call sections,$*,CLOCK_TREE ROUTING ECO) -i $(PNR_BUILD)/$*/5_2_route.odb \
-	  -i flow/scripts/eco.tcl -o $(PNR_BUILD)/$*/5_3_eco.odb \
+	  -i flow/scripts/eco.tcl -i flow/scripts/clock_leaves.tcl -o $(PNR_BUILD)/$*/5_3_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_3_eco.log flow/scripts/eco.tcl
 
 # FILL, NETLISTS AND PARASITICS
-$(FINAL_TARGETS): final-%: eco-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_3_eco.odb \
+# A second round on the first one's routing: what that routing moved is
+# repaired, and only the touched nets are routed again.
+$(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_4_eco.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING ECO) -i $(PNR_BUILD)/$*/5_3_eco.odb \
+	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
+	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_4_eco.log flow/scripts/eco_touch.tcl
+
+$(FINAL_TARGETS): final-%: eco-touch-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -i flow/scripts/final.tcl -o $(PNR_BUILD)/$*/6_final.odb -o $(PNR_BUILD)/$*/6_final.def \
 	  -o $(PNR_BUILD)/$*/6_final.v -o $(PNR_BUILD)/$*/6_final.spef \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/6_final.log flow/scripts/final.tcl

@@ -25,6 +25,8 @@ PDN_M4_OFFSET = 1.35
 PDN_TOP_WIDTH = 1.6
 PDN_TOP_PITCH = 10.8
 PDN_TOP_OFFSET = 2.0
+# The partitions' grid halo (pdn.tcl): half the row keep-out.
+PDN_PARTITION_HALO = 0.54
 MAX_SUPPLY_LAYER = M9
 
 # PLACEMENT

@@ -33,16 +33,9 @@ proc slack_report {label} {
     $label $setup $hold $violators]
 }
 
-# The global router starts in incremental mode before any change, so that it
-# follows the repair's changes and routes only the touched nets at the end.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental -allow_congestion
-extract
-slack_report "before"
-
 # SNAPSHOT
 # Each cell's master and place, and each net's pins, so that the nets that
-# the repair touches can be found afterwards.
+# the changes touch can be counted afterwards.
 proc net_pins {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -53,6 +46,17 @@ proc net_pins {net} {
   }
   return [lsort $names]
 }
+proc unchanged {inst} {
+  global cells
+  set name [$inst getName]
+  return [expr {[info exists cells($name)]
+    && $cells($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental -allow_congestion
+extract
+slack_report "before"
 array set cells {}
 foreach inst [$block getInsts] {
   set cells([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -63,6 +67,21 @@ foreach net [$block getNets] {
     set pins([$net getName]) [net_pins $net]
   }
 }
+
+# CLOCK LEAVES
+# Leaves whose registers span more than 24 um (half-perimeter), the span of a
+# 16-register leaf in the partition's dense register columns, are split
+# (clock_leaves.tcl). The value is set here rather than with the level's
+# settings, which every stage's digest holds, so that a change to it runs
+# this stage only. The split leaves have no extracted parasitics until they
+# are routed, so the repair below sees them without wire.
+source $::env(SCRIPTS_DIR)/clock_leaves.tcl
+set leaf_span 24.0
+if {[info exists ::env(ECO_LEAF_SPAN)]} {
+  set leaf_span $::env(ECO_LEAF_SPAN)
+}
+split_clock_leaves $leaf_span
+global_connect
 
 # REPAIR
 # The repair runs on the extracted parasitics of the routed nets. Slew is
@@ -90,9 +109,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 # Only new and changed cells move: the others are locked meanwhile.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -107,8 +124,7 @@ foreach inst $locked {
 # moved, gets a new global route.
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells($name)] && $cells($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[unchanged $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -132,11 +148,12 @@ utl::report "eco: [dict size $touched] nets to route again, $added cells more th
 
 # ROUTING
 # The touched nets get new global routes. The detailed router then routes
-# every net again from the guides: on a trial ECO of run r06's partition
-# with only the touched nets' wires removed, the router's first pass took as
-# long as a full route and stood at 447,834 markers half-way, while a route
-# from guides is the one that the route stage has shown to converge. With no
-# touched net the routed database stays as it is.
+# every net again from the guides. Removing only the touched nets' wires
+# failed twice on the routed partition: on run r06's with 447,834 markers
+# half-way through the router's first pass, and on r08's route with 677,841
+# markers and a crash in that pass, the guides of a new global route no
+# longer meeting the old wires. With no touched net the routed database
+# stays as it is.
 global_route -end_incremental -allow_congestion
 if {[dict size $touched] > 0} {
   foreach net [$block getNets] {

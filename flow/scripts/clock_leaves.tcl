@@ -1,0 +1,145 @@
+# CLOCK LEAF SPLITTING
+# The tree builder clusters a gated branch's registers by count and gives a
+# branch of 60 registers four leaves, wherever they stand. The ingress
+# entries' registers are interleaved bit by bit with the other entries', so
+# such a leaf spans up to 45 um; leaf nets are routed on M2 and M3 (the clock
+# layer range binds only nets that clock no register), and in run r08 the far
+# registers of those leaves had clock slews up to 154 ps at TT against 60 ps
+# and arrived up to 112 ps apart at the port registers.
+#
+# split_clock_leaves cuts every leaf net whose registers span more than
+# max_span (half-perimeter of their bounding box, um) in two at the median
+# of its longer side, again until each part is within max_span. Each part
+# after the first gets a buffer of the leaf driver's own cell, fed from the
+# net that feeds that driver, at the centre of the part's registers; the
+# driver moves to the centre of the part that it keeps. All leaves stay at
+# the same depth. The new and moved cells are left PLACED for legalisation.
+# Returns the list of nets whose pins changed.
+
+proc clock_leaf_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc clock_leaf_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+# Parts of at most max_span (dbu) by recursive median cuts.
+proc clock_leaf_parts {iterms max_span} {
+  lassign [clock_leaf_span $iterms] dx dy
+  if {$dx + $dy <= $max_span || [llength $iterms] < 4} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    if {$dx >= $dy} {
+      set key [expr {[$box xMin] + [$box xMax]}]
+    } else {
+      set key [expr {[$box yMin] + [$box yMax]}]
+    }
+    lappend keyed [list $key [[$iterm getInst] getName] $iterm]
+  }
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $entry 2]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend high [lindex $entry 2]
+  }
+  return [concat [clock_leaf_parts $low $max_span] [clock_leaf_parts $high $max_span]]
+}
+
+proc clock_leaf_place {inst centre} {
+  set master [$inst getMaster]
+  lassign $centre x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_leaves {max_span_um} {
+  set block [ord::get_db_block]
+  set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DFF* [[[$iterm getInst] getMaster] getName]]
+          || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || $registers == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [clock_leaf_span $sinks] dx dy
+    if {$dx + $dy > $max_span} {
+      lappend leaves [list [$net getName] $net $driver $sinks]
+    }
+  }
+  set changed {}
+  set added 0
+  set index 0
+  foreach leaf [lsort -index 0 $leaves] {
+    lassign $leaf name net driver sinks
+    set input [[$driver findITerm A] getNet]
+    set parts [clock_leaf_parts $sinks $max_span]
+    clock_leaf_place $driver [clock_leaf_centre [lindex $parts 0]]
+    lappend changed $net $input
+    foreach part [lrange $parts 1 end] {
+      while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+      set part_net [odb::dbNet_create $block clknet_split_$index]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $part_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      clock_leaf_place $buffer [clock_leaf_centre $part]
+      lappend changed $part_net
+      incr added
+      incr index
+    }
+  }
+  utl::report [format "clock leaves: %d leaf nets spanned more than %.1f um, %d buffers added" \
+    [llength $leaves] $max_span_um $added]
+  return $changed
+}

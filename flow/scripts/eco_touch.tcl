@@ -1,0 +1,210 @@
+source $::env(SCRIPTS_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/5_3_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(BUILD_DIR)/5_4_eco_extracted.spef
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_report {label} {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  set setup [worst_slack -max]
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set hold [worst_slack -min]
+  set violators [sta::max_slew_violation_count]
+  utl::report [format "eco touch-up %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations" \
+    $label $setup $hold $violators]
+  return [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < 0 || $violators > 0}]
+}
+
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc unchanged {inst} {
+  global cells
+  set name [$inst getName]
+  return [expr {[info exists cells($name)]
+    && $cells($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# The repair reads the previous stage's extraction. Extraction in this
+# session ahead of the routing broke it: twice a route of only the touched
+# nets after extract_parasitics stood at over 600,000 markers in its first
+# pass and crashed, while a trial without it stood at 10,404. The global
+# router's routes must match the routed database's guides before any change,
+# so that only the touched nets get new guides.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_extracted.spef
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental -allow_congestion
+set open [slack_report "before"]
+
+# SNAPSHOT
+array set cells {}
+foreach inst [$block getInsts] {
+  set cells([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+array set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins([$net getName]) [net_pins $net]
+  }
+}
+
+# REPAIR
+# What the first ECO's new routing left: its repair judged the wires before
+# that routing, and the split clock leaves without wire. Setup is repaired
+# with the scan enables of the flops held low, as there.
+if {$open} {
+  repair_design
+  set scan_enable_pins [get_pins -hierarchical */SE]
+  set_case_analysis 0 $scan_enable_pins
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  unset_case_analysis $scan_enable_pins
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)} message]} {
+    utl::warn FLW 21 "eco touch-up: hold repair stopped: $message"
+  }
+}
+
+# LEGALISATION
+# New cells keep a site free on each side, so that they cover no pin access
+# of the locked cells beside them (DRT-1231 on a register's D pin in run r09).
+set locked {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![info exists cells([$inst getName])]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+set touched {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+# The nets of the markers that the first round's router left are routed
+# again too: in run r08 one or two markers beside a memory stood through
+# that router's last 50 passes.
+set marker_nets 0
+set drc_report $::env(BUILD_DIR)/5_3_eco_drc.rpt
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 22 "eco touch-up: marker net $name is not in the design"
+      }
+      if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr marker_nets
+      }
+    }
+  }
+  close $stream
+}
+set added [expr {[llength [$block getInsts]] - [array size cells]}]
+utl::report "eco touch-up: [dict size $touched] nets to route again ($marker_nets for router markers), $added cells more than before"
+
+# ROUTING
+# Only the touched nets lose their wires. On a database that the previous
+# stage routed from the guides of this same global route, a trial that split
+# 279 clock leaves and routed only the 758 touched nets stood at 10,404
+# markers after the router's first pass and 542 after its third, where the
+# full route stood at 12,606 and 2,036.
+global_route -end_incremental -allow_congestion
+if {[dict size $touched] > 0} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # The router can stop with DRT-1231, a pin without an access point, on a
+  # net that was not touched (run r09, a register's D pin among the new hold
+  # buffers). That net loses its wires too, and the router starts again.
+  set log $::env(BUILD_DIR)/5_4_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/5_4_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1} message]} {
+      break
+    }
+    set stream [open $log]
+    set access_failures [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$message ne "DRT-1231" || [llength $access_failures] == 0 || $attempt >= 5} {
+      error "eco touch-up: detailed route failed: $message"
+    }
+    set pin [lindex $access_failures end]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco touch-up: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    utl::report "eco touch-up: no access point on $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+check_antennas -report_file $::env(BUILD_DIR)/5_4_eco_antenna.rpt
+write_db $::env(BUILD_DIR)/5_4_eco.odb
+
+# REPORT
+# After the database is written, as extraction changes its wires.
+if {[dict size $touched] > 0} {
+  extract
+}
+slack_report "after"

@@ -108,13 +108,18 @@ project's own checks: `check-floorplan`, `test-four-state`,
 fails at the end if any failed.
 
 Stage targets: `synth-`, `floorplan-`, `pdn-`, `place-`, `tree-`, `stitch-`,
-`cts-`, `grt-`, `route-`, `eco-`, `final-`, `gds-` and `abstract-LEVEL`. The
-ECO stage (`flow/scripts/eco.tcl`) repairs slew, setup and hold on the routed
-database with extracted parasitics and, if it changed anything, routes all
-nets again from their guides. A stage is
+`cts-`, `grt-`, `route-`, `eco-`, `eco-touch-`, `final-`, `gds-` and
+`abstract-LEVEL`. The ECO stage (`flow/scripts/eco.tcl`) splits clock leaves
+whose registers span more than 24 um (`flow/scripts/clock_leaves.tcl`),
+repairs slew, setup and hold on the routed database with extracted
+parasitics and, if it changed anything, routes all nets again from their
+guides. The touch-up stage (`flow/scripts/eco_touch.tcl`) repairs what that
+routing moved and routes again only the nets that it touched and those of
+the router's markers. A stage is
 redone only when the content of its inputs, the settings sections that it
-reads or its command change. The thread count is part of the command, so it
-is left at its default of 8. `BLOCK_VIEWS=ready` runs the top on the
+reads or its command change. The command passes every setting of the level,
+so any edit of a level's `config.mk` runs all of its stages again. The
+thread count is part of the command, so it is left at its default of 8. `BLOCK_VIEWS=ready` runs the top on the
 partition's views as they stand (`abstract-cts-dlt_tracker` writes them from
 the partition's clock tree stage). `build/` is a link to a cache folder made
 by hand; a clean checkout builds into a plain folder.
