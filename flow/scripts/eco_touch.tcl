@@ -171,31 +171,47 @@ if {[dict size $touched] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # The router can stop with DRT-1231, a pin without an access point, on a
-  # net that was not touched (run r09, a register's D pin among the new hold
-  # buffers). That net loses its wires too, and the router starts again.
+  # The router can stop with DRT-1231, a pin without an access point (run
+  # r09, a register's D pin beside new hold buffers). The pin's net, if the
+  # log names it, loses its wires too and the router starts again; otherwise,
+  # or if that fails, every net is routed again from its guides, as in the
+  # ECO stage.
   set log $::env(BUILD_DIR)/5_4_eco.log
+  set full_route 0
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/5_4_eco_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1} message]} {
       break
     }
+    if {$message ne "DRT-1231" || $full_route} {
+      error "eco touch-up: detailed route failed: $message"
+    }
     set stream [open $log]
     set access_failures [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    if {$message ne "DRT-1231" || [llength $access_failures] == 0 || $attempt >= 5} {
-      error "eco touch-up: detailed route failed: $message"
+    set net "NULL"
+    if {[llength $access_failures] > 0 && $attempt < 3} {
+      set pin [lindex $access_failures end]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
     }
-    set pin [lindex $access_failures end]
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco touch-up: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    utl::report "eco touch-up: no access point on $pin, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      utl::report "eco touch-up: no access point on $pin, net [$net getName] routed again"
       odb::dbWire_destroy [$net getWire]
+    } else {
+      utl::report "eco touch-up: no access point on a pin, every net routed again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      set full_route 1
     }
   }
 }

@@ -16,21 +16,24 @@ the ports and registers is in `doc/interface.rst`).
 
 ## Status
 
-The design is **not signed off**. Run r08 (flow of commit 946209f) took both
-levels through the flow again with the clock gates resized and moved to
-their registers, delay buffers behind the spine taps, the H-tree fixed
-during the tree builder, scan input buffers and a new ECO stage after
-routing (`runs/r08_clock_gates_spine_eco.rst`). `signoff` ran in full on both
-levels. The partition: FAIL with 23 checks passed, setup met, and hold
-(-18.4 ps on 7 endpoints), slew (14 pins), 2 router markers and bank 0's
-ingress clocks left. The top, routed on the partition's clock-tree views and
-judged with its routed views: FAIL with 24 checks passed; DRC (the M6 width
-markers are gone), slack, port skew and port buffers now pass, and what
-failed were only pending rows that nothing failed under any more (removed
-since) and one clock pin's slew (118.1 ps at TT on `lookup_page[0]`), with
-levels and record open. The project's own checks ran on both final
-databases: tap spread, insertion, hold buffers, chains, scan shift and the
-four-state run pass; skew, flat timing and IR miss.
+The design is **not signed off**. The table's figures come from run r08
+(flow of commit 946209f; `runs/r08_clock_gates_spine_eco.rst`), unless a row
+names r09. Run r09 (flow of commits a86fcc7 and later;
+`runs/r09_clock_leaves_touch_up.rst`) splits wide clock leaves in the ECO
+stage, adds an ECO touch-up stage that routes only the touched nets, and
+gives the top's partition grid a smaller halo. In r09 the partition's clock
+pins over the 60 ps slew limit fell from 713 to 137 after the ECO stage,
+but its hold moved to -74.1 ps, and the touch-up's route of the touched nets
+stopped with DRT-1231, so that stage routes every net again; that run was
+still going when this state was landed. The top was built again from the
+floorplan on r08's routed partition views and reached setup +2.3 ps and hold
++2.2 ps after the touch-up; its `signoff` run was going when this state was
+landed. In r08 `signoff` gave FAIL on both levels (partition 23 checks
+passed, top 24).
+
+RTL freeze: the RTL is frozen at commit 6e59f87. The runs and reviews since
+called for no RTL change; the bench gained a partition bench and STATUS reads
+at a core reset's first edges (commit ae9e804), which pass on that RTL.
 
 The figures below come from the runs named in the table. Run r08's come
 from the flow of commit 946209f, with the top placed and routed on the
@@ -52,7 +55,7 @@ Run records are in `runs/`.
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
 | Coverage, lines and branches | 90% | top 100% and 100%, partition 100% and 100%, one walker branch excluded with its reason | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 with the partition bench (18 by the block bench alone) | `signoff --only mutants`, after commit ae9e804 |
 | Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | `make test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 23,290 | r04 |
 | Partition utilization | 53% | open: 43.7% at placement, 44.4% on the final partition, the outline made taller for routing | r05, r08 `check-utilization` |
@@ -130,9 +133,10 @@ Closed in this state of the repository:
 
 - the specification, the interface note, the design review table and the
   Murphi models (`make model`, both pass)
-- the full RTL of both levels and the block testbench, whose twelve runs pass
-  at both levels, with coverage at 100% of lines and branches after one
-  excluded walker branch
+- the full RTL of both levels (frozen at commit 6e59f87), the block
+  testbench, whose twelve runs pass at both levels, and the partition bench,
+  with coverage at 100% of lines and branches after one excluded walker
+  branch
 - the flow from synthesis to GDS under make: clock trees (the top's H-tree
   script below, its tap report in `build/dlt_cluster/5_0_tree_htree.rpt`),
   scan stitching by clock leaf, hold repair, routing on M2 to M5 in the
@@ -165,13 +169,27 @@ Open:
   (r05); the partitions are 10.8 um taller, which gives 43.7% and 1.47:1
 - the IR drop shares, which the placed databases miss with assumed feed
   points; the specification names no bump map
-- known test gaps: no run fills a page queue to its last entries, so a stuck
-  write enable of page-queue entry 7 survives; a STATUS read whose setup
-  falls on `pclk` edge 0 or 1 of a core reset ends
-  at edge 3 with an error and data 0, as the interface note now says, but no
-  bench run places a read there; the bench takes 28 to 36 s of the 40 s
-  allowed on a loaded machine
-- RTL freeze, which waits for these runs
+- known test gaps: the block bench cannot fill a page queue (the spine pops
+  every fourth cycle), so a stuck write enable of page-queue entry 7
+  survives the block bench's mutants and with them the release bar; the
+  partition bench (`tb/dlt_tracker_tb.sv`) catches it. The bench takes 31 to
+  36 s of the 40 s allowed on a loaded machine
+- the clock tree of the partition: leaf drivers stand up to 20 um from
+  their registers and gated branches' leaves span up to 45 um; splitting them
+  after routing (r09) unbalanced the merge branches, so the split belongs in
+  the tree stage ahead of balancing, with clock gates cloned per register
+  cluster
+- the partition's touch-up route: DRT-1231 on a register's D pin among new
+  hold buffers made it route every net again in r09
+- the partition's IR drop: its hot spots are the ingress clock buffers beside
+  the count memory, where the M5 strap pair falls in the memory keep-out and
+  the cells are fed along the rails; wider M5 straps, M4 straps every 5.4 um
+  and a smaller memory grid halo are the next change (not run)
+- the top's IR figure for the partition instances: the drop analysis draws a
+  partition's current at the M5 nodes on its centre line, so that figure
+  depends on where the top's straps lie against that line
+- stage digests hold every setting of a level, so any edit of its
+  `config.mk` runs all of its stages again
 
 The open items of `signoff` and of the project's own checks are listed in
 `signoff/pending` with their reasons.
