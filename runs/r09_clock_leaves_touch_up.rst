@@ -102,3 +102,23 @@ the partition's own views were being rewritten).
    * - Touch-up
      - 42 cells, 84 nets routed again: setup +2.3 ps, hold +2.2 ps, no slew
        violation
+
+The touch-up's routing of every net (after DRT-1231) left 1 marker, setup
+-1.0 ps, hold -51.0 ps and 3 slew violations (``r09/partition_eco.txt``). That
+is worse than r08 in hold, so r08's partition stays the signed-off candidate:
+its GDS and views were kept, and the top was run and judged on them. The
+final stage had begun on r09's database when it was stopped, so the
+partition's final netlist and SPEF in the build folder are r09's; no check
+of this record reads them.
+
+Top IR drop (``make check-ir`` on the top only, with r08's partition power)::
+
+   dlt_cluster VDD fed as bumps: worst drop 17.26 mV (2.47%) at u_trk2
+   dlt_cluster VSS fed as bumps: worst drop 25.29 mV (3.61%) at u_trk0,
+     4 instances over 2.25%
+
+All four instances over the limit are partitions; in r08, 253 cells of the
+channel were (5.14%). The partition instances' figure comes from the
+analysis drawing each partition's current at the M5 nodes on its centre line.
+
+.. image:: p09_cluster_final.png

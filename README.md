@@ -72,7 +72,7 @@ Run records are in `runs/`.
 | H-tree tap spread | 15 ps | 7.3 ps at SS, 4.5 ps at FF | r08, `check-clock` |
 | Hold buffers | under 10% of cell area | partition 4.21%, block 4.26%, top within 10% | r08, `check-area` |
 | SLVT share | 25% of cells | 0% of 115,659 cells (LVT and RVT only) | r08, `check-area` |
-| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.18% and 2.30%, top 2.47% and 5.14% (VDD, VSS) with assumed 50 um bumps; `signoff`'s own IR check passes at both levels | r08, `check-ir` |
+| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.18% and 2.30% (r08); top 2.47% and 3.61% (VDD, VSS) with assumed 50 um bumps, both on partition instances, no top cell over 2.25% (5.14% in r08); `signoff`'s own IR check passes at both levels | r08, r09 `check-ir` |
 | Flat timing over both levels | met | open: setup -26.1 ps at SS on the block inputs into the partitions, hold -7.7 ps at FF; spine to partition and partition to spine met | r08, `check-flat-timing` |
 | Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains (34,940 bits) with the partitions' netlists | r08, `scan-sim-LEVEL` |
 
