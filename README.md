@@ -27,8 +27,11 @@ but its hold moved to -74.1 ps, and the touch-up's route of the touched nets
 stopped with DRT-1231, so that stage routes every net again; that run was
 still going when this state was landed. The top was built again from the
 floorplan on r08's routed partition views and reached setup +2.3 ps and hold
-+2.2 ps after the touch-up; its `signoff` run was going when this state was
-landed. In r08 `signoff` gave FAIL on both levels (partition 23 checks
++2.2 ps after the touch-up. `signoff` on it (`runs/r09/signoff_dlt_cluster.txt`):
+FAIL with 25 checks passed, DRC and clock slew now passing; failed are one
+setup endpoint (-38.1 ps at SS, `slc2_cr_ready` into `u_trk2`), port skew
+(57.8 ps at SS on `u_regs.clean_fire[3]`) and `signoff`'s IR drop on VSS
+(3.67% at `u_trk0`, which passed in r08), with levels and record open. In r08 `signoff` gave FAIL on both levels (partition 23 checks
 passed, top 24).
 
 RTL freeze: the RTL is frozen at commit 6e59f87. The runs and reviews since
@@ -66,7 +69,7 @@ Run records are in `runs/`.
 | Partition routing | no violation | open: 2 router violations after the ECO stage's routing (none after the route stage), 208,750 um of wire | r08 |
 | Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 23 passed; slack (hold -18.4 ps at FF on 7 endpoints) and electrical (14 slew pins) fail, routing (2 markers), clocks (port skew 112.3 ps, clock slew 154.4 ps at bank 0's ingress) and record open | r08 |
 | Top setup and hold, flow's own report after extraction | met | setup +40.8 ps at SS, hold +2.5 ps at FF, on the partition's clock-tree views | r08 |
-| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 24 passed; DRC, slack and port skew pass; failed: pending rows left from r07 (removed since) and one clock pin's slew, 118.1 ps at TT; levels and record open | r08 |
+| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 25 passed; DRC and clock slew pass; failed: setup -38.1 ps on 1 endpoint, port skew 57.8 ps, IR drop on VSS 3.67%; levels and record open | r09, on r08's partition |
 | Insertion delay | 595 ps | 493.6 ps at SS, 345.7 ps at FF, flat over both levels | r08, `check-clock` |
 | Skew over every flop and SRAM clock pin | 100 ps | open: 181.5 ps at SS, 137.5 ps at FF, latest at bank 0's ingress entries | r08, `check-clock` |
 | H-tree tap spread | 15 ps | 7.3 ps at SS, 4.5 ps at FF | r08, `check-clock` |
