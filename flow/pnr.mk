@@ -9,14 +9,18 @@ export PLACE_SITE MAKE_TRACKS SET_RC_TCL TAP_CELL HOLD_BUF_CELL FILL_CELLS RCX_R
 export SCRIPTS_DIR := $(CURDIR)/flow/scripts
 
 # LEVEL SETTINGS
-# flow/LEVEL/config.mk holds plain NAME = VALUE lines. They reach the stage
-# scripts as environment variables, quoted so that lists stay whole.
-settings = $(shell sed -n "s/^\([A-Z_0-9]*\) *= *\(.*[^ ]\) *$$/'\1=\2'/p" flow/$(1)/config.mk)
-
-# A stage is redone when the sections of the settings that it reads change,
-# given as a digest of their lines.
+# flow/LEVEL/config.mk holds plain NAME = VALUE lines under section headings.
+# with_settings.sh exports them to the stage scripts at run time.
+# A stage is redone when the sections of the settings that it or an earlier
+# stage reads change, given as a digest of their lines; the command names
+# only the file. The lists grow along the flow, so that an edit of the clock
+# tree or ECO settings leaves the stages before them current.
 sections = -v $(firstword $(shell for section in $(2); do \
   sed -n "/^. $$(echo $$section | tr _ ' ')\$$/,/^. [A-Z][A-Z ]*\$$/p" flow/$(1)/config.mk; done | sha256sum))
+SECTIONS_PLACE := FLOORPLAN POWER_GRID PLACEMENT ROUTING CONSTRAINT_CHECK
+SECTIONS_TREE := $(SECTIONS_PLACE) CLOCK_TREE
+SECTIONS_ROUTE := $(SECTIONS_TREE) SCAN
+SECTIONS_ECO := $(SECTIONS_ROUTE) ECO
 
 SDC_FILE_dlt_tracker ?= constraints/dlt_tracker.func.sdc
 SDC_FILE_dlt_cluster ?= constraints/dlt_cluster.func.sdc
@@ -33,9 +37,10 @@ BLOCK_LIBS_dlt_cluster_FF := $(PNR_BUILD)/dlt_tracker/dlt_tracker_FF.lib
 BLOCK_GDS_dlt_tracker :=
 BLOCK_GDS_dlt_cluster := $(PNR_BUILD)/dlt_tracker/6_final.gds
 
-stage_env = env $(call settings,$(1)) BUILD_DIR=$(PNR_BUILD)/$(1) \
+stage_env = env BUILD_DIR=$(PNR_BUILD)/$(1) \
   SYNTH_NETLIST=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(SDC_FILE_$(1)) \
-  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_SLOW_LIBS="$(BLOCK_LIBS_$(1)_SS)" BLOCK_FAST_LIBS="$(BLOCK_LIBS_$(1)_FF)"
+  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_SLOW_LIBS="$(BLOCK_LIBS_$(1)_SS)" BLOCK_FAST_LIBS="$(BLOCK_LIBS_$(1)_FF)" \
+  flow/scripts/with_settings.sh flow/$(1)/config.mk
 stage_inputs = $(foreach file,$(SYNTH_NETLIST_$(1)) $(SDC_FILE_$(1)) \
   $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)_SS),-i $(file))
 corner_inputs = $(call stage_inputs,$(1)) -i flow/scripts/corners.tcl \
@@ -51,13 +56,13 @@ ABSTRACT_TARGETS := $(addprefix abstract-,$(PNR_LEVELS))
 # Die, rows and tracks in Tcl, then macros, keep-outs and pins, then the scan
 # flop swap, each on OpenDB in Python.
 $(FLOORPLAN_TARGETS): floorplan-%: synth-% $(SLOW_CELL_LIBS)
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_1_floorplan_init.stamp $(call stage_inputs,$*) $(call sections,$*,FLOORPLAN) \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_1_floorplan_init.stamp $(call stage_inputs,$*) $(call sections,$*,$(SECTIONS_PLACE)) \
 	  -i flow/scripts/floorplan.tcl -o $(PNR_BUILD)/$*/2_1_floorplan_init.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/2_1_floorplan_init.log flow/scripts/floorplan.tcl
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_2_floorplan_macros.stamp $(call sections,$*,FLOORPLAN) \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_2_floorplan_macros.stamp $(call sections,$*,$(SECTIONS_PLACE)) \
 	  -i $(PNR_BUILD)/$*/2_1_floorplan_init.odb -i flow/scripts/floorplan.py -o $(PNR_BUILD)/$*/2_2_floorplan_macros.odb \
 	  -- $(call stage_env,$*) $(OPENROAD_PYTHON) -log $(PNR_BUILD)/$*/2_2_floorplan_macros.log flow/scripts/floorplan.py
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_floorplan.stamp -i $(PNR_BUILD)/$*/2_2_floorplan_macros.odb $(call sections,$*,PLACEMENT) \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/2_floorplan.stamp -i $(PNR_BUILD)/$*/2_2_floorplan_macros.odb $(call sections,$*,$(SECTIONS_PLACE)) \
 	  -i flow/scripts/scan_swap.py -o $(PNR_BUILD)/$*/2_floorplan.odb \
 	  -- $(call stage_env,$*) $(OPENROAD_PYTHON) -log $(PNR_BUILD)/$*/2_3_scan_swap.log flow/scripts/scan_swap.py
 
@@ -70,14 +75,14 @@ endif
 
 # POWER GRID
 $(PDN_TARGETS): pdn-%: floorplan-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/3_pdn.stamp $(call sections,$*,POWER_GRID) -i $(PNR_BUILD)/$*/2_floorplan.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/3_pdn.stamp $(call sections,$*,$(SECTIONS_PLACE)) -i $(PNR_BUILD)/$*/2_floorplan.odb \
 	  -i flow/scripts/pdn.tcl -o $(PNR_BUILD)/$*/3_pdn.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/3_pdn.log flow/scripts/pdn.tcl
 
 # PLACEMENT
 # Global and detailed placement, then the slow-corner timing and a picture.
 $(PLACE_TARGETS): place-%: pdn-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/4_place.stamp $(call stage_inputs,$*) $(call sections,$*,PLACEMENT ROUTING CONSTRAINT_CHECK) -i $(PNR_BUILD)/$*/3_pdn.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/4_place.stamp $(call stage_inputs,$*) $(call sections,$*,$(SECTIONS_PLACE)) -i $(PNR_BUILD)/$*/3_pdn.odb \
 	  -i flow/scripts/place.tcl -o $(PNR_BUILD)/$*/4_place.odb -o $(PNR_BUILD)/$*/4_place.def -o $(PNR_BUILD)/$*/4_place_timing.rpt \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/4_place.log flow/scripts/place.tcl
 	$(call stage_env,$*) $(PYTHON_EXE) flow/scripts/check_setup_log.py $(PNR_BUILD)/$*/4_place.log
@@ -102,7 +107,7 @@ GDS_TARGETS := $(addprefix gds-,$(PNR_LEVELS))
 .PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(ECO_TOUCH_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
 
 $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,PLACEMENT CLOCK_TREE ROUTING) \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_TREE)) \
 	  -i $(PNR_BUILD)/$*/4_place.odb -i flow/scripts/cts_tree.tcl -i flow/scripts/htree.tcl -o $(PNR_BUILD)/$*/5_0_tree.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_0_tree.log flow/scripts/cts_tree.tcl
 
@@ -110,24 +115,24 @@ $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
 # Chains by clock leaf and location on the database with its tree, one clock
 # domain each.
 $(STITCH_TARGETS): stitch-%: tree-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_scan.stamp $(call sections,$*,PLACEMENT SCAN) -i $(PNR_BUILD)/$*/5_0_tree.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_scan.stamp $(call sections,$*,$(SECTIONS_ROUTE)) -i $(PNR_BUILD)/$*/5_0_tree.odb \
 	  -i flow/scripts/scan_stitch.py -o $(PNR_BUILD)/$*/5_0_scan.odb -o $(PNR_BUILD)/$*/scan_chains.json \
 	  -- $(call stage_env,$*) $(OPENROAD_PYTHON) -log $(PNR_BUILD)/$*/5_0_scan.log flow/scripts/scan_stitch.py
 
 $(CTS_TARGETS): cts-%: stitch-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_cts.stamp $(call corner_inputs,$*) $(call sections,$*,PLACEMENT CLOCK_TREE ROUTING) \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_cts.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ROUTE)) \
 	  -i $(PNR_BUILD)/$*/5_0_scan.odb -i flow/scripts/cts.tcl -o $(PNR_BUILD)/$*/5_cts.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_cts.log flow/scripts/cts.tcl
 
 # GLOBAL ROUTE
 $(GRT_TARGETS): grt-%: cts-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_1_grt.stamp $(call corner_inputs,$*) $(call sections,$*,PLACEMENT CLOCK_TREE ROUTING) -i $(PNR_BUILD)/$*/5_cts.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_1_grt.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ROUTE)) -i $(PNR_BUILD)/$*/5_cts.odb \
 	  -i flow/scripts/grt.tcl -o $(PNR_BUILD)/$*/5_1_grt.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_1_grt.log flow/scripts/grt.tcl
 
 # DETAILED ROUTE
 $(ROUTE_TARGETS): route-%: grt-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_2_route.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_1_grt.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_2_route.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ROUTE)) -i $(PNR_BUILD)/$*/5_1_grt.odb \
 	  -i flow/scripts/route.tcl -o $(PNR_BUILD)/$*/5_2_route.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_2_route.log flow/scripts/route.tcl
 
@@ -135,7 +140,7 @@ $(ROUTE_TARGETS): route-%: grt-%
 # Slew, setup and hold repair on the routed database with extracted
 # parasitics, clock leaves split, and the touched nets routed again.
 $(ECO_TARGETS): eco-%: route-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_3_eco.stamp $(call corner_inputs,$*) $(call sections,$*,CLOCK_TREE ROUTING ECO) -i $(PNR_BUILD)/$*/5_2_route.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_3_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_2_route.odb \
 	  -i flow/scripts/eco.tcl -i flow/scripts/clock_leaves.tcl -o $(PNR_BUILD)/$*/5_3_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_3_eco.log flow/scripts/eco.tcl
 
@@ -143,12 +148,12 @@ $(ECO_TARGETS): eco-%: route-%
 # A second round on the first one's routing: what that routing moved is
 # repaired, and only the touched nets are routed again.
 $(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_4_eco.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING ECO) -i $(PNR_BUILD)/$*/5_3_eco.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_4_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_3_eco.odb \
 	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_4_eco.log flow/scripts/eco_touch.tcl
 
 $(FINAL_TARGETS): final-%: eco-touch-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,ROUTING) -i $(PNR_BUILD)/$*/5_4_eco.odb \
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -i flow/scripts/final.tcl -o $(PNR_BUILD)/$*/6_final.odb -o $(PNR_BUILD)/$*/6_final.def \
 	  -o $(PNR_BUILD)/$*/6_final.v -o $(PNR_BUILD)/$*/6_final.spef \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/6_final.log flow/scripts/final.tcl
@@ -175,7 +180,7 @@ $(GDS_TARGETS): gds-%: final-%
 # clock port would count into every arc of the view.
 $(ABSTRACT_TARGETS): abstract-%: final-% $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
 	$(foreach corner,$(CORNERS),flow/scripts/stage.sh $(PNR_BUILD)/$*/$*_$(corner).stamp \
-	  $(call sections,$*,FLOORPLAN) -i $(PNR_BUILD)/$*/6_final.odb -i $(PNR_BUILD)/$*/6_final.spef \
+	  $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/6_final.odb -i $(PNR_BUILD)/$*/6_final.spef \
 	  -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
 	  $(foreach file,$(LIB_FILES_$(corner)),-i $(file)) -o $(PNR_BUILD)/$*/$*_$(corner).lib \
 	  $(if $(filter SS,$(corner)),-o $(PNR_BUILD)/$*/$*.lef) \
@@ -191,7 +196,7 @@ CTS_ABSTRACT_TARGETS := $(addprefix abstract-cts-,$(PNR_LEVELS))
 .PHONY: $(CTS_ABSTRACT_TARGETS)
 $(CTS_ABSTRACT_TARGETS): abstract-cts-%: cts-% $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
 	$(foreach corner,$(CORNERS),flow/scripts/stage.sh $(PNR_BUILD)/$*/$*_$(corner)_cts.stamp \
-	  $(call sections,$*,FLOORPLAN) -i $(PNR_BUILD)/$*/5_cts.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
+	  $(call sections,$*,$(SECTIONS_ROUTE)) -i $(PNR_BUILD)/$*/5_cts.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
 	  $(foreach file,$(LIB_FILES_$(corner)),-i $(file)) -o $(PNR_BUILD)/$*/$*_$(corner).lib \
 	  $(if $(filter SS,$(corner)),-o $(PNR_BUILD)/$*/$*.lef) \
 	  -- $(call stage_env,$*) CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" SDC_NO_DRIVERS=1 ABSTRACT_SOURCE=cts \
@@ -204,7 +209,7 @@ EARLY_ABSTRACT_TARGETS := $(addprefix abstract-early-,$(PNR_LEVELS))
 .PHONY: $(EARLY_ABSTRACT_TARGETS)
 $(EARLY_ABSTRACT_TARGETS): abstract-early-%: place-% $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
 	$(foreach corner,$(CORNERS),flow/scripts/stage.sh $(PNR_BUILD)/$*/$*_$(corner)_early.stamp \
-	  $(call sections,$*,FLOORPLAN) -i $(PNR_BUILD)/$*/4_place.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
+	  $(call sections,$*,$(SECTIONS_PLACE)) -i $(PNR_BUILD)/$*/4_place.odb -i $(SDC_FILE_$*) -i flow/scripts/abstract.tcl \
 	  $(foreach file,$(LIB_FILES_$(corner)),-i $(file)) -o $(PNR_BUILD)/$*/$*_$(corner).lib \
 	  $(if $(filter SS,$(corner)),-o $(PNR_BUILD)/$*/$*.lef) \
 	  -- $(call stage_env,$*) CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" SDC_NO_DRIVERS=1 ABSTRACT_SOURCE=place \

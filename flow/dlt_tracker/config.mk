@@ -59,6 +59,9 @@ HOLD_MAX_BUFFER_PERCENT = 30
 # Every clock gate takes this cell before the tree and moves to the centre of
 # its registers (cts_tree.tcl).
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# Leaves whose registers span more than this (half-perimeter, um) are cut
+# into parts with a driver each, before the tree is judged (cts_tree.tcl).
+CLOCK_LEAF_SPAN = 24
 # Slew repair keeps this many percent below the limit, for the wire that
 # routing adds to the estimate: run r06 routed 27 pins up to 50 ps over the
 # 320 ps limit.

@@ -143,3 +143,56 @@ proc split_clock_leaves {max_span_um} {
     [llength $leaves] $max_span_um $added]
   return $changed
 }
+
+# centre_clock_leaves moves the buffer that drives each leaf net to the
+# centre of its registers. The tree builder leaves some leaf drivers where
+# its topology branches, up to 20 um from their registers (run r09), and the
+# leaf wire, routed on M2 and M3, is then the slow part of the edge; the net
+# above the driver is routed on the clock layers. Returns the number moved.
+proc centre_clock_leaves {min_move_um} {
+  set block [ord::get_db_block]
+  set min_move [expr {round($min_move_um * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  set moves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master] || [string match *DFF* $master]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || $registers == 0 || $registers != [llength $sinks]} {
+      continue
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isFixed]} {
+      continue
+    }
+    lassign [clock_leaf_centre $sinks] cx cy
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+    if {$distance < $min_move} {
+      continue
+    }
+    clock_leaf_place $driver [list $cx $cy]
+    lappend moves [expr {$distance / double([$block getDbUnitsPerMicron])}]
+    incr moved
+  }
+  if {$moved > 0} {
+    utl::report [format "clock leaves: %d leaf drivers moved to their registers' centre, by up to %.1f um" \
+      $moved [tcl::mathfunc::max {*}$moves]]
+  } else {
+    utl::report "clock leaves: no leaf driver stood $min_move_um um or more from its registers' centre"
+  }
+  return $moved
+}

@@ -160,6 +160,18 @@ foreach pair $::memory_pins {
   incr index
 }
 
+# LEAVES AT THEIR REGISTERS
+# Before any balancing on estimates: leaves whose registers span more than
+# CLOCK_LEAF_SPAN (half-perimeter, um) are cut into parts, each with a
+# driver of its own at the part's centre, and every other leaf driver moves
+# to its registers' centre (clock_leaves.tcl). In run r09 the same cut after
+# routing took the clock pins over the slew limit from 713 to 137 but left
+# the merge branches unbalanced, since nothing was balanced after it; here
+# the delay buffers, the port registers and the repairs that follow see it.
+source $::env(SCRIPTS_DIR)/clock_leaves.tcl
+split_clock_leaves $::env(CLOCK_LEAF_SPAN)
+centre_clock_leaves 2.0
+
 proc leaf_driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
