@@ -56,10 +56,11 @@ HTREE_ROOT_CELL = BUFx16f_ASAP7_75t_L
 HTREE_TAP_CELL = BUFx12f_ASAP7_75t_L
 HTREE_OTHER_CLOCKS = pclk
 # Mean arrival from a partition's clock pin to its registers at SS, from the
-# routed partition of run r06 (248.2 ps). The spine taps get delay buffers
+# partition's tree after global routing in run r10 (260.5 ps; the routed
+# partition of run r06 gave 248.2 ps). The spine taps get delay buffers
 # until the spine's registers are clocked within the tolerance of the
 # partitions' (cts_tree.tcl).
-PARTITION_CLOCK_LATENCY = 248
+PARTITION_CLOCK_LATENCY = 260
 SPINE_LATENCY_TOLERANCE = 15
 SPINE_DELAY_CELL = BUFx4_ASAP7_75t_L
 SPINE_DELAY_MAX_PAIRS = 12
@@ -74,6 +75,10 @@ CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Leaves whose registers span more than this (half-perimeter, um) are cut
 # into parts with a driver each, before the tree is judged (cts_tree.tcl).
 CLOCK_LEAF_SPAN = 24
+# With feed "parent" the new drivers hang beside the old one, as the ECO
+# stage's cut of run r09 did, whose top passed the clock slew check; "driver"
+# hangs them one buffer below it.
+CLOCK_LEAF_FEED = parent
 # Slew repair keeps this many percent below the limit, for the wire that
 # routing adds to the estimate: run r06 routed 27 pins up to 50 ps over the
 # 320 ps limit.

@@ -62,6 +62,11 @@ CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Leaves whose registers span more than this (half-perimeter, um) are cut
 # into parts with a driver each, before the tree is judged (cts_tree.tcl).
 CLOCK_LEAF_SPAN = 24
+# With feed "driver" the cut leaves hang one buffer below their old driver, so
+# that the nets above keep their loads; "parent" hangs the new drivers beside
+# the old one. In a trial at global route, "driver" left no clock pin over
+# 60 ps at SS (570 without the cut), for a spread of 149 ps against 132.
+CLOCK_LEAF_FEED = driver
 # Slew repair keeps this many percent below the limit, for the wire that
 # routing adds to the estimate: run r06 routed 27 pins up to 50 ps over the
 # 320 ps limit.

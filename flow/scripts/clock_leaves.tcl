@@ -13,8 +13,11 @@
 # after the first gets a buffer of the leaf driver's own cell, fed from the
 # net that feeds that driver, at the centre of the part's registers; the
 # driver moves to the centre of the part that it keeps. All leaves stay at
-# the same depth. The new and moved cells are left PLACED for legalisation.
-# Returns the list of nets whose pins changed.
+# the same depth. With feed "driver", every part gets a new buffer fed from
+# the old leaf net instead, and the driver moves to the centre of all the
+# registers: the split leaves are one buffer deeper, and the net above the
+# driver keeps its loads. The new and moved cells are left PLACED for
+# legalisation. Returns the list of nets whose pins changed.
 
 proc clock_leaf_centre {iterms} {
   set sx 0
@@ -78,7 +81,7 @@ proc clock_leaf_place {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
-proc split_clock_leaves {max_span_um} {
+proc split_clock_leaves {max_span_um {feed parent}} {
   set block [ord::get_db_block]
   set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set leaves {}
@@ -116,11 +119,18 @@ proc split_clock_leaves {max_span_um} {
   set index 0
   foreach leaf [lsort -index 0 $leaves] {
     lassign $leaf name net driver sinks
-    set input [[$driver findITerm A] getNet]
     set parts [clock_leaf_parts $sinks $max_span]
-    clock_leaf_place $driver [clock_leaf_centre [lindex $parts 0]]
+    if {$feed eq "driver"} {
+      set input $net
+      clock_leaf_place $driver [clock_leaf_centre $sinks]
+      set new_parts $parts
+    } else {
+      set input [[$driver findITerm A] getNet]
+      clock_leaf_place $driver [clock_leaf_centre [lindex $parts 0]]
+      set new_parts [lrange $parts 1 end]
+    }
     lappend changed $net $input
-    foreach part [lrange $parts 1 end] {
+    foreach part $new_parts {
       while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
         incr index
       }
@@ -139,8 +149,8 @@ proc split_clock_leaves {max_span_um} {
       incr index
     }
   }
-  utl::report [format "clock leaves: %d leaf nets spanned more than %.1f um, %d buffers added" \
-    [llength $leaves] $max_span_um $added]
+  utl::report [format "clock leaves: %d leaf nets spanned more than %.1f um, %d buffers added (fed from the %s)" \
+    [llength $leaves] $max_span_um $added $feed]
   return $changed
 }
 

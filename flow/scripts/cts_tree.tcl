@@ -169,7 +169,7 @@ foreach pair $::memory_pins {
 # the merge branches unbalanced, since nothing was balanced after it; here
 # the delay buffers, the port registers and the repairs that follow see it.
 source $::env(SCRIPTS_DIR)/clock_leaves.tcl
-split_clock_leaves $::env(CLOCK_LEAF_SPAN)
+split_clock_leaves $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_FEED)
 centre_clock_leaves 2.0
 
 proc leaf_driver_of {net} {
@@ -333,6 +333,7 @@ foreach inst $bypassed {
   odb::dbNet_destroy $output
 }
 utl::report [format "%d delay buffers bypassed, clock spread %.1f ps" [llength $bypassed] $spread]
+
 
 # PORT REGISTERS
 # The port budgets count from the mean arrival, so a register on a port path

@@ -121,11 +121,16 @@ repairs slew, setup and hold on the routed database with extracted
 parasitics and, if it changed anything, routes all nets again from their
 guides. The touch-up stage (`flow/scripts/eco_touch.tcl`) repairs what that
 routing moved and routes again only the nets that it touched and those of
-the router's markers. A stage is
-redone only when the content of its inputs, the settings sections that it
-reads or its command change. The command passes every setting of the level,
-so any edit of a level's `config.mk` runs all of its stages again. The
-thread count is part of the command, so it is left at its default of 8. `BLOCK_VIEWS=ready` runs the top on the
+the router's markers. The tree stage
+(`flow/scripts/cts_tree.tcl`) builds the tree and then, before it judges
+the tree on estimates, cuts leaves whose registers span more than
+`CLOCK_LEAF_SPAN` (24 um) into parts with a driver each and moves every
+other leaf driver to the centre of its registers. A stage is redone only
+when the content of its inputs, its command or the settings sections that
+it or an earlier stage reads change: `flow/scripts/with_settings.sh` exports
+the level's `config.mk` at run time, so that an edit of the clock tree or ECO
+settings leaves the floorplan and placement current. The thread count is
+part of the command, so it is left at its default of 8. `BLOCK_VIEWS=ready` runs the top on the
 partition's views as they stand (`abstract-cts-dlt_tracker` writes them from
 the partition's clock tree stage). `build/` is a link to a cache folder made
 by hand; a clean checkout builds into a plain folder.
@@ -191,8 +196,6 @@ Open:
 - the top's IR figure for the partition instances: the drop analysis draws a
   partition's current at the M5 nodes on its centre line, so that figure
   depends on where the top's straps lie against that line
-- stage digests hold every setting of a level, so any edit of its
-  `config.mk` runs all of its stages again
 
 The open items of `signoff` and of the project's own checks are listed in
 `signoff/pending` with their reasons.
