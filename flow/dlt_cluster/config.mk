@@ -101,6 +101,12 @@ DETAILED_ROUTE_ITERATIONS = 64
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 4
 ECO_MAX_BUFFER_PERCENT = 10
+# The touch-up moves port registers clocked more than this (ps) from their
+# mean on the extracted wires to a leaf within reach (um) behind the same
+# gate (port_registers.tcl). Sign-off allows 45.5 ps at SS.
+ECO_PORT_CLOCK = clk
+ECO_PORT_TOLERANCE = 30
+ECO_PORT_REACH = 20
 
 # CONSTRAINT CHECK
 # The first stages of the reset synchronizers are bounded by set_max_delay

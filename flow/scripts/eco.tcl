@@ -21,6 +21,18 @@ proc extract {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  read_constraints_again
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read (at_mean_arrival). Read
+# before the parasitics, they picked another register than sign-off, which
+# reads them after (run r10's top: slc2_cr_ready +5.8 ps here, -7.5 ps at
+# sign-off), so they are read again once the parasitics are in.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set_propagated_clock [all_clocks]
 }
 
 proc slack_report {label} {

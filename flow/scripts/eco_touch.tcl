@@ -19,6 +19,18 @@ proc extract {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  read_constraints_again
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read (at_mean_arrival). Read
+# before the parasitics, they picked another register than sign-off, which
+# reads them after (run r10's top: slc2_cr_ready +5.8 ps here, -7.5 ps at
+# sign-off), so they are read again once the parasitics are in.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set_propagated_clock [all_clocks]
 }
 
 proc slack_report {label} {
@@ -59,6 +71,7 @@ proc unchanged {inst} {
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_extracted.spef
 }
+read_constraints_again
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental -allow_congestion
 set open [slack_report "before"]
@@ -72,6 +85,17 @@ array set pins {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set pins([$net getName]) [net_pins $net]
+  }
+}
+
+# PORT REGISTERS
+# Where the level sets ECO_PORT_TOLERANCE, port registers clocked further
+# than that from their mean on the extracted wires move to a nearby leaf
+# closer to it (port_registers.tcl); their leaf nets are routed again below.
+if {[info exists ::env(ECO_PORT_TOLERANCE)]} {
+  source $::env(SCRIPTS_DIR)/port_registers.tcl
+  if {[move_port_registers $::env(ECO_PORT_CLOCK) $::env(ECO_PORT_TOLERANCE) $::env(ECO_PORT_REACH)] > 0} {
+    set open 1
   }
 }
 

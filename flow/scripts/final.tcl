@@ -23,6 +23,14 @@ write_spef $::env(BUILD_DIR)/6_final.spef
 read_spef -corner SS $::env(BUILD_DIR)/6_final.spef
 read_spef -corner FF $::env(BUILD_DIR)/6_final.spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read (at_mean_arrival). Read
+# before the parasitics, they picked another register than sign-off, which
+# reads them after (run r10's top: slc2_cr_ready +5.8 ps here, -7.5 ps at
+# sign-off), so they are read again once the parasitics are in.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # REPORTS
 set report $::env(BUILD_DIR)/6_final_timing.rpt
 set stream [open $report w]
