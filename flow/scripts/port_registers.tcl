@@ -30,8 +30,15 @@ proc port_register_gate {net} {
 
 proc port_register_cells {} {
   # Every port counts, scan ports too: sign-off counts a chain's first and
-  # last registers as port registers.
-  set ports_in [all_inputs -no_clocks]
+  # last registers as port registers. The scan enable and test mode, which
+  # the functional mode holds low, reach every register and are left out.
+  set ports_in {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ne $::env(SCAN_ENABLE) && $name ne "test_mode"} {
+      lappend ports_in $port
+    }
+  }
   set ports_out [all_outputs]
   set names {}
   # Feed-through paths end at ports, which have no cell.
