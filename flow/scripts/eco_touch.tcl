@@ -107,7 +107,12 @@ if {$open} {
   repair_design
   set scan_enable_pins [get_pins -hierarchical */SE]
   set_case_analysis 0 $scan_enable_pins
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  # On the partition of run r10 the setup repair stopped with RSZ-0074 (no
+  # tree from the global routes of u_walker.queue_pop); what it did until then
+  # stays, and hold repair and routing go on.
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
+    utl::warn FLW 22 "eco touch-up: setup repair stopped: $message"
+  }
   unset_case_analysis $scan_enable_pins
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
       -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)} message]} {
