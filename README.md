@@ -9,75 +9,64 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top, partitions as abstracts (run r08)](runs/p08_cluster_final.png)
+![Routed top, partitions as abstracts (run r10)](runs/p10_cluster_final.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
 the ports and registers is in `doc/interface.rst`).
 
 ## Status
 
-The design is **not signed off**. The table's figures come from run r08
-(flow of commit 946209f; `runs/r08_clock_gates_spine_eco.rst`), unless a row
-names r09. Run r09 (flow of commits a86fcc7 and later;
-`runs/r09_clock_leaves_touch_up.rst`) splits wide clock leaves in the ECO
-stage, adds an ECO touch-up stage that routes only the touched nets, and
-gives the top's partition grid a smaller halo. In r09 the partition's clock
-pins over the 60 ps slew limit fell from 713 to 137 after the ECO stage,
-but its hold moved to -74.1 ps, and the touch-up's route of the touched nets
-stopped with DRT-1231, so that stage routes every net again; that run was
-still going when this state was landed. The top was built again from the
-floorplan on r08's routed partition views and reached setup +2.3 ps and hold
-+2.2 ps after the touch-up. `signoff` on it (`runs/r09/signoff_dlt_cluster.txt`):
-FAIL with 25 checks passed, DRC and clock slew now passing; failed are one
-setup endpoint (-38.1 ps at SS, `slc2_cr_ready` into `u_trk2`), port skew
-(57.8 ps at SS on `u_regs.clean_fire[3]`) and `signoff`'s IR drop on VSS
-(3.67% at `u_trk0`, which passed in r08), with levels and record open. In r08 `signoff` gave FAIL on both levels (partition 23 checks
-passed, top 24).
+The design is **not signed off**. The table's figures come from run r10
+(`runs/r10_tree_leaves_full_pass.rst`), which built both levels from
+synthesis in an empty build folder on the flow of commit 6920c0d and the
+touch-up fix after it, the top on the partition's final views, and ran
+`signoff` on the partition and then the top, with `--record`
+(`runs/signoff.csv`). The partition's clock leaves are now cut in the tree
+stage, and the constraints are read again once the extracted parasitics
+are in, so that the flow's port budgets count from the register that
+`signoff` picks.
+
+`signoff` on the partition: FAIL with 22 checks passed; clock slew and
+signal slew now pass; setup -5.7 ps and -3.9 ps (an output), hold -17.1 ps
+at FF on 5 spine input endpoints, port skew 106.5 ps, 3 routing markers
+and IR drop on VDD 0.77% against 0.75% fail or stay open. `signoff` on the
+top: FAIL with 26 checks passed, setup, hold, clock slew, port skew, DRC
+and LVS passing; IR drop on VSS (3.69%) and levels are open, and the clocks
+check failed only on a pending row that named run r09's port skew miss,
+removed since. Flat timing over both levels is met.
 
 RTL freeze: the RTL is frozen at commit 6e59f87. The runs and reviews since
-called for no RTL change; the bench gained a partition bench and STATUS reads
-at a core reset's first edges (commit ae9e804), which pass on that RTL.
+called for no RTL change.
 
-The figures below come from the runs named in the table. Run r08's come
-from the flow of commit 946209f, with the top placed and routed on the
-partition's views from its clock tree stage and judged on its routed views.
-In run r06 the
-top and the partition's stages up to the clock tree ran on the flow of
-commit 5a93848, and the partition's global route, detailed route and views
-on that of commit bde4235 (global routing without hold repair, views with
-the scan arcs). The scan output buffers came after both levels were
-stitched. Run r07 judged r06's final databases. A clean `make signoff` on
-this commit therefore differs from r06 where the run records say. Layout
-figures rest on the memories' typical-only views and are estimates. The
-bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at both levels on the same RTL and bench.
-Run records are in `runs/`.
+Layout figures rest on the memories' typical-only views and are estimates.
+The bench, coverage and mutant figures come from `signoff` in run r10 at
+both levels. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Coverage, lines and branches | 90% | top 100% and 100%, partition 100% and 100%, one walker branch excluded with its reason | `signoff --only coverage` |
+| Coverage, lines and branches | 90% | top 100% and 100%, partition 100% and 100%, one walker branch excluded with its reason | r10 `signoff` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 with the partition bench (18 by the block bench alone) | `signoff --only mutants`, after commit ae9e804 |
-| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | `make test-four-state` |
+| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | r10 `make test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 23,290 | r04 |
-| Partition utilization | 53% | open: 43.7% at placement, 44.4% on the final partition, the outline made taller for routing | r05, r08 `check-utilization` |
+| Partition utilization | 53% | open: 43.7% at placement, 44.5% on the final partition, the outline made taller for routing | r05, r10 `check-utilization` |
 | Outline | about 1.6:1 | open: 350.352 x 237.6 um, 1.47:1, with the taller partitions | r05 |
-| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r08, `check-utilization` |
-| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 734, 733 (clk) and 48 (pclk) | r08, `check-chains` |
-| Partition setup and hold, flow's own report after extraction | met | open: setup +4.2 ps at SS, hold -17.3 ps at FF after the ECO stage (-66.2 ps before it) | r08 |
-| Partition routing | no violation | open: 2 router violations after the ECO stage's routing (none after the route stage), 208,750 um of wire | r08 |
-| Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 23 passed; slack (hold -18.4 ps at FF on 7 endpoints) and electrical (14 slew pins) fail, routing (2 markers), clocks (port skew 112.3 ps, clock slew 154.4 ps at bank 0's ingress) and record open | r08 |
-| Top setup and hold, flow's own report after extraction | met | setup +40.8 ps at SS, hold +2.5 ps at FF, on the partition's clock-tree views | r08 |
-| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 25 passed; DRC and clock slew pass; failed: setup -38.1 ps on 1 endpoint, port skew 57.8 ps, IR drop on VSS 3.67%; levels and record open | r09, on r08's partition |
-| Insertion delay | 595 ps | 493.6 ps at SS, 345.7 ps at FF, flat over both levels | r08, `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | open: 181.5 ps at SS, 137.5 ps at FF, latest at bank 0's ingress entries | r08, `check-clock` |
-| H-tree tap spread | 15 ps | 7.3 ps at SS, 4.5 ps at FF | r08, `check-clock` |
-| Hold buffers | under 10% of cell area | partition 4.21%, block 4.26%, top within 10% | r08, `check-area` |
-| SLVT share | 25% of cells | 0% of 115,659 cells (LVT and RVT only) | r08, `check-area` |
-| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.18% and 2.30% (r08); top 2.47% and 3.61% (VDD, VSS) with assumed 50 um bumps, both on partition instances, no top cell over 2.25% (5.14% in r08); `signoff`'s own IR check passes at both levels | r08, r09 `check-ir` |
-| Flat timing over both levels | met | open: setup -26.1 ps at SS on the block inputs into the partitions, hold -7.7 ps at FF; spine to partition and partition to spine met | r08, `check-flat-timing` |
-| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains (34,940 bits) with the partitions' netlists | r08, `scan-sim-LEVEL` |
+| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r10, `check-floorplan` |
+| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 23 chains with the partitions' | r10, `check-chains` |
+| Partition setup and hold, flow's own report after extraction | met | open: setup -5.8 ps at SS, hold -17.2 ps at FF after the touch-up | r10 |
+| Partition routing | no violation | open: 3 markers beside bank 0's count memory after the touch-up's routing of every net | r10 |
+| Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 22 passed; slack (setup -5.7 ps, hold -17.1 ps at FF on 5 endpoints), clocks (port skew 106.5 ps), IR (VDD 0.77%), routing (3 markers) | r10 |
+| Top setup and hold, flow's own report after extraction | met | setup +28.5 ps at SS, hold +4.3 ps at FF, on the partition's final views | r10 |
+| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 26 passed; IR drop on VSS 3.69% and levels open; clocks failed only on a stale pending row | r10 |
+| Insertion delay | 595 ps | 495.5 ps at SS, 339.3 ps at FF, flat over both levels | r10, `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | open: 164.6 ps at SS, 123.8 ps at FF, latest at bank 0's ingress entries | r10, `check-clock` |
+| H-tree tap spread | 15 ps | 5.4 ps at SS, 2.5 ps at FF | r10, `check-clock` |
+| Hold buffers | under 10% of cell area | partition 5.34%, top 4.44%, block 5.28% | r10, `check-area` |
+| SLVT share | 25% of cells | 0% of 121,812 cells (LVT and RVT only) | r10, `check-area` |
+| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.21% and 2.15%; top 2.72% and 3.99% (VDD, VSS) with assumed 50 um bumps, both on partition instances; `signoff`'s check: partition VDD 0.77%, top VSS 3.69% | r10 `check-ir`, `signoff` |
+| Flat timing over both levels | met | setup +14.1 ps at SS, hold +1.0 ps at FF; block inputs into the partitions +17.8 ps | r10, `check-flat-timing` |
+| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains with the partitions' netlists | r10, `scan-sim-LEVEL` |
 
 ## Tools
 
@@ -156,11 +145,11 @@ Closed in this state of the repository:
 
 Open:
 
-- the partition's `signoff` misses of run r08 (hold -18.4 ps on 7 spine
-  input endpoints, 14 slew pins, 2 router markers left by the ECO stage's
-  routing, port skew and clock slew at bank 0's ingress entries), the top's
-  one clock slew pin (`lookup_page[0]`) and its levels and record items,
-  and the skew, flat timing, utilization and IR misses in the table
+- the partition's `signoff` misses of run r10 (setup -5.7 ps on 2
+  endpoints and -3.9 ps on `pg_valid`, hold -17.1 ps on 5 spine input
+  endpoints, port skew at bank 0's ingress entries, 3 router markers, IR
+  drop on VDD 0.77%), the top's IR drop on VSS and levels, and the skew,
+  utilization and IR misses in the table
 - bank 0's ingress entries: their gated branches are routed later than the
   placement estimates that the tree stage balances (up to 112 ps after the
   mean at SS); moving the gates up the tree on those estimates changed
@@ -169,9 +158,9 @@ Open:
   on the partition in r08), because a route of only the touched nets stood
   at 447,834 markers half-way through its first pass in a trial; its hold
   repair judges the wires before that routing, so hold can move after it
-- the top runs on the partition's clock-tree views; a top run on the routed
-  partition's views rebuilds it from the floorplan, since every stage reads
-  the views
+- the top's port registers at scan chain ends behind late gated branches
+  (2 of 50 over 30 ps in r10, within sign-off's limit) cannot move to another
+  leaf behind their gate; a chain end on an ungated register would avoid it
 - the partition utilization of 53% and the outline of about 1.6:1, both
   missed because global routing on M2 to M5 overflowed at the 53% outline
   (r05); the partitions are 10.8 um taller, which gives 43.7% and 1.47:1
@@ -182,13 +171,16 @@ Open:
   survives the block bench's mutants and with them the release bar; the
   partition bench (`tb/dlt_tracker_tb.sv`) catches it. The bench takes 31 to
   36 s of the 40 s allowed on a loaded machine
-- the clock tree of the partition: leaf drivers stand up to 20 um from
-  their registers and gated branches' leaves span up to 45 um; splitting them
-  after routing (r09) unbalanced the merge branches, so the split belongs in
-  the tree stage ahead of balancing, with clock gates cloned per register
-  cluster
-- the partition's touch-up route: DRT-1231 on a register's D pin among new
-  hold buffers made it route every net again in r09
+- the partition's clock balance: the tree stage balances on placement
+  estimates, and along bank 0's ingress branches every stage is 22 to 29 ps
+  slower on global-route parasitics (run r10); gated branches' registers are
+  spread over up to 45 um, so the builder's leaves are cut after it (278 in
+  r10), one buffer deeper than the others
+- the clock tree repair and global route stages read the constraints before
+  any parasitics, so their port budgets count from another register than
+  sign-off's; the ECO, touch-up and final stages read them again (run r10)
+- the partition's touch-up stops its setup repair at RSZ-0074 and, with
+  DRT-1231 on `g_bank[2].u_ingress.entry[499]/D`, routes every net again
 - the partition's IR drop: its hot spots are the ingress clock buffers beside
   the count memory, where the M5 strap pair falls in the memory keep-out and
   the cells are fed along the rails; wider M5 straps, M4 straps every 5.4 um
