@@ -131,11 +131,22 @@ from a global route made by hand on the placed database.
      - 0 (router)
      - see the record
 
+   * - r10
+     - both, from an empty build folder
+     - GDS, views, ``signoff`` at both levels
+     - partition -5.8, top +28.5 (after extraction)
+     - see the record
+     - partition -17.2, top +4.3
+     - 0 (top), partition not judged
+     - partition 3 markers, top 0
+     - see the record
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
 Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r03_cluster_place.rst``, ``r04_count_scan_place.rst``,
 ``r05_partition_congestion.rst``, ``r06_first_routing.rst``,
-``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``. Each record's
+``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``,
+``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``. Each record's
 figures come from the commit that adds it.
