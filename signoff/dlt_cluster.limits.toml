@@ -57,3 +57,7 @@ min = 7900                        # eight events a cycle
 [[goal]]
 figure = "bench_inserts_per_kcycle"
 min = 980                         # one page insert a cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 76000                       # four partitions at 53%, 12 um channels, spine: about 350 x 216 um, 1.6:1

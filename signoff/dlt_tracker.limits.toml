@@ -26,3 +26,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_256x32 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14000                       # outline at 53% standard-cell utilization (137.4 x 101.5 um)
