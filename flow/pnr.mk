@@ -15,8 +15,11 @@ export SCRIPTS_DIR := $(CURDIR)/flow/scripts
 # stage reads change, given as a digest of their lines; the command names
 # only the file. The lists grow along the flow, so that an edit of the clock
 # tree or ECO settings leaves the stages before them current.
+# A trial names another settings file with CONFIG_LEVEL and its own PNR_BUILD.
+CONFIG_dlt_tracker ?= flow/dlt_tracker/config.mk
+CONFIG_dlt_cluster ?= flow/dlt_cluster/config.mk
 sections = -v $(firstword $(shell for section in $(2); do \
-  sed -n "/^. $$(echo $$section | tr _ ' ')\$$/,/^. [A-Z][A-Z ]*\$$/p" flow/$(1)/config.mk; done | sha256sum))
+  sed -n "/^. $$(echo $$section | tr _ ' ')\$$/,/^. [A-Z][A-Z ]*\$$/p" $(CONFIG_$(1)); done | sha256sum))
 SECTIONS_PLACE := FLOORPLAN POWER_GRID PLACEMENT ROUTING CONSTRAINT_CHECK
 SECTIONS_TREE := $(SECTIONS_PLACE) CLOCK_TREE
 SECTIONS_ROUTE := $(SECTIONS_TREE) SCAN
@@ -40,7 +43,7 @@ BLOCK_GDS_dlt_cluster := $(PNR_BUILD)/dlt_tracker/6_final.gds
 stage_env = env BUILD_DIR=$(PNR_BUILD)/$(1) \
   SYNTH_NETLIST=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(SDC_FILE_$(1)) \
   BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_SLOW_LIBS="$(BLOCK_LIBS_$(1)_SS)" BLOCK_FAST_LIBS="$(BLOCK_LIBS_$(1)_FF)" \
-  flow/scripts/with_settings.sh flow/$(1)/config.mk
+  flow/scripts/with_settings.sh $(CONFIG_$(1))
 stage_inputs = $(foreach file,$(SYNTH_NETLIST_$(1)) $(SDC_FILE_$(1)) \
   $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)_SS),-i $(file))
 corner_inputs = $(call stage_inputs,$(1)) -i flow/scripts/corners.tcl \

@@ -173,6 +173,77 @@ def bus_widths(bterms):
 
 
 # PARTITION
+def place_rows(state, count, log, core_x0, core_x1, north_y, south_y, halo):
+    """Columns from west to east: ingress strip, then for each bank column the
+    count memory (pins east), the bank logic and the state memory (pins
+    west), then the log memories (pins east) and the spine strip. Banks 0
+    and 1 stand in the north row, 2 and 3 in the south row, and memory backs
+    face each other across one halo."""
+    ingress = float(os.environ["INGRESS_WIDTH"])
+    memory_width = width_of(count[0]) + width_of(state[0])
+    log_width = width_of(log[0])
+    fixed = ingress + 2 * memory_width + log_width + 2 * halo
+    free = core_x1 - core_x0 - fixed
+    logic = free / 3
+    if logic < 4 * halo:
+        fail(f"core is {core_x1 - core_x0:.2f} um wide, too narrow for the bank columns")
+    utl.report(f"bank logic channels {logic:.2f} um, spine strip {logic:.2f} um, ingress strip {ingress:.2f} um")
+
+    x = core_x0 + ingress
+    column_x = []
+    for column in range(2):
+        count_x = macro_x(x, 1)
+        state_x = macro_x(count_x + width_of(count[0]) + logic, 1)
+        column_x.append((count_x, state_x))
+        x = state_x + width_of(state[0]) + halo
+    log_x = macro_x(x, 1)
+    for bank in range(4):
+        row_y = north_y if bank < 2 else south_y
+        count_x, state_x = column_x[bank % 2]
+        place(count[bank], count_x, row_y, "MY")
+        place(state[bank], state_x, row_y, "R0")
+    place(log[0], log_x, north_y, "MY")
+    place(log[1], log_x, south_y, "MY")
+
+    # The band between the rows is the only way across a memory column on
+    # M2 and M4, so global placement puts no cell in it where a column lies above and
+    # below.
+    if os.environ.get("BAND_BLOCKAGE", "0") == "1":
+        height = height_of(state[0])
+        columns = [(column_x[0][0], column_x[0][0] + width_of(count[0])),
+                   (column_x[0][1], column_x[1][0] + width_of(count[0])),
+                   (column_x[1][1], log_x + log_width)]
+        for x0, x1 in columns:
+            blockage = odb.dbBlockage_create(block, to_dbu(x0 - halo), to_dbu(south_y + height + halo),
+                                             to_dbu(x1 + halo), to_dbu(north_y - halo))
+            # Soft, so that the taps stay and repair buffers may still land there
+            blockage.setSoft()
+            utl.report(f"placement blockage in the band at {x0 - halo:.2f} to {x1 + halo:.2f} um")
+
+
+def place_staggered(state, count, log, core_x0, core_x1, north_y, south_y, halo):
+    """Memories alternate between the north and the south row from west to
+    east, so that a line across the partition meets at most one memory and
+    no column blocks M2 and M4 over the full height. Each bank's pipeline
+    stands above or below the other row's state memory, between its own two
+    pin edges; the regions between two memory backs take the ingress queues.
+    The logs close the sequence, pins east towards the spine strip."""
+    sequence = [(count[0], "north", "MY"), (state[2], "south", "MY"),
+                (state[0], "north", "R0"), (count[2], "south", "R0"),
+                (count[1], "north", "MY"), (state[3], "south", "MY"),
+                (state[1], "north", "R0"), (count[3], "south", "R0"),
+                (log[0], "north", "MY"), (log[1], "south", "MY")]
+    spacing = float(os.environ.get("STAGGER_SPACING", "0"))
+    x = core_x0 + halo
+    for inst, row, orient in sequence:
+        x = macro_x(x, 1)
+        place(inst, x, north_y if row == "north" else south_y, orient)
+        x += width_of(inst) + spacing
+    if x + halo > core_x1:
+        fail(f"staggered memories reach {x:.2f} um, beyond the core")
+    utl.report(f"spine strip {core_x1 - x - halo:.2f} um")
+
+
 def floorplan_tracker():
     core = block.getCoreArea()
     core_x0, core_y0, core_x1, core_y1 = (um(value) for value in
@@ -200,48 +271,22 @@ def floorplan_tracker():
         fail(f"expected four state, four count and two log memories, found "
              f"{sorted(state)}, {sorted(count)}, {sorted(log)}")
 
-    # Columns from west to east: ingress strip, then for each bank column the
-    # count memory (pins east), the bank logic and the state memory (pins
-    # west), then the log memories (pins east) and the spine strip. Memory
-    # backs face each other across one halo.
-    ingress = float(os.environ["INGRESS_WIDTH"])
-    memory_width = width_of(count[0]) + width_of(state[0])
-    log_width = width_of(log[0])
-    fixed = ingress + 2 * memory_width + log_width + 2 * halo
-    free = core_x1 - core_x0 - fixed
-    logic = free / 3
-    if logic < 4 * halo:
-        fail(f"core is {core_x1 - core_x0:.2f} um wide, too narrow for the bank columns")
-    utl.report(f"bank logic channels {logic:.2f} um, spine strip {logic:.2f} um, ingress strip {ingress:.2f} um")
-
     memory_height = height_of(state[0])
     north_y = macro_y(core_y1 - memory_height, -1)
     south_y = macro_y(core_y0, 1)
     if north_y - south_y - memory_height < 2 * halo:
         fail("no routing gap between the memory rows")
-    utl.report(f"routing gap between memory rows {north_y - south_y - memory_height:.2f} um")
-
-    x = core_x0 + ingress
-    column_x = []
-    for column in range(2):
-        count_x = macro_x(x, 1)
-        state_x = macro_x(count_x + width_of(count[0]) + logic, 1)
-        column_x.append((count_x, state_x))
-        x = state_x + width_of(state[0]) + halo
-    log_x = macro_x(x, 1)
-
-    # Banks 0 and 1 in the north row, 2 and 3 in the south row
-    for bank in range(4):
-        row_y = north_y if bank < 2 else south_y
-        count_x, state_x = column_x[bank % 2]
-        place(count[bank], count_x, row_y, "MY")
-        place(state[bank], state_x, row_y, "R0")
-    place(log[0], log_x, north_y, "MY")
-    place(log[1], log_x, south_y, "MY")
+    utl.report(f"band between memory rows {north_y - south_y - memory_height:.2f} um")
+    arrangement = os.environ.get("ARRANGEMENT", "rows")
+    if arrangement == "rows":
+        place_rows(state, count, log, core_x0, core_x1, north_y, south_y, halo)
+    elif arrangement == "staggered":
+        place_staggered(state, count, log, core_x0, core_x1, north_y, south_y, halo)
+    else:
+        fail(f"unknown arrangement {arrangement}")
 
     # Slice pins on the west edge. A bus that splits into four equal parts
-    # goes to the bank groups, bank 0 northmost. The rest sits in the gap
-    # between the memory rows, where the clean requests cross from the east.
+    # goes to the bank groups, bank 0 northmost.
     bterms = signal_bterms()
     slice_bterms = [bterm for bterm in bterms if matches(bterm.getName(), os.environ["SLICE_PINS"])]
     widths = bus_widths(slice_bterms)
@@ -253,11 +298,21 @@ def floorplan_tracker():
             groups[index // (widths[base] // 4)].append(bterm)
         else:
             common.append(bterm)
-    row_top = {0: core_y1, 1: north_y + memory_height / 2, 2: south_y + memory_height, 3: south_y + memory_height / 2}
-    row_bottom = {0: north_y + memory_height / 2, 1: north_y, 2: south_y + memory_height / 2, 3: core_y0}
-    for bank in range(4):
-        edge_pins(groups[bank], "west", row_bottom[bank], row_top[bank], os.environ["PIN_LAYER_H"])
-    edge_pins(common, "west", south_y + memory_height, north_y, os.environ["PIN_LAYER_H"])
+    layer = os.environ["PIN_LAYER_H"]
+    if arrangement == "rows":
+        # Each group beside its bank's row, and the rest in the band between
+        # the memory rows, where the clean requests cross from the east.
+        row_top = {0: core_y1, 1: north_y + memory_height / 2, 2: south_y + memory_height,
+                   3: south_y + memory_height / 2}
+        row_bottom = {0: north_y + memory_height / 2, 1: north_y, 2: south_y + memory_height / 2, 3: core_y0}
+        for bank in range(4):
+            edge_pins(groups[bank], "west", row_bottom[bank], row_top[bank], layer)
+        edge_pins(common, "west", south_y + memory_height, north_y, layer)
+    else:
+        # The north row starts with a memory at the west edge, so every slice
+        # pin sits below it, the clean requests between banks 1 and 2.
+        ordered = groups[0] + groups[1] + common + groups[2] + groups[3]
+        edge_pins(ordered, "west", core_y0, north_y - halo, layer)
 
     # Spine pins on the east edge from the south corner up, so that the
     # mirrored copies bring them next to the die centre
