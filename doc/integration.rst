@@ -147,6 +147,16 @@ those pins is outside the block's share and must be budgeted by the chip. The
 block draws about 260 mW (0.37 A at 0.7 V), about 3.7 W/mm\ :sup:`2`, which
 is an estimate until the bench workload gives the activity.
 
+The requirements name no bump map, so the block's IR figures assume one. Each
+rail enters through bumps on a square grid of 50 um pitch, VDD and VSS a
+quarter pitch either side of the die centre in both directions, and each bump
+feeds the M9 straps under its 16 um square pad. A bump taken as one point on
+a strap reads far worse than its pad on this kit's thin M9. ``make
+check-ir`` reports each level's drop from these entries and the sum of the
+top's and the partition's worst drops against 3%. The chip must give the
+block at least this supply entry, or the figures must be run again on its
+own bump map.
+
 Hand-off views
 --------------
 

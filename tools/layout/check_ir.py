@@ -12,6 +12,7 @@ from common import Results, open_block, plain, read_block, stop
 # shared as 0.75% in a partition and 2.25% at the top.
 SUPPLY_V = 0.7
 DROP_LIMIT_PCT = {"dlt_tracker": 0.75, "dlt_cluster": 2.25}
+BLOCK_LIMIT_PCT = 3.0
 MACRO_MW = {"fakeram_256x64": 4.0, "fakeram7_256x32": 3.0, "dlt_ram2p_128x64": 3.0}
 PARTITION = "dlt_tracker"
 NETS = {"VDD": SUPPLY_V, "VSS": 0.0}
@@ -300,6 +301,27 @@ for net in NETS:
     results.item(f"{args.level}:{net}:drop", percent <= limit,
                  f"{1000 * worst_net[0]:.2f} mV, {percent:.2f}% of {SUPPLY_V} V, fed as {worst_net[1]} "
                  f"(limit {limit}%)")
+
+# BOTH LEVELS
+# The drops of the two levels add up: the top's worst drop, which includes
+# the partitions' supply pins, and the partition's own worst drop from those
+# pins, against the specification's 3% per rail.
+if args.level != PARTITION:
+    try:
+        with open(args.partition_power) as stream:
+            partition_drop = json.load(stream)["drop"]
+    except (OSError, ValueError, KeyError) as error:
+        stop("check_ir", f"cannot read the partition's drop from {args.partition_power}: {error}")
+    for net in NETS:
+        own = [entry["pct"] for key, entry in partition_drop.items() if key.split(":")[0] == net]
+        if not own:
+            stop("check_ir", f"{args.partition_power} gives no {net} drop")
+        top_pct = summary["drop"][f"{net}:{worst_copy[net]}"]["pct"]
+        total = top_pct + max(own)
+        summary["drop"][f"{net}:both_levels"] = {"pct": total}
+        results.item(f"block:{net}:drop", total <= BLOCK_LIMIT_PCT,
+                     f"{total:.2f}% ({top_pct:.2f}% at the top and {max(own):.2f}% in the partition, "
+                     f"limit {BLOCK_LIMIT_PCT}%)")
 
 with open(f"{out}/ir.json", "w") as stream:
     json.dump(summary, stream, indent=1)
