@@ -179,3 +179,56 @@ Second review
      - A command that reached the core executes once and its response is
        lost. Software reads ``EPOCH`` and ``STATUS`` after an APB reset.
      - ``resetapb``
+
+Partition floorplan review
+--------------------------
+
+The partition floorplan changed at run r14 (memory rows with a 28 um ingress
+strip, at the outline of the 53% target). Its note was reviewed twice from
+the requirements alone, first in the form of run r11 and then in the form
+adopted. Each finding came with a failing case worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With a soft blockage under the memory columns (r11), the band's
+       729 um2 of rows counted towards the utilization but took no cells:
+       over the rows that cells could use, the utilization was 57.4%, not
+       52.0%.
+     - medium
+     - The band is open to placement, and the ingress strip is 28 um wide so
+       that the queues no longer spill past the first column.
+     - run r14: 0 overflow at global route, 52.0% over every row
+   * - F2
+     - The blocked band was a plain channel 14.16 um from memory to memory,
+       against the 12 um allowed.
+     - medium
+     - As F1: the band holds cells (the page queue and the walker).
+     - run r14, ``p14_tracker_grt.png``
+   * - F3
+     - Figures of the note did not recompute: the width and height rows did
+       not add up to the die, one utilization figure named no run, the flop
+       count differed between sections, and the top's height used the old
+       partition height (237.6 um, 1.47:1, for 216.0 um and 1.62:1).
+     - low
+     - The rows are restated from the placed memory table, each table names
+       its run, and the top's outline follows the partition.
+     - the specification's floorplan section
+   * - F4
+     - An 8.36 um count or log memory can be crossed by one M5 strap of a
+       net instead of two, depending on the strap offset. That strap then
+       carries the memory's 4.8 mA and drops 5.3 mV at 0.63 V against the
+       0.75% share of 4.7 mV.
+     - medium
+     - None needed at this outline: with the 1.2 um strap offset every count
+       and log memory is crossed by two straps of each net, counted on run
+       r14's grid. A new memory place must be counted again.
+     - run r14 grid stage (count of M5 straps over each memory); the
+       partition's IR in sign-off, open

@@ -17,10 +17,9 @@ The floorplan is written as scripts that find every object by query:
 ``flow/scripts/pdn.tcl`` (taps and supply grid). The sizes and margins are set
 in ``flow/dlt_tracker/config.mk`` and ``flow/dlt_cluster/config.mk``.
 
-All figures below come from one run of ``make check-floorplan`` on the
-synthesized netlists of 23,548 partition cells (6,724 flops) and 7,129 top
-cells. Memory timing rests on typical-only views, so every slack here is an
-estimate.
+The synthesized partition has 23,290 cells (6,716 flops). Each table names
+the run that its figures come from. Memory timing rests on typical-only
+views, so every slack here is an estimate.
 
 Partition
 ---------
@@ -31,19 +30,30 @@ Arrangement
 The partition is drawn as ``u_trk0``, with its slice edge to the west. From
 west to east it holds:
 
-* the ingress strip, where each bank's queue sits beside its own group of
-  slice pins,
-* two bank columns, each with a count memory (``MY``, pins east), the bank
-  logic and a state memory (``R0``, pins west), so that both pin edges face
-  the pipeline between them,
+* the ingress strip, 28 um wide, where each bank's queue sits beside its own
+  group of slice pins,
+* two bank columns, each with a count memory (``MY``, pins east), a 15.99 um
+  channel for the bank logic and a state memory (``R0``, pins west), so that
+  both pin edges face the pipeline between them,
 * the two log memories (``MY``, pins east),
-* the spine strip with the page queue, the walker and the spine pins.
+* the spine strip (15.78 um) with the spine pins.
 
-Banks 0 and 1 are in the north row and banks 2 and 3 in the south row. The
-gap between the rows carries the buses that cross the partition from west to
-east (ingress to banks 1 and 3, first-dirtying entries to the log and page
-queue) and the clean requests back to the west edge. Memory backs face each
-other across one shared halo, since they have no pins.
+Banks 0 and 1 are in the north row and banks 2 and 3 in the south row. Memory
+backs face each other across one shared halo, since they have no pins. The
+14.16 um band between the rows is open to placement, and the placer fills it
+mostly with the page queue and the walker, which take pages and log entries
+from all four banks.
+
+The memories block M2 to M4 over their whole area and M5 runs north to south,
+so every net from one side of a memory column to the other passes through the
+band. The ingress queues hold half of the partition's flops (3,416 of 6,716),
+and the strip is sized to hold all four, so that no queue and none of its
+entries' gated clocks straddles the first memory column. The buses that cross
+the band are then each queue's output to its bank, the first-dirtying entries
+and pages on their way to the log and the page queue, and the clean requests
+back to the west edge. ``tools/layout/column_crossings.py`` counts the nets
+that cross each column, and ``tools/layout/congestion_map.py`` draws the cells
+by unit with the global router's overflow.
 
 The bank merge stage must close in one cycle from registered read data, and
 the partition-to-spine paths have about 565 ps from flop to flop. We kept the
@@ -63,7 +73,8 @@ Size
 
 The utilization target is 53% of the row area outside the memories and their
 keep-outs, counted on the placed design (scan flops, port buffers and
-electrical repair included, taps and end caps left out).
+electrical repair included, taps and end caps left out). The figures are from
+run r14.
 
 .. list-table::
    :header-rows: 1
@@ -72,30 +83,74 @@ electrical repair included, taps and end caps left out).
      - Value
    * - Memory area (4 of 16.72 x 42, 6 of 8.36 x 42)
      - 4,915.7 um2
-   * - Standard cells after placement (run r05)
-     - 4,000.5 um2
-   * - Rows needed at 53%
-     - 7,548 um2
+   * - Standard cells after placement
+     - 3,991.0 um2
    * - Rows at 101.52 um high
-     - 7,682.6 um2 (52.1%)
-   * - Rows at 112.32 um high, the outline in use
-     - 9,156.9 um2 (43.7%)
-   * - Height: two memory rows, 24.96 routing gap, 2 x 1.08 margin, 1.2 grid rounding
-     - 112.32 um
-   * - Width: ingress 14.0, two bank columns of 8.36 + 20.61 + 16.72, log 8.36,
-       spine strip 20.61, two shared halos of 1.08, 2 x 0.432 margin
+     - 7,682.6 um2 (52.0%)
+   * - Height: core margin and south halo 2.16, south memory 42, band
+       14.16, north memory 42, north halo and 0.12 to the die edge 1.20
+     - 101.52 um
+   * - Width: core margin 0.432, ingress strip 28.026, then twice count
+       8.36, channel 15.994, state 16.72 and a shared gap of 1.10, then log
+       8.36, spine strip 15.778, core margin 0.432
      - 137.376 um
-
-At 101.52 um the routing gap between the SRAM rows was 14.16 um, and global
-routing on M2 to M5 after the clock tree overflowed, mostly on edges over the
-memories, which block M2 to M4 (run r05). The gap is therefore 10.8 um
-higher, and the 53% target is open.
+   * - Die area
+     - 13,946.4 um2
 
 The width is a multiple of 0.432 um and the height of 2.16 um, so that sites,
 rows and the M4 and M5 tracks line up, including in the mirrored copies. The
-bank channels and the spine strip share the free width equally. When the
-netlist changes, ``DIE_WIDTH`` and ``DIE_HEIGHT`` are set again from the cell
-area of the placed run.
+bank channels and the spine strip share the width that the ingress strip and
+the memories leave, and each memory is rounded up to a site, which is why
+the two differ by 0.2 um.
+
+Six arrangements were judged at this outline, each at global route after
+the clock tree (``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Nets across the three columns
+     - Overflow
+   * - r05
+     - ingress strip 14 um, band open
+     - not counted
+     - 6,865 (85% on edges over the memories)
+   * - r11
+     - ingress strip 24 um, band blocked under the columns
+     - 489, 407, 188
+     - 0 after 9 extra passes
+   * - r12
+     - memories alternating between the rows
+     - 107 to 562 a column
+     - 26,052 in the first pass, stopped
+   * - r13
+     - ingress strip 24 um, band open
+     - not counted
+     - 512 after 20 extra passes
+   * - r14
+     - ingress strip 28 um, band open
+     - 201, 267, 51
+     - 0 after 7 extra passes
+   * - r15
+     - ingress strip 28 um, band blocked but for four rows along each edge
+     - not counted
+     - 0 after 6 extra passes
+
+In r05 and r13 the ingress queues did not fit their strip and spilled past the
+first memory column, and their entries' gated clocks and write data crossed
+the band with the other buses. In r11 the blockage left the band without
+cells under the columns, 14.16 um from memory to memory against the 12 um
+that the specification allows a plain channel, and the rows under it still
+counted towards the utilization that the cells could not use. r15 kept four
+rows of cells along each edge of the band, so that 12.0 um stayed without
+cells, but its hold at global route was 18 ps worse than r14's. In r12 no
+column blocks the full height, but the placer spread bank 1's queue along the
+band and the spine units over the east third, so more nets had to pass over
+the memories. We use r14. From r14 on, the clock tree stage also cuts every
+leaf whose registers stand on both sides of a memory column (see the clock
+tree notes in the specification).
 
 Memories and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -108,19 +163,19 @@ Memories and keep-outs
      - Lower left (um)
    * - count, bank 0 / 2
      - ``MY``
-     - 14.472, 58.32 / 14.472, 2.16
+     - 28.458, 58.32 / 28.458, 2.16
    * - state, bank 0 / 2
      - ``R0``
-     - 43.470, 58.32 / 43.470, 2.16
+     - 52.812, 58.32 / 52.812, 2.16
    * - count, bank 1 / 3
      - ``MY``
-     - 61.290, 58.32 / 61.290, 2.16
+     - 70.632, 58.32 / 70.632, 2.16
    * - state, bank 1 / 3
      - ``R0``
-     - 90.288, 58.32 / 90.288, 2.16
+     - 94.986, 58.32 / 94.986, 2.16
    * - log, parity 0 / 1
      - ``MY``
-     - 108.108, 58.32 / 108.108, 2.16
+     - 112.806, 58.32 / 112.806, 2.16
 
 Every memory is on a site and on a row boundary that is also a multiple of
 0.048 um, so its M4 pins lie on the M4 tracks. Each has a 1.08 um halo (four
@@ -143,7 +198,7 @@ Pins
        row and banks 2 and 3 beside the south row
    * - ``cr_valid``, ``cr_ready``, ``cr_data``
      - west, M4
-     - in the routing gap
+     - in the band between the memory rows
    * - ``pg_*``, ``ep_*``, ``wk_*``, ``ev_idle``, ``init_busy``, ``rst_n``,
        scan ports
      - east, M4
@@ -153,7 +208,7 @@ Pins
      - partition centre, between two supply straps
 
 Edge pins are at least 0.192 um apart. A bus that splits into four equal parts
-goes to the bank groups, and any other slice bus goes to the gap. The clock pin
+goes to the bank groups, and any other slice bus goes to the band. The clock pin
 has a 0.6 um ring of M5 blockage in the partition, and the abstract's M5
 obstruction has a window over the pin and the ring, so that the top can drop
 its H-tree via onto the pin from M6. The abstract leaves M6 and above free.
@@ -171,7 +226,8 @@ Power grid
      - rails on every row boundary
      - 0.018, 0.54
    * - M4
-     - horizontal straps, each over a rail of its own net
+     - horizontal straps, each over a rail of its own net, stopping 1 um
+       short of the memory keep-outs and the die edges
      - 0.12, 10.8
    * - M5
      - vertical VDD and VSS pairs, the partition's supply pins, over the
@@ -196,8 +252,9 @@ Partitions and channels
 
 The top takes its size from the partition's abstract:
 
-* height 2 x (112.32 + 1.08) + 10.8 = 237.6 um,
-* width 2 x (10.8 + 137.376) + 54.0 = 350.352 um, an outline of 1.47:1.
+* height 2 x (101.52 + 1.08) + 10.8 = 216.0 um,
+* width 2 x (10.8 + 137.376) + 54.0 = 350.352 um, an outline of 1.62:1 and
+  75,676 um2.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +266,7 @@ The top takes its size from the partition's abstract:
    * - ``u_trk0``
      - 0, north-west
      - ``R0``
-     - 10.800, 112.32
+     - 10.800, 113.40
    * - ``u_trk1``
      - 1, south-west
      - ``MX``
@@ -217,7 +274,7 @@ The top takes its size from the partition's abstract:
    * - ``u_trk2``
      - 2, north-east
      - ``MY``
-     - 202.392, 112.32
+     - 202.392, 113.40
    * - ``u_trk3``
      - 3, south-east
      - ``R180``
@@ -278,8 +335,10 @@ Power grid
 
 The top uses the partition's rails and M4 and M5 straps wherever it has rows,
 so the channel and spine cells have a supply. M8 (horizontal) and M9
-(vertical) straps, 1.6 um wide at a 10.8 um pitch, cover the whole die and
-carry the top's supply pins. Stacked vias join the M8 straps to the channel
+(vertical) straps, 1.6 um wide at a 9.36 um pitch, cover the whole die and
+carry the top's supply pins. Each pair of M8 straps (VSS, then VDD 2.0 um
+above) is centred on a partition's centre line, 51.84 and 164.16 um, which lie
+12 pitches apart, so that the current drawn there has a short way up. Stacked vias join the M8 straps to the channel
 M5 straps and to every partition's M5 pins. The M5 to M8 stacks are given a
 cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, wider than
 pdngen's own, because the kit's DRC deck rejects the default V6 and V8
@@ -293,8 +352,8 @@ Scan flops
 ``QN`` equal to the inverted ``D``, so no inverter is needed (a ``DFFHQ`` would
 get one). ``SE`` goes to ``scan_en``. Until the chains are stitched, ``SI``
 follows ``D``, so the flop keeps its function in both modes and no tie net
-with thousands of loads exists. The run swapped 6,724 flops in the partition
-and 1,512 at the top, every flop of both netlists.
+with thousands of loads exists. Run r04 swapped 6,724 flops in the partition
+and 1,512 at the top, every flop of both netlists of the time.
 
 The constraints hold ``scan_en`` constant, and timing repair leaves a constant
 net alone. ``place.tcl`` therefore releases it while it repairs, so that the
@@ -304,7 +363,9 @@ Placement results
 -----------------
 
 Global placement is timing driven, at the design's own uniform density plus
-0.10. Electrical repair and detailed placement follow. Timing is read at SS
+0.10. Electrical repair and detailed placement follow. The table gives the
+first placement of each level, runs r02 and r03, on an earlier netlist whose
+cell count the utilization column reflects (taps included). Timing is read at SS
 with the constraints' 5% OCV (10% on the memories), 27 ps setup uncertainty,
 ideal clocks and placement parasitics from the kit's RC figures.
 

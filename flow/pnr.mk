@@ -111,7 +111,8 @@ GDS_TARGETS := $(addprefix gds-,$(PNR_LEVELS))
 
 $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_TREE)) \
-	  -i $(PNR_BUILD)/$*/4_place.odb -i flow/scripts/cts_tree.tcl -i flow/scripts/htree.tcl -o $(PNR_BUILD)/$*/5_0_tree.odb \
+	  -i $(PNR_BUILD)/$*/4_place.odb -i flow/scripts/cts_tree.tcl -i flow/scripts/clock_leaves.tcl -i flow/scripts/htree.tcl \
+	  -o $(PNR_BUILD)/$*/5_0_tree.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_0_tree.log flow/scripts/cts_tree.tcl
 
 # SCAN STITCHING
@@ -231,3 +232,13 @@ check-floorplan: $(PLACE_TARGETS)
 	    --odb $(PNR_BUILD)/$$level/4_place.odb || status=1; \
 	done; \
 	exit $$status
+
+# CLOCK ARRIVALS
+# Latest clock arrival at every flop and memory clock pin of a database, for
+# judging a tree on placement, global-route or extracted parasitics
+# (tools/timing/clock_arrivals.tcl).
+CLOCK_ARRIVAL_TARGETS := $(addprefix clock-arrivals-,$(PNR_LEVELS))
+.PHONY: $(CLOCK_ARRIVAL_TARGETS)
+$(CLOCK_ARRIVAL_TARGETS): clock-arrivals-%: $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call stage_env,$*) DB=$(or $(DB),$(PNR_BUILD)/$*/5_1_grt.odb) PARASITICS=$(or $(PARASITICS),global_routing) \
+	  SPEF=$(SPEF) openroad -exit -no_init -threads $(THREADS) tools/timing/clock_arrivals.tcl

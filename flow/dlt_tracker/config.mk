@@ -4,14 +4,19 @@ DESIGN = dlt_tracker
 # floorplan.tcl rounds the die up to 0.432 um in width and 2.16 um in height,
 # so that memories and pins meet the sites, rows and tracks.
 DIE_WIDTH = 137.376
-DIE_HEIGHT = 112.32
+DIE_HEIGHT = 101.52
 # The margins keep the rails and their vias inside the die and off its edges.
 CORE_MARGIN_X = 0.432
 CORE_MARGIN_Y = 1.08
 MACRO_HALO = 1.08
+# Memory rows north and south with the bank columns between, and an ingress
+# strip wide enough for all four queues, so that none straddles a memory
+# column. The band between the rows stays open to placement (run r14).
+ARRANGEMENT = rows
+BAND_BLOCKAGE = 0
 BANK_PATTERN = bank[^0-9]*([0-3])
 LOG_PATTERN = log[^0-9]*([01])
-INGRESS_WIDTH = 14.0
+INGRESS_WIDTH = 28.0
 SLICE_PINS = ev_valid ev_ready ev_data cr_*
 SPINE_PINS = pg_* ep_* wk_* ev_idle init_busy rst_n scan_* test_mode
 CLOCK_PIN = clk

@@ -44,8 +44,58 @@ proc clock_leaf_span {iterms} {
   return [list $dx $dy]
 }
 
-# Parts of at most max_span (dbu) by recursive median cuts.
-proc clock_leaf_parts {iterms max_span} {
+# A register's side of the memories: how many memory keep-outs lie wholly
+# west of it at its own height. Two registers of one leaf on different sides
+# are joined round a memory column through the band between the rows: in run
+# r11 a leaf of 20 um across a count memory took an 86 um route and arrived
+# 95 ps late on global-route parasitics.
+proc clock_leaf_memories {} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc clock_leaf_side {iterm memories} {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side 0
+  foreach memory $memories {
+    lassign $memory x0 y0 x1 y1
+    if {$x1 <= $x && $y0 <= $y && $y <= $y1} {
+      incr side
+    }
+  }
+  return $side
+}
+
+proc clock_leaf_sides {iterms memories} {
+  set sides {}
+  foreach iterm $iterms {
+    dict lappend sides [clock_leaf_side $iterm $memories] $iterm
+  }
+  return $sides
+}
+
+# Parts on one side of the memories and of at most max_span (dbu), by
+# recursive median cuts.
+proc clock_leaf_parts {iterms max_span {memories {}}} {
+  set sides [clock_leaf_sides $iterms $memories]
+  if {[dict size $sides] > 1} {
+    set parts {}
+    foreach side [lsort -integer [dict keys $sides]] {
+      set parts [concat $parts [clock_leaf_parts [dict get $sides $side] $max_span $memories]]
+    }
+    return $parts
+  }
   lassign [clock_leaf_span $iterms] dx dy
   if {$dx + $dy <= $max_span || [llength $iterms] < 4} {
     return [list $iterms]
@@ -71,7 +121,7 @@ proc clock_leaf_parts {iterms max_span} {
   foreach entry [lrange $keyed $half end] {
     lappend high [lindex $entry 2]
   }
-  return [concat [clock_leaf_parts $low $max_span] [clock_leaf_parts $high $max_span]]
+  return [concat [clock_leaf_parts $low $max_span $memories] [clock_leaf_parts $high $max_span $memories]]
 }
 
 proc clock_leaf_place {inst centre} {
@@ -83,6 +133,7 @@ proc clock_leaf_place {inst centre} {
 
 proc split_clock_leaves {max_span_um {feed parent}} {
   set block [ord::get_db_block]
+  set memories [clock_leaf_memories]
   set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set leaves {}
   foreach net [$block getNets] {
@@ -110,7 +161,7 @@ proc split_clock_leaves {max_span_um {feed parent}} {
       continue
     }
     lassign [clock_leaf_span $sinks] dx dy
-    if {$dx + $dy > $max_span} {
+    if {$dx + $dy > $max_span || [dict size [clock_leaf_sides $sinks $memories]] > 1} {
       lappend leaves [list [$net getName] $net $driver $sinks]
     }
   }
@@ -119,7 +170,7 @@ proc split_clock_leaves {max_span_um {feed parent}} {
   set index 0
   foreach leaf [lsort -index 0 $leaves] {
     lassign $leaf name net driver sinks
-    set parts [clock_leaf_parts $sinks $max_span]
+    set parts [clock_leaf_parts $sinks $max_span $memories]
     if {$feed eq "driver"} {
       set input $net
       clock_leaf_place $driver [clock_leaf_centre $sinks]
@@ -149,7 +200,7 @@ proc split_clock_leaves {max_span_um {feed parent}} {
       incr index
     }
   }
-  utl::report [format "clock leaves: %d leaf nets spanned more than %.1f um, %d buffers added (fed from the %s)" \
+  utl::report [format "clock leaves: %d leaf nets spanned more than %.1f um or a memory column, %d buffers added (fed from the %s)" \
     [llength $leaves] $max_span_um $added $feed]
   return $changed
 }

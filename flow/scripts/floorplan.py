@@ -208,14 +208,18 @@ def place_rows(state, count, log, core_x0, core_x1, north_y, south_y, halo):
     # The band between the rows is the only way across a memory column on
     # M2 and M4, so global placement puts no cell in it where a column lies above and
     # below.
+    # BAND_MARGIN keeps rows for cells along both edges of the band, so that
+    # the space without cells between the memories stays within the 12 um
+    # that the specification allows a plain channel.
     if os.environ.get("BAND_BLOCKAGE", "0") == "1":
         height = height_of(state[0])
+        margin = float(os.environ.get("BAND_MARGIN", "0"))
         columns = [(column_x[0][0], column_x[0][0] + width_of(count[0])),
                    (column_x[0][1], column_x[1][0] + width_of(count[0])),
                    (column_x[1][1], log_x + log_width)]
         for x0, x1 in columns:
-            blockage = odb.dbBlockage_create(block, to_dbu(x0 - halo), to_dbu(south_y + height + halo),
-                                             to_dbu(x1 + halo), to_dbu(north_y - halo))
+            blockage = odb.dbBlockage_create(block, to_dbu(x0 - halo), to_dbu(south_y + height + halo + margin),
+                                             to_dbu(x1 + halo), to_dbu(north_y - halo - margin))
             # Soft, so that the taps stay and repair buffers may still land there
             blockage.setSoft()
             utl.report(f"placement blockage in the band at {x0 - halo:.2f} to {x1 + halo:.2f} um")
