@@ -141,6 +141,52 @@ from a global route made by hand on the placed database.
      - partition 3 markers, top 0
      - see the record
 
+   * - r11
+     - ``dlt_tracker``, 101.52 um high, ingress strip 24 um, band blocked
+     - global route after the tree; then routed
+     - -33.5
+     - -67.9
+     - -51.4
+     - 0 after 9 extra passes
+     - 0 (router)
+     - 4,622.9
+   * - r12
+     - ``dlt_tracker``, memories alternating between the rows
+     - global route after the tree, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 26,052 (first pass)
+     - not run
+     - 3,997.0 (placed)
+   * - r13
+     - ``dlt_tracker``, ingress strip 24 um, band open
+     - global route after the tree, stopped in its repair
+     - not judged
+     - not judged
+     - not judged
+     - 512 after 20 extra passes
+     - not run
+     - see the record
+   * - r14
+     - ``dlt_tracker``, ingress strip 28 um, band open (adopted)
+     - global route after the tree
+     - -4.8
+     - -10.2
+     - -43.2
+     - 0 after 7 extra passes
+     - not run
+     - 3,991.0 (placed)
+   * - r15
+     - ``dlt_tracker``, ingress strip 28 um, band blocked but for its edges
+     - global route after the tree
+     - -1.5
+     - -1.5
+     - -61.6
+     - 0 after 6 extra passes
+     - not run
+     - see the record
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -148,5 +194,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r03_cluster_place.rst``, ``r04_count_scan_place.rst``,
 ``r05_partition_congestion.rst``, ``r06_first_routing.rst``,
 ``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``,
-``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``. Each record's
+``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``,
+``r12_staggered_memories.rst``, ``r14_partition_outline.rst`` (r11, r13 to
+r15). Each record's
 figures come from the commit that adds it.
