@@ -141,10 +141,16 @@ $(ROUTE_TARGETS): route-%: grt-%
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_2_route.log flow/scripts/route.tcl
 
 # ECO
-# Slew, setup and hold repair on the routed database with extracted
-# parasitics, clock leaves split, and the touched nets routed again.
+# The routed database's parasitics are extracted in a session of their own.
+# Slew, setup and hold repair on them, clock leaves split, and only the
+# touched nets routed again.
 $(ECO_TARGETS): eco-%: route-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_2_route_extracted.stamp -i $(PNR_BUILD)/$*/5_2_route.odb \
+	  -i flow/scripts/extract.tcl -o $(PNR_BUILD)/$*/5_2_route_extracted.spef \
+	  -- $(call stage_env,$*) EXTRACT_DB=$(PNR_BUILD)/$*/5_2_route.odb EXTRACT_SPEF=$(PNR_BUILD)/$*/5_2_route_extracted.spef \
+	    $(OPENROAD) -log $(PNR_BUILD)/$*/5_2_route_extracted.log flow/scripts/extract.tcl
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_3_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_2_route.odb \
+	  -i $(PNR_BUILD)/$*/5_2_route_extracted.spef -i flow/scripts/eco_route.tcl \
 	  -i flow/scripts/eco.tcl -i flow/scripts/clock_leaves.tcl -o $(PNR_BUILD)/$*/5_3_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_3_eco.log flow/scripts/eco.tcl
 
@@ -153,7 +159,7 @@ $(ECO_TARGETS): eco-%: route-%
 # repaired, and only the touched nets are routed again.
 $(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_4_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_3_eco.odb \
-	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -i flow/scripts/port_registers.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
+	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/port_registers.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_4_eco.log flow/scripts/eco_touch.tcl
 
 $(FINAL_TARGETS): final-%: eco-touch-%

@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 # PARASITICS
 # The kit's one set of extraction rules serves both corners. The extracted
 # parasitics are read into each corner, as the final stage and sign-off do.
+# The routed database's own come from a session of their own (extract.tcl),
+# since extraction in this session ahead of the routing breaks the route of
+# only the touched nets (eco_route.tcl).
 define_process_corner -ext_model_index 0 X
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -58,6 +61,11 @@ proc net_pins {net} {
   }
   return [lsort $names]
 }
+proc changed {inst} {
+  return [expr {![unchanged $inst]}]
+}
+source $::env(SCRIPTS_DIR)/eco_route.tcl
+
 proc unchanged {inst} {
   global cells
   set name [$inst getName]
@@ -66,8 +74,11 @@ proc unchanged {inst} {
 }
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_2_route_extracted.spef
+}
+read_constraints_again
 global_route -start_incremental -allow_congestion
-extract
 slack_report "before"
 array set cells {}
 foreach inst [$block getInsts] {
@@ -118,13 +129,21 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
 }
 
 # LEGALISATION
-# Only new and changed cells move: the others are locked meanwhile.
+# Only new and changed cells move: the others are locked meanwhile. New cells
+# keep a site free on each side, so that they cover no pin access of the
+# locked cells beside them.
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
   if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![info exists cells([$inst getName])]} {
+    lappend new_cells $inst
   }
+}
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
@@ -159,22 +178,13 @@ set added [expr {[llength [$block getInsts]] - [array size cells]}]
 utl::report "eco: [dict size $touched] nets to route again, $added cells more than before"
 
 # ROUTING
-# The touched nets get new global routes. The detailed router then routes
-# every net again from the guides. Removing only the touched nets' wires
-# failed twice on the routed partition: on run r06's with 447,834 markers
-# half-way through the router's first pass, and on r08's route with 677,841
-# markers and a crash in that pass, the guides of a new global route no
-# longer meeting the old wires. With no touched net the routed database
-# stays as it is.
+# The touched nets get new global routes, and only they are routed again
+# (eco_route.tcl). With no touched net the routed database stays as it is.
 global_route -end_incremental -allow_congestion
 if {[dict size $touched] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  set start [clock seconds]
+  set attempts [route_touched $touched $::env(BUILD_DIR)/5_3_eco_drc.rpt changed]
+  utl::report "eco: routed in [expr {[clock seconds] - $start}] s, $attempts attempts"
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
 write_db $::env(BUILD_DIR)/5_3_eco.odb

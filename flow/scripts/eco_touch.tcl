@@ -55,6 +55,11 @@ proc net_pins {net} {
   return [lsort $names]
 }
 
+proc changed {inst} {
+  return [expr {![unchanged $inst]}]
+}
+source $::env(SCRIPTS_DIR)/eco_route.tcl
+
 proc unchanged {inst} {
   global cells
   set name [$inst getName]
@@ -130,11 +135,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } elseif {![info exists cells([$inst getName])]} {
-    lappend new_cells [$inst getName]
+    lappend new_cells $inst
   }
 }
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances $new_cells -left 1 -right 1
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
@@ -188,61 +193,16 @@ set added [expr {[llength [$block getInsts]] - [array size cells]}]
 utl::report "eco touch-up: [dict size $touched] nets to route again ($marker_nets for router markers), $added cells more than before"
 
 # ROUTING
-# Only the touched nets lose their wires. On a database that the previous
-# stage routed from the guides of this same global route, a trial that split
-# 279 clock leaves and routed only the 758 touched nets stood at 10,404
-# markers after the router's first pass and 542 after its third, where the
-# full route stood at 12,606 and 2,036.
+# Only the touched nets lose their wires (eco_route.tcl). On a database that
+# the previous stage routed from the guides of this same global route, a
+# trial that split 279 clock leaves and routed only the 758 touched nets
+# stood at 10,404 markers after the router's first pass and 542 after its
+# third, where the full route stood at 12,606 and 2,036.
 global_route -end_incremental -allow_congestion
 if {[dict size $touched] > 0} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The router can stop with DRT-1231, a pin without an access point (run
-  # r09, a register's D pin beside new hold buffers). The pin's net, if the
-  # log names it, loses its wires too and the router starts again; otherwise,
-  # or if that fails, every net is routed again from its guides, as in the
-  # ECO stage.
-  set log $::env(BUILD_DIR)/5_4_eco.log
-  set full_route 0
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1} message]} {
-      break
-    }
-    if {$message ne "DRT-1231" || $full_route} {
-      error "eco touch-up: detailed route failed: $message"
-    }
-    set stream [open $log]
-    set access_failures [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    set net "NULL"
-    if {[llength $access_failures] > 0 && $attempt < 3} {
-      set pin [lindex $access_failures end]
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      utl::report "eco touch-up: no access point on $pin, net [$net getName] routed again"
-      odb::dbWire_destroy [$net getWire]
-    } else {
-      utl::report "eco touch-up: no access point on a pin, every net routed again"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      set full_route 1
-    }
-  }
+  set start [clock seconds]
+  set attempts [route_touched $touched $::env(BUILD_DIR)/5_4_eco_drc.rpt changed]
+  utl::report "eco touch-up: routed in [expr {[clock seconds] - $start}] s, $attempts attempts"
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_4_eco_antenna.rpt
 write_db $::env(BUILD_DIR)/5_4_eco.odb
