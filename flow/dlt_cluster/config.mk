@@ -23,8 +23,13 @@ PDN_STRAP_OFFSET = 1.2
 PDN_M4_PITCH = 10.8
 PDN_M4_OFFSET = 1.35
 PDN_TOP_WIDTH = 1.6
-PDN_TOP_PITCH = 10.8
-PDN_TOP_OFFSET = 2.0
+# The M8 pairs (VSS, then VDD 2.0 um above) are centred on each partition's
+# centre line, 51.84 and 164.16 um, which lie 112.32 um apart, a multiple of
+# the pitch. Sign-off draws a partition's current at the M5 nodes on that
+# line; in run r10 the north partitions' line lay 3.4 um from the nearest VSS
+# strap and the south ones' 0.16 um, which read 3.69% and 1.41% of drop.
+PDN_TOP_PITCH = 9.36
+PDN_TOP_OFFSET = 2.96
 # The partitions' grid halo (pdn.tcl): half the row keep-out.
 PDN_PARTITION_HALO = 0.54
 MAX_SUPPLY_LAYER = M9
@@ -56,11 +61,11 @@ HTREE_ROOT_CELL = BUFx16f_ASAP7_75t_L
 HTREE_TAP_CELL = BUFx12f_ASAP7_75t_L
 HTREE_OTHER_CLOCKS = pclk
 # Mean arrival from a partition's clock pin to its registers at SS, from the
-# partition's tree after global routing in run r10 (260.5 ps; the routed
-# partition of run r06 gave 248.2 ps). The spine taps get delay buffers
-# until the spine's registers are clocked within the tolerance of the
-# partitions' (cts_tree.tcl).
-PARTITION_CLOCK_LATENCY = 260
+# partition's tree after global routing in run r14 (245.3 ps; run r10's
+# taller partition gave 260.5 ps). The spine taps get delay buffers until
+# the spine's registers are clocked within the tolerance of the partitions'
+# (cts_tree.tcl).
+PARTITION_CLOCK_LATENCY = 245
 SPINE_LATENCY_TOLERANCE = 15
 SPINE_DELAY_CELL = BUFx4_ASAP7_75t_L
 SPINE_DELAY_MAX_PAIRS = 12
