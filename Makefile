@@ -26,31 +26,41 @@ model:
 # TESTS
 # The landing test: function, coverage and mutants at both levels, the
 # four-state reset simulation, the partition placed, the early sign-off of
-# each level, and the floorplan check.
+# each level, and the floorplan check. The steps are independent apart from
+# the placement that the early runs and the floorplan check read, so CI runs
+# them side by side (make -j), and each prints its time.
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
+timed = @start=$$(date +%s); $(1); status=$$?; \
+  echo "test time: $@ $$(( $$(date +%s) - start )) s (exit $$status)"; exit $$status
 
-.PHONY: test test-model test-function test-four-state test-early test-floorplan
-test: test-model test-function test-four-state test-early test-floorplan
+TEST_STEPS := test-model test-function-dlt_cluster test-function-dlt_tracker test-four-state \
+  test-early-dlt_tracker test-early-dlt_cluster test-floorplan
+.PHONY: test $(TEST_STEPS) test-function test-early
+test: $(TEST_STEPS)
+test-function: test-function-dlt_cluster test-function-dlt_tracker
+test-early: test-early-dlt_tracker test-early-dlt_cluster
 
 test-model:
-	python3 -m pytest -q tests
+	$(call timed,python3 -m pytest -q tests)
 
-test-function:
-	signoff run signoff/dlt_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.function
-	signoff run signoff/dlt_tracker.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+$(addprefix test-function-,$(PNR_LEVELS)): test-function-%:
+	$(call timed,signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/$*.function)
 
 test-four-state:
-	tests/four_state/run.sh
+	$(call timed,tests/four_state/run.sh)
 
-test-early: place-dlt_tracker abstract-early-dlt_tracker synth-dlt_cluster
-	signoff run signoff/dlt_tracker.toml --early build/dlt_tracker/4_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.early
-	signoff run signoff/dlt_cluster.toml --early build/dlt_cluster/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.early
+test-early-dlt_tracker: place-dlt_tracker abstract-early-dlt_tracker
+	$(call timed,signoff run signoff/dlt_tracker.toml --early build/dlt_tracker/4_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.early)
+
+test-early-dlt_cluster: synth-dlt_cluster
+	$(call timed,signoff run signoff/dlt_cluster.toml --early build/dlt_cluster/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_cluster.early)
 
 # The top is placed on the partition's early views, since the landing test
 # does not route the partition.
-test-floorplan: test-early
-	$(MAKE) check-floorplan BLOCK_VIEWS=ready
+test-floorplan: abstract-early-dlt_tracker synth-dlt_cluster
+	$(call timed,$(MAKE) check-floorplan BLOCK_VIEWS=ready)
 
 # HAND-OFF VIEWS
 # GDS, LEF, one Liberty view per corner, netlist, SPEF and constraints of each
