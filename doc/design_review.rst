@@ -230,5 +230,5 @@ adopted. Each finding came with a failing case worked by hand.
      - None needed at this outline: with the 1.2 um strap offset every count
        and log memory is crossed by two straps of each net, counted on run
        r14's grid. A new memory place must be counted again.
-     - run r14 grid stage (count of M5 straps over each memory); the
-       partition's IR in sign-off, open
+     - run r14 grid stage (count of M5 straps over each memory); run r16,
+       the partition's IR in sign-off 0.50% and 0.55%

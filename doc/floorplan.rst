@@ -266,7 +266,7 @@ The top takes its size from the partition's abstract:
    * - ``u_trk0``
      - 0, north-west
      - ``R0``
-     - 10.800, 113.40
+     - 10.800, 112.32
    * - ``u_trk1``
      - 1, south-west
      - ``MX``
@@ -274,7 +274,7 @@ The top takes its size from the partition's abstract:
    * - ``u_trk2``
      - 2, north-east
      - ``MY``
-     - 202.392, 113.40
+     - 202.392, 112.32
    * - ``u_trk3``
      - 3, south-east
      - ``R180``
@@ -335,10 +335,11 @@ Power grid
 
 The top uses the partition's rails and M4 and M5 straps wherever it has rows,
 so the channel and spine cells have a supply. M8 (horizontal) and M9
-(vertical) straps, 1.6 um wide at a 9.36 um pitch, cover the whole die and
-carry the top's supply pins. Each pair of M8 straps (VSS, then VDD 2.0 um
-above) is centred on a partition's centre line, 51.84 and 164.16 um, which lie
-12 pitches apart, so that the current drawn there has a short way up. Stacked vias join the M8 straps to the channel
+(vertical) straps, 1.6 um wide at a 9.28 um pitch, cover the whole die and
+carry the top's supply pins. A pair of M8 straps (VSS, then VDD 2.0 um above)
+is centred within 0.12 um of each partition's centre line, 51.84 um in the
+south and 163.08 um in the north, so that the current drawn there has a
+short way up to both nets. Stacked vias join the M8 straps to the channel
 M5 straps and to every partition's M5 pins. The M5 to M8 stacks are given a
 cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, wider than
 pdngen's own, because the kit's DRC deck rejects the default V6 and V8

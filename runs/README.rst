@@ -187,6 +187,16 @@ from a global route made by hand on the placed database.
      - not run
      - see the record
 
+   * - r16
+     - both, at the 53% outline
+     - GDS, views, ``signoff`` at both levels
+     - partition +0.6, top +39.8 (``signoff``)
+     - 0
+     - partition -3.9 (FF), top +0.8 (``signoff``)
+     - 0 (partition)
+     - 0 at both levels
+     - partition 4,592.3, top 1,420.6 (``signoff``)
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -196,5 +206,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``,
 ``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``,
 ``r12_staggered_memories.rst``, ``r14_partition_outline.rst`` (r11, r13 to
-r15). Each record's
+r15), ``r16_outline_full_pass.rst``. Each record's
 figures come from the commit that adds it.

@@ -2,31 +2,31 @@ name,figure,value
 dlt_cluster,bench_cycles,27445
 dlt_cluster,bench_events_per_kcycle,8000
 dlt_cluster,bench_inserts_per_kcycle,1000
-dlt_cluster,cell_area_um2,1415.02
-dlt_cluster,core_area_um2,82283.5
-dlt_cluster,die_area_um2,83243.6
+dlt_cluster,cell_area_um2,1420.59
+dlt_cluster,core_area_um2,74734.5
+dlt_cluster,die_area_um2,75676
 dlt_cluster,excepted_endpoints,848
 dlt_cluster,exceptions,14
-dlt_cluster,hold_slack_ns,0.004255
+dlt_cluster,hold_slack_ns,0.000767
 dlt_cluster,max_delays_ns,5.909
 dlt_cluster,period_ns,0.909
-dlt_cluster,power_mw,331.74
-dlt_cluster,setup_slack_ns,0.027593
+dlt_cluster,power_mw,331.034
+dlt_cluster,setup_slack_ns,0.039787
 dlt_cluster,synth_cells,7079
 dlt_cluster,timed_endpoints,10441
-dlt_cluster,wire_length_um,132389
+dlt_cluster,wire_length_um,127282
 dlt_tracker,bench_cycles,27445
 dlt_tracker,bench_events_per_kcycle,8000
 dlt_tracker,bench_inserts_per_kcycle,1000
-dlt_tracker,cell_area_um2,4773.03
-dlt_tracker,core_area_um2,15038.2
-dlt_tracker,die_area_um2,15430.1
+dlt_tracker,cell_area_um2,4592.26
+dlt_tracker,core_area_um2,13563.8
+dlt_tracker,die_area_um2,13946.4
 dlt_tracker,excepted_endpoints,0
 dlt_tracker,exceptions,2
-dlt_tracker,hold_slack_ns,-0.017099
+dlt_tracker,hold_slack_ns,-0.003928
 dlt_tracker,period_ns,0.909
-dlt_tracker,power_mw,69.8871
-dlt_tracker,setup_slack_ns,-0.005723
+dlt_tracker,power_mw,69.7877
+dlt_tracker,setup_slack_ns,0.000641
 dlt_tracker,synth_cells,23290
 dlt_tracker,timed_endpoints,28261
-dlt_tracker,wire_length_um,215774
+dlt_tracker,wire_length_um,189992

@@ -23,13 +23,15 @@ PDN_STRAP_OFFSET = 1.2
 PDN_M4_PITCH = 10.8
 PDN_M4_OFFSET = 1.35
 PDN_TOP_WIDTH = 1.6
-# The M8 pairs (VSS, then VDD 2.0 um above) are centred on each partition's
-# centre line, 51.84 and 164.16 um, which lie 112.32 um apart, a multiple of
-# the pitch. Sign-off draws a partition's current at the M5 nodes on that
-# line; in run r10 the north partitions' line lay 3.4 um from the nearest VSS
-# strap and the south ones' 0.16 um, which read 3.69% and 1.41% of drop.
-PDN_TOP_PITCH = 9.36
-PDN_TOP_OFFSET = 2.96
+# The M8 pairs (VSS, then VDD 2.0 um above) are centred within 0.12 um of
+# each partition's centre line, 51.84 um in the south and 163.08 um in the
+# north, which lie 111.24 um apart, close to 12 pitches. Sign-off draws a
+# partition's current at the M5 nodes on that line; in run r10 the north
+# partitions' line lay 3.4 um from the nearest VSS strap and the south ones'
+# 0.16 um, which read 3.69% and 1.41% of drop, and in run r16 a VDD strap
+# 2.08 um from the north line read 2.38%.
+PDN_TOP_PITCH = 9.28
+PDN_TOP_OFFSET = 3.36
 # The partitions' grid halo (pdn.tcl): half the row keep-out.
 PDN_PARTITION_HALO = 0.54
 MAX_SUPPLY_LAYER = M9

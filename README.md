@@ -9,64 +9,64 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top, partitions as abstracts (run r10)](runs/p10_cluster_final.png)
+![Routed top, partitions as abstracts (run r16)](runs/p16_cluster_final.png)
 
 The specification is in `doc/` (start at `doc/spec.rst`; what is seen at
 the ports and registers is in `doc/interface.rst`).
 
 ## Status
 
-The design is **not signed off**. The table's figures come from run r10
-(`runs/r10_tree_leaves_full_pass.rst`), which built both levels from
-synthesis in an empty build folder on the flow of commit 6920c0d and the
-touch-up fix after it, the top on the partition's final views, and ran
-`signoff` on the partition and then the top, with `--record`
-(`runs/signoff.csv`). The partition's clock leaves are now cut in the tree
-stage, and the constraints are read again once the extracted parasitics
-are in, so that the flow's port budgets count from the register that
-`signoff` picks.
+The design is **not signed off**. The table's figures come from run r16
+(`runs/r16_outline_full_pass.rst`): the partition at the outline of the 53%
+target (137.376 x 101.52 um, floorplan of run r14) from its floorplan to GDS
+and views on commits b8f7bc5 to 00020bb, then the top on those views on
+commit 206dd19 with the M8 and M9 pitch of 9.28 um set after it (committed
+with this README), `signoff` on the partition and then the top with
+`--record` (`runs/signoff.csv`), and the project's own checks. The RTL and
+its synthesized netlists are those of run r10.
 
-`signoff` on the partition: FAIL with 22 checks passed; clock slew and
-signal slew now pass; setup -5.7 ps and -3.9 ps (an output), hold -17.1 ps
-at FF on 5 spine input endpoints, port skew 106.5 ps, 3 routing markers
-and IR drop on VDD 0.77% against 0.75% fail or stay open. `signoff` on the
-top: FAIL with 26 checks passed, setup, hold, clock slew, port skew, DRC
-and LVS passing; IR drop on VSS (3.69%) and levels are open, and the clocks
-check failed only on a pending row that named run r09's port skew miss,
-removed since. Flat timing over both levels is met.
+`signoff` on the partition: SIGNOFF OPEN with 27 checks passed; only slack
+is open, hold -3.9 ps at FF on 5 spine input endpoints. Setup, port skew,
+clock slew, routing, DRC, LVS and IR (0.50% and 0.55%) pass, and the die
+meets its 14,000 um2 goal. `signoff` on the top: FAIL with 27 checks
+passed; IR drop 2.30% (VDD) and 2.26% (VSS) against 2.25% failed, with no
+pending row during the run (one is listed now), and levels is open on the
+partition's run. Setup, hold, clocks, routing, DRC and LVS pass, and the die
+meets its 76,000 um2 goal. Flat timing misses hold by 6.0 ps at FF on
+partition-to-spine paths, and the clock skew is 138.8 ps against 100 ps.
 
 RTL freeze: the RTL is frozen at commit 6e59f87. The runs and reviews since
 called for no RTL change.
 
 Layout figures rest on the memories' typical-only views and are estimates.
-The bench, coverage and mutant figures come from `signoff` in run r10 at
+The bench, coverage and mutant figures come from `signoff` in run r16 at
 both levels. Run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Coverage, lines and branches | 90% | top 100% and 100%, partition 100% and 100%, one walker branch excluded with its reason | r10 `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 with the partition bench (18 by the block bench alone) | `signoff --only mutants`, after commit ae9e804 |
-| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | r10 `make test-four-state` |
+| Coverage, lines and branches | 90% | top 100% and 100%, partition 100% and 100%, one walker branch excluded with its reason | r16 `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 19 of 20 with the partition bench (18 by the block bench alone) | r16 `signoff` |
+| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | r16 `make test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 23,290 | r04 |
-| Partition utilization | 53% | open: 43.7% at placement, 44.5% on the final partition, the outline made taller for routing | r05, r10 `check-utilization` |
-| Outline | about 1.6:1 | open: 350.352 x 237.6 um, 1.47:1, with the taller partitions | r05 |
-| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle | r10, `check-floorplan` |
-| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 23 chains with the partitions' | r10, `check-chains` |
-| Partition setup and hold, flow's own report after extraction | met | open: setup -5.8 ps at SS, hold -17.2 ps at FF after the touch-up | r10 |
-| Partition routing | no violation | open: 3 markers beside bank 0's count memory after the touch-up's routing of every net | r10 |
-| Partition, full `signoff` | SIGNOFF PASS | open: FAIL with 22 passed; slack (setup -5.7 ps, hold -17.1 ps at FF on 5 endpoints), clocks (port skew 106.5 ps), IR (VDD 0.77%), routing (3 markers) | r10 |
-| Top setup and hold, flow's own report after extraction | met | setup +28.5 ps at SS, hold +4.3 ps at FF, on the partition's final views | r10 |
-| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 26 passed; IR drop on VSS 3.69% and levels open; clocks failed only on a stale pending row | r10 |
-| Insertion delay | 595 ps | 495.5 ps at SS, 339.3 ps at FF, flat over both levels | r10, `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | open: 164.6 ps at SS, 123.8 ps at FF, latest at bank 0's ingress entries | r10, `check-clock` |
-| H-tree tap spread | 15 ps | 5.4 ps at SS, 2.5 ps at FF | r10, `check-clock` |
-| Hold buffers | under 10% of cell area | partition 5.34%, top 4.44%, block 5.28% | r10, `check-area` |
-| SLVT share | 25% of cells | 0% of 121,812 cells (LVT and RVT only) | r10, `check-area` |
-| Static IR drop | 2.25% top, 0.75% partition | open: partition 2.21% and 2.15%; top 2.72% and 3.99% (VDD, VSS) with assumed 50 um bumps, both on partition instances; `signoff`'s check: partition VDD 0.77%, top VSS 3.69% | r10 `check-ir`, `signoff` |
-| Flat timing over both levels | met | setup +14.1 ps at SS, hold +1.0 ps at FF; block inputs into the partitions +17.8 ps | r10, `check-flat-timing` |
-| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains with the partitions' netlists | r10, `scan-sim-LEVEL` |
+| Partition utilization | 53% | 51.9% at placement, 52.8% of placed cells on the final partition (59.8% with the clock tree and hold buffers) | r16 `check-floorplan`, `check-utilization` |
+| Outline | about 1.6:1; die 14,000 um2 partition, 76,000 um2 top | 350.352 x 216.0 um, 1.62:1; 13,946 um2 and 75,676 um2 | r16 `signoff` |
+| Plain channels | 12 um | 10.80 and 10.58 um edge, 9.72 um middle; the partition's band between its memory rows holds cells | r16 `check-floorplan` |
+| Scan chains | 1,500 flops, one domain each | partition 5 of at most 1,344; top 23 chains with the partitions' | r16 `check-chains` |
+| Partition setup and hold, flow's own report after extraction | met | setup +0.6 ps at SS; open: hold -3.9 ps at FF after the touch-up | r16 |
+| Partition routing | no violation | 0 markers, and the ECO and touch-up routes of touched nets only took 12 and 8 minutes | r16 |
+| Partition, full `signoff` | SIGNOFF PASS | open: OPEN with 27 passed; hold -3.9 ps at FF on 5 spine inputs | r16 |
+| Top setup and hold, flow's own report after extraction | met | setup +39.8 ps at SS, hold +0.8 ps at FF, on the partition's final views | r16 |
+| Top, full `signoff` | SIGNOFF PASS | open: FAIL with 27 passed; IR drop 2.30% (VDD) and 2.26% (VSS); levels open | r16 |
+| Insertion delay | 595 ps | 475.3 ps at SS, 329.0 ps at FF, flat over both levels | r16, `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | open: 138.8 ps at SS, 112.5 ps at FF, latest at the partitions' gated bank branches | r16, `check-clock` |
+| H-tree tap spread | 15 ps | 7.9 ps at SS, 4.6 ps at FF | r16, `check-clock` |
+| Hold buffers | under 10% of cell area | partition 4.94%, top 4.91%, block 4.94% | r16, `check-area` |
+| SLVT share | 25% of cells | 0% of 118,133 cells (LVT and RVT only) | r16, `check-area` |
+| Static IR drop | 2.25% top, 0.75% partition, 3% together | open: `signoff`: partition 0.50% and 0.55%, top 2.30% and 2.26% (VDD, VSS); own check with assumed 50 um bumps: partition 1.02% and 1.05%, top 2.81% and 2.98%, together 3.83% and 4.04% | r16 `signoff`, `check-ir` |
+| Flat timing over both levels | met | setup +3.0 ps at SS; open: hold -6.0 ps at FF on partition-to-spine paths (+4.8 ps at SS) | r16, `check-flat-timing` |
+| Scan shift through every chain | pass | partition 5 of 5 chains; top 23 of 23 chains with the partitions' netlists | r16, `scan-sim-LEVEL` |
 
 ## Tools
 
@@ -80,16 +80,16 @@ package rumur.
 
 The test command, which CI runs through `.ci/run`:
 
-    make test
+    make -j 5 --output-sync=target test SIGNOFF_CORES=4 THREADS=4
 
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation (`tests/four_state/run.sh`), the partition's flow through
 placement, `signoff run --early` on the placed partition and the synthesized
 top, and the floorplan check (`tools/check_floorplan.py`) on both placed
-levels, the top placed on the partition's early views. The mutants take most of its time (about 22 minutes a
-level on a loaded machine), so it is well over the 20-minute aim; its early
-and floorplan steps took 15 minutes in a clean copy.
+levels, the top placed on the partition's early views. The steps run side
+by side (`make -j 5`, each `signoff` run with four jobs); in a clean clone
+they took 17.4 minutes, most of it the two levels' mutants (run r16).
 
     make signoff
 
@@ -105,16 +105,20 @@ fails at the end if any failed.
 Stage targets: `synth-`, `floorplan-`, `pdn-`, `place-`, `tree-`, `stitch-`,
 `cts-`, `grt-`, `route-`, `eco-`, `eco-touch-`, `final-`, `gds-` and
 `abstract-LEVEL`. The ECO stage (`flow/scripts/eco.tcl`) splits clock leaves
-whose registers span more than 24 um (`flow/scripts/clock_leaves.tcl`),
-repairs slew, setup and hold on the routed database with extracted
-parasitics and, if it changed anything, routes all nets again from their
-guides. The touch-up stage (`flow/scripts/eco_touch.tcl`) repairs what that
-routing moved and routes again only the nets that it touched and those of
-the router's markers. The tree stage
-(`flow/scripts/cts_tree.tcl`) builds the tree and then, before it judges
-the tree on estimates, cuts leaves whose registers span more than
-`CLOCK_LEAF_SPAN` (24 um) into parts with a driver each and moves every
-other leaf driver to the centre of its registers. A stage is redone only
+whose registers span more than 24 um or a memory column
+(`flow/scripts/clock_leaves.tcl`), repairs slew, setup and hold on the routed
+database with parasitics that `flow/scripts/extract.tcl` extracted in a
+session of its own, and routes again only the nets that its changes touched
+(`flow/scripts/eco_route.tcl`). The touch-up stage
+(`flow/scripts/eco_touch.tcl`) repairs what that routing moved in the same
+way. If the detailed router stops with DRT-1231, the pin's cell and the
+changed cells beside it move apart and every net is routed again. The tree
+stage (`flow/scripts/cts_tree.tcl`) builds the tree and then, before it
+judges the tree on estimates, cuts leaves whose registers span more than
+`CLOCK_LEAF_SPAN` (24 um) or stand on both sides of a memory column into
+parts with a driver each, and moves every other leaf driver to the centre of
+its registers. `make clock-arrivals-LEVEL DB=... PARASITICS=...` reports the
+clock arrival at every register and memory of a database. A stage is redone only
 when the content of its inputs, its command or the settings sections that
 it or an earlier stage reads change: `flow/scripts/with_settings.sh` exports
 the level's `config.mk` at run time, so that an edit of the clock tree or ECO
@@ -135,59 +139,43 @@ Closed in this state of the repository:
   with coverage at 100% of lines and branches after one excluded walker
   branch
 - the flow from synthesis to GDS under make: clock trees (the top's H-tree
-  script below, its tap report in `build/dlt_cluster/5_0_tree_htree.rpt`),
-  scan stitching by clock leaf, hold repair, routing on M2 to M5 in the
-  partition and M2 to M7 at the top, fill, extraction and GDS
+  script, its tap report in `build/dlt_cluster/5_0_tree_htree.rpt`), scan
+  stitching by clock leaf, hold repair, routing on M2 to M5 in the partition
+  and M2 to M7 at the top, ECO routing of touched nets only, fill,
+  extraction and GDS
+- the partition at the outline of the 53% target (runs r11 to r15, r14
+  adopted after two reviews of its floorplan note), and both die-area goals
 - the project's own checks, each seen to fail on a bad input: scan shift
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
-  channels, chain tracing, and IR drop per rail
+  channels, chain tracing, and IR drop per rail and for both levels together
+- CI with its steps side by side, 17.4 minutes in a clean clone
 
 Open:
 
-- the partition's `signoff` misses of run r10 (setup -5.7 ps on 2
-  endpoints and -3.9 ps on `pg_valid`, hold -17.1 ps on 5 spine input
-  endpoints, port skew at bank 0's ingress entries, 3 router markers, IR
-  drop on VDD 0.77%), the top's IR drop on VSS and levels, and the skew,
-  utilization and IR misses in the table
-- bank 0's ingress entries: their gated branches are routed later than the
-  placement estimates that the tree stage balances (up to 112 ps after the
-  mean at SS); moving the gates up the tree on those estimates changed
-  nothing (run r08)
-- the ECO stage routes every net again once it changes anything (97 minutes
-  on the partition in r08), because a route of only the touched nets stood
-  at 447,834 markers half-way through its first pass in a trial; its hold
-  repair judges the wires before that routing, so hold can move after it
+- the partition's hold at its spine inputs (-3.9 ps at FF in `signoff`) and
+  flat hold at FF (-6.0 ps on partition-to-spine paths): their registers are
+  clocked 24 ps after the mean arrival that the port budgets count from, and
+  the touch-up's hold repair stops with RSZ-0064; a scripted insertion of
+  delay cells on the endpoints that it leaves is the next step
+- the clock skew (138.8 ps at SS): the gated bank branches' nets take about
+  twice their placement estimate on the global routes (run r14), and the
+  tree stage still balances on those estimates; balancing on global-route
+  parasitics, or a skew ECO on extracted ones, has not been written
+- the top's IR drop in `signoff` (2.30% and 2.26%), which follows where the
+  top's M8 straps lie against the partitions' centre lines, and the IR
+  targets in the project's own check with assumed bumps (the specification
+  names no bump map)
 - the top's port registers at scan chain ends behind late gated branches
-  (2 of 50 over 30 ps in r10, within sign-off's limit) cannot move to another
-  leaf behind their gate; a chain end on an ungated register would avoid it
-- the partition utilization of 53% and the outline of about 1.6:1, both
-  missed because global routing on M2 to M5 overflowed at the 53% outline
-  (r05); the partitions are 10.8 um taller, which gives 43.7% and 1.47:1
-- the IR drop shares, which the placed databases miss with assumed feed
-  points; the specification names no bump map
+  cannot move to another leaf behind their gate; a chain end on an ungated
+  register would avoid it
 - known test gaps: the block bench cannot fill a page queue (the spine pops
   every fourth cycle), so a stuck write enable of page-queue entry 7
   survives the block bench's mutants and with them the release bar; the
-  partition bench (`tb/dlt_tracker_tb.sv`) catches it. The bench takes 31 to
-  36 s of the 40 s allowed on a loaded machine
-- the partition's clock balance: the tree stage balances on placement
-  estimates, and along bank 0's ingress branches every stage is 22 to 29 ps
-  slower on global-route parasitics (run r10); gated branches' registers are
-  spread over up to 45 um, so the builder's leaves are cut after it (278 in
-  r10), one buffer deeper than the others
+  partition bench (`tb/dlt_tracker_tb.sv`) catches it
 - the clock tree repair and global route stages read the constraints before
   any parasitics, so their port budgets count from another register than
-  sign-off's; the ECO, touch-up and final stages read them again (run r10)
-- the partition's touch-up stops its setup repair at RSZ-0074 and, with
-  DRT-1231 on `g_bank[2].u_ingress.entry[499]/D`, routes every net again
-- the partition's IR drop: its hot spots are the ingress clock buffers beside
-  the count memory, where the M5 strap pair falls in the memory keep-out and
-  the cells are fed along the rails; wider M5 straps, M4 straps every 5.4 um
-  and a smaller memory grid halo are the next change (not run)
-- the top's IR figure for the partition instances: the drop analysis draws a
-  partition's current at the M5 nodes on its centre line, so that figure
-  depends on where the top's straps lie against that line
+  sign-off's; the ECO, touch-up and final stages read them again
 
 The open items of `signoff` and of the project's own checks are listed in
 `signoff/pending` with their reasons.
