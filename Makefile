@@ -64,8 +64,12 @@ test-floorplan: abstract-early-dlt_tracker synth-dlt_cluster
 
 # HAND-OFF VIEWS
 # GDS, LEF, one Liberty view per corner, netlist, SPEF and constraints of each
-# level, and the partition's port budgets, which are its constraints.
+# level, and the partition's port budgets, which are its constraints. The kit
+# has one set of extraction rules, so one SPEF serves every corner. The top
+# also gets the H-tree script and the arrival at each of its taps, one corner
+# a session.
 HANDOFF_DIR := build/handoff
+TAP_CORNERS := SS FF
 
 .PHONY: handoff $(addprefix handoff-,$(PNR_LEVELS))
 handoff: $(addprefix handoff-,$(PNR_LEVELS))
@@ -73,9 +77,38 @@ handoff: $(addprefix handoff-,$(PNR_LEVELS))
 $(addprefix handoff-,$(PNR_LEVELS)): handoff-%: gds-% abstract-%
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*
-	cp $(PNR_BUILD)/$*/6_final.gds $(PNR_BUILD)/$*/6_final.v $(PNR_BUILD)/$*/6_final.spef $(HANDOFF_DIR)/$*/
+	cp $(PNR_BUILD)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(PNR_BUILD)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(PNR_BUILD)/$*/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
 	cp $(PNR_BUILD)/$*/$*.lef $(foreach corner,$(CORNERS),$(PNR_BUILD)/$*/$*_$(corner).lib) $(HANDOFF_DIR)/$*/
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
+	$(if $(filter dlt_cluster,$*),$(MAKE) --no-print-directory htree-taps)
+	$(if $(filter dlt_tracker,$*),$(MAKE) --no-print-directory port-slack)
+
+# The partition's worst slack on each port group, for the budgets.
+.PHONY: port-slack
+port-slack:
+	mkdir -p $(HANDOFF_DIR)/dlt_tracker
+	$(foreach corner,$(TAP_CORNERS),$(call stage_env,dlt_tracker) CORNER=$(corner) \
+	  LIB_FILES="$(LIB_FILES_$(corner))" SLACK_REPORT=$(PNR_BUILD)/dlt_tracker/port_slack_$(corner).rpt \
+	  $(OPENROAD) -log $(PNR_BUILD)/dlt_tracker/port_slack_$(corner).log flow/scripts/port_slack.tcl &&) true
+	{ printf '%-4s %-14s %5s %9s %9s\n' corner group ports 'setup' 'hold'; \
+	  cat $(foreach corner,$(TAP_CORNERS),$(PNR_BUILD)/dlt_tracker/port_slack_$(corner).rpt); } \
+	  > $(HANDOFF_DIR)/dlt_tracker/port_slack.rpt
+	cat $(HANDOFF_DIR)/dlt_tracker/port_slack.rpt
+
+.PHONY: htree-taps
+htree-taps:
+	mkdir -p $(HANDOFF_DIR)/dlt_cluster
+	$(foreach corner,$(TAP_CORNERS),$(call stage_env,dlt_cluster) CORNER=$(corner) \
+	  LIB_FILES="$(LIB_FILES_$(corner))" BLOCK_CORNER_LIBS="$(BLOCK_LIBS_dlt_cluster_$(corner))" \
+	  TAP_REPORT=$(PNR_BUILD)/dlt_cluster/htree_taps_$(corner).rpt \
+	  $(OPENROAD) -log $(PNR_BUILD)/dlt_cluster/htree_taps_$(corner).log flow/scripts/htree_taps.tcl &&) true
+	{ printf '%-4s %-12s %-16s %9s %9s\n' corner tap feeds 'late (ps)' 'early (ps)'; \
+	  cat $(foreach corner,$(TAP_CORNERS),$(PNR_BUILD)/dlt_cluster/htree_taps_$(corner).rpt); } \
+	  > $(HANDOFF_DIR)/dlt_cluster/htree_taps.rpt
+	cp flow/scripts/htree.tcl $(HANDOFF_DIR)/dlt_cluster/
+	cat $(HANDOFF_DIR)/dlt_cluster/htree_taps.rpt
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, the

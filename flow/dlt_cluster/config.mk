@@ -25,12 +25,14 @@ PDN_M4_OFFSET = 1.35
 PDN_TOP_WIDTH = 1.6
 # The M8 pairs (VSS, then VDD 2.0 um above) are centred within 0.12 um of
 # each partition's centre line, 51.84 um in the south and 163.08 um in the
-# north, which lie 111.24 um apart, close to 12 pitches. Sign-off draws a
-# partition's current at the M5 nodes on that line; in run r10 the north
-# partitions' line lay 3.4 um from the nearest VSS strap and the south ones'
-# 0.16 um, which read 3.69% and 1.41% of drop, and in run r16 a VDD strap
-# 2.08 um from the north line read 2.38%.
-PDN_TOP_PITCH = 9.28
+# north, which lie 111.24 um apart, close to 24 pitches. Sign-off draws a
+# partition's current at the M5 nodes on that line, which the M5-to-M8 via
+# stacks nearest the line feed, one column of cuts on each 0.12 um M5 strap.
+# Halving the pitch from 9.28 um doubles those stacks: on the grid of
+# run r16 with the partitions' r16 currents, VDD went from 2.30% to 1.96% and
+# VSS from 2.26% to 1.44%, where straps of 2.0 um at 9.28 um read 2.29% and
+# 2.38% (run r17).
+PDN_TOP_PITCH = 4.64
 PDN_TOP_OFFSET = 3.36
 # The partitions' grid halo (pdn.tcl): half the row keep-out.
 PDN_PARTITION_HALO = 0.54
@@ -103,14 +105,17 @@ DETAILED_ROUTE_ITERATIONS = 64
 
 # ECO
 # Repair on the routed database with extracted parasitics (eco.tcl): setup
-# with the scan enable low, then hold with it free. The hold margin leaves
-# room for the few ps that the top's flat timing reads worse.
+# with the scan enable low, then hold with it free. Flat timing read hold on
+# the partitions' paths into the spine registers 6.8 ps worse than the top on
+# the partitions' views in run r16 (-6.0 ps against +0.8 ps at FF), so the
+# top keeps 12 ps.
 ECO_SETUP_MARGIN = 0
-ECO_HOLD_MARGIN = 4
+ECO_HOLD_MARGIN = 12
 ECO_MAX_BUFFER_PERCENT = 10
 # The touch-up moves port registers clocked more than this (ps) from their
 # mean on the extracted wires to a leaf within reach (um) behind the same
-# gate (port_registers.tcl). Sign-off allows 45.5 ps at SS.
+# gate (port_registers.tcl), judged at SS and FF. Sign-off allows 45.5 ps
+# at SS.
 ECO_PORT_CLOCK = clk
 ECO_PORT_TOLERANCE = 30
 ECO_PORT_REACH = 20

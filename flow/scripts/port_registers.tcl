@@ -7,6 +7,10 @@
 # more than tolerance (ps) from the mean to the leaf, behind the same clock
 # gate and within reach (um) of it, whose registers arrive closest to the
 # mean, if that is at least 2 ps closer. Returns the number moved.
+# The distance is the larger of the late arrival's (SS) and the early
+# arrival's (FF), each from its own mean, because a register behind a long
+# leaf wire can stand near the mean at one corner and far from it at the
+# other: wire delay does not scale with the corner as cell delay does.
 
 proc port_register_gate {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -63,20 +67,24 @@ proc move_port_registers {clock tolerance reach_um} {
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set registers {}
   set sum 0.0
+  set sum_early 0.0
   foreach name [port_register_cells] {
     set pin [get_pins $name/CLK]
     if {[get_full_name [get_property $pin clocks]] ne $clock} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    lappend registers [list $name $arrival]
-    set sum [expr {$sum + $arrival}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend registers [list $name $late $early]
+    set sum [expr {$sum + $late}]
+    set sum_early [expr {$sum_early + $early}]
   }
   if {[llength $registers] == 0} {
     utl::report "port registers: none on clock $clock"
     return 0
   }
   set mean [expr {$sum / [llength $registers]}]
+  set mean_early [expr {$sum_early / [llength $registers]}]
 
   # Leaves: clock nets driven by a buffer that clock registers, with the
   # mean arrival at their registers.
@@ -87,30 +95,34 @@ proc move_port_registers {clock tolerance reach_um} {
     }
     set driver ""
     set total 0.0
+    set total_early 0.0
     set count 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        set clock_pin [get_pins [[$iterm getInst] getName]/CLK]
+        set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+        set total_early [expr {$total_early + [get_property $clock_pin arrival_min_rise]}]
         incr count
       }
     }
     if {$driver eq "" || $count == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    lappend leaves [list $net $driver [port_register_gate $net] [expr {$total / $count}]]
+    lappend leaves [list $net $driver [port_register_gate $net] [expr {$total / $count}] [expr {$total_early / $count}]]
   }
 
   set moved 0
   set over 0
   set worst 0.0
   foreach entry $registers {
-    lassign $entry name arrival
-    if {abs($arrival - $mean) > $worst} {
-      set worst [expr {abs($arrival - $mean)}]
+    lassign $entry name late early
+    set distance [expr {max(abs($late - $mean), abs($early - $mean_early))}]
+    if {$distance > $worst} {
+      set worst $distance
     }
-    if {abs($arrival - $mean) <= $tolerance} {
+    if {$distance <= $tolerance} {
       continue
     }
     incr over
@@ -120,9 +132,9 @@ proc move_port_registers {clock tolerance reach_um} {
     set gate [port_register_gate $own]
     lassign [$inst getLocation] x y
     set best ""
-    set best_error [expr {abs($arrival - $mean) - 2.0}]
+    set best_error [expr {$distance - 2.0}]
     foreach leaf $leaves {
-      lassign $leaf net driver leaf_gate leaf_arrival
+      lassign $leaf net driver leaf_gate leaf_late leaf_early
       if {$net eq $own || $leaf_gate ne $gate} {
         continue
       }
@@ -130,7 +142,7 @@ proc move_port_registers {clock tolerance reach_um} {
       if {abs($dx - $x) + abs($dy - $y) > $reach} {
         continue
       }
-      set error [expr {abs($leaf_arrival - $mean)}]
+      set error [expr {max(abs($leaf_late - $mean), abs($leaf_early - $mean_early))}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -142,7 +154,7 @@ proc move_port_registers {clock tolerance reach_um} {
       incr moved
     }
   }
-  utl::report [format "port registers: %d of %d clocked more than %.1f ps from their mean %.1f ps (worst %.1f ps), %d moved" \
-    $over [llength $registers] $tolerance $mean $worst $moved]
+  utl::report [format "port registers: %d of %d clocked more than %.1f ps from their mean %.1f ps at SS or %.1f ps at FF (worst %.1f ps), %d moved" \
+    $over [llength $registers] $tolerance $mean $mean_early $worst $moved]
   return $moved
 }
