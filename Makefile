@@ -82,8 +82,13 @@ $(addprefix handoff-,$(PNR_LEVELS)): handoff-%: gds-% abstract-%
 	cp $(PNR_BUILD)/$*/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
 	cp $(PNR_BUILD)/$*/$*.lef $(foreach corner,$(CORNERS),$(PNR_BUILD)/$*/$*_$(corner).lib) $(HANDOFF_DIR)/$*/
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
-	$(if $(filter dlt_cluster,$*),$(MAKE) --no-print-directory htree-taps)
+	$(if $(filter dlt_cluster,$*),$(MAKE) --no-print-directory htree-taps picture)
 	$(if $(filter dlt_tracker,$*),$(MAKE) --no-print-directory port-slack)
+
+# A small picture of the top's merged GDS, for the README.
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) tools/layout/gds_picture.py $(PNR_BUILD)/dlt_cluster/6_final.gds $(HANDOFF_DIR)/dlt_cluster/dlt_cluster.png
 
 # The partition's worst slack on each port group, for the budgets.
 .PHONY: port-slack

@@ -348,7 +348,39 @@ def full_slots():
     for page in pages:
         assert program.query(closing, page)
     program.query_wait()
+
+    full_set_scan(program)
     return program
+
+
+def full_set_scan(program):
+    """An overflowed epoch of parity 1 whose scan finds every line of set 0 of each bank dirty."""
+    # The counts restart from zero at the core reset. Every line of set 0 follows an event to
+    # another row, so each count update reads the memory, and the 16th is the bank's last event.
+    # The scan starts at row 0 and so takes that row from the write-data register. A count of 16,
+    # or the 8 of set 3, that reads as zero would hide its set from the scan.
+    program.core_reset(200)
+    program.init_end()
+    program.flip()
+    program.walk_end()
+    pages = [program.new_page() for _ in range(SLICES)]
+    fillers = [(4 + n, n % 16) for n in range(120)]
+    order = fillers[:96]
+    for way in range(8):
+        order += [(3, way), fillers[96 + way]]
+    for way in range(16):
+        order += [fillers[104 + way], (0, way)]
+    for set_, way in order:
+        for slice_ in range(SLICES):
+            for bank in range(BANKS):
+                program.event(slice_, bank, set_, way, OP_DIRTY, pages[slice_])
+    program.idle()
+    assert program.model.parity == 1 and program.model.overflow[0][1], "full-set scan without an overflowed epoch 1"
+    if not program.model.filter_clear[0]:
+        program.clear()
+        program.clear_end()
+    program.flip()
+    program.walk_end()
 
 
 def walk_skip():
