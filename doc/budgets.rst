@@ -106,3 +106,99 @@ Both clocks run at 10 ns. The block gives the tester 2 ns on ``scan_in``
 and ``scan_out`` and the top's scan wiring another 2 ns, so the partition's
 scan ports have 4 ns port delays. Its other ports keep their functional
 delays, which the 10 ns period meets with room.
+
+Slack in the release run
+------------------------
+
+The partition's worst slack on each port group against these budgets, from
+its routed database with extracted parasitics, one corner a session
+(``make handoff``, ``port_slack.rpt``). The scan outputs have no timed path
+in functional mode, where ``scan_en`` is held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - Slice inputs
+     - 209
+     - 43.0
+     - 30.3
+     - 254.8
+     - 4.1
+   * - Slice outputs
+     - 20
+     - 107.5
+     - 88.5
+     - 276.8
+     - 35.3
+   * - Spine inputs
+     - 5
+     - 4.2
+     - 25.5
+     - 80.6
+     - -3.9
+   * - Spine outputs
+     - 42
+     - 0.8
+     - 74.8
+     - 88.0
+     - 24.4
+   * - Scan inputs
+     - 5
+     - 180.9
+     - 32.8
+     - 267.9
+     - 7.8
+
+The spine inputs miss hold at FF by 3.9 ps against the ``-min`` budget of 0.
+Their registers hang on a clock leaf behind a long wire, whose delay does
+not scale with the corner: they are clocked 24 ps after the mean arrival at
+FF and close to it at SS, which leaves their paths a window of 2.9 ps for
+setup and hold together (run r17).
+
+The top's share of the same paths is judged flat, across both levels, in
+``make check-flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, flat
+     - Endpoints
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - Spine registers to partitions
+     - 20
+     - 474.9
+     - 112.2
+     - 687.2
+     - 29.6
+   * - Partitions to spine registers
+     - 172
+     - 307.6
+     - 48.4
+     - 576.3
+     - 7.5
+   * - Block inputs to partitions
+     - 13,736
+     - 8.4
+     - 37.0
+     - 261.9
+     - -0.6
+   * - Partitions to block outputs
+     - 80
+     - 129.7
+     - 111.0
+     - 317.9
+     - 44.5
+
+Flat timing reads the spine inputs' paths with 29.6 ps of hold at FF, since
+the spine launches them from registers. The partition's miss is against its
+budget alone. The block inputs miss hold flat by 0.6 ps at FF on two
+endpoints, where the top, timed on the partition's views, read +5.3 ps.

@@ -12,3 +12,4 @@ Dirty-line tracker cluster
    budgets
    models
    design_review
+   mutants

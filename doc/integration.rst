@@ -5,7 +5,7 @@ Integration of the dirty-line tracker cluster
 its slices. Slices 0 and 1 connect on the west edge, slice 0 in the north half
 and slice 1 in the south half. Slices 2 and 3 connect on the east edge in the
 same order. The clocks, the APB port and the query port are at the north
-centre. The outline is about 335 x 210 um, and the final figures are in
+centre. The die is 350.352 x 216.0 um, and the floorplan is described in
 :doc:`floorplan`. Port behaviour and registers are specified in
 :doc:`interface`.
 
@@ -99,17 +99,26 @@ Scan
 
 The test mode is scan shift, with ``clk`` and ``pclk`` both at 100 MHz.
 ``test_mode`` high bypasses the reset synchronizers, so ``rst_n`` and
-``presetn`` then drive the resets directly. A chain holds one clock domain and
-at most 1,500 flops. Their lengths are known once the block has been
-placed and stitched, and are reported with the hand-off views.
+``presetn`` then drive the resets directly. ``scan_en`` high selects shift.
+A chain holds one clock domain and at most 1,500 flops. Every scan flop is
+an ``SDFH`` cell, whose only output is ``QN``, so the shifted data inverts
+at every flop. The scan simulation (``make scan-sim-dlt_cluster``) shifts
+patterns through every chain with that inversion. The lengths below come from the chain
+check on the routed databases (``make check-chains``).
 
-========  ====================================================
-Chains    Domain
-========  ====================================================
-0 to 19   partitions, slice ``s`` owns chains ``5s`` to ``5s+4``
-20, 21    top, ``clk``
-22        top, ``pclk``
-========  ====================================================
+========  ==========================================  ======  ===================
+Chains    Ports                                       Domain  Length (flops)
+========  ==========================================  ======  ===================
+0 to 19   ``scan_in[5s+c]``, ``scan_out[5s+c]``,       clk     1,344, and 1,340
+          partition of slice ``s``, chain ``c``                for ``c`` = 4
+20        ``scan_in[20]``, ``scan_out[20]``            clk     734
+21        ``scan_in[21]``, ``scan_out[21]``            clk     733
+22        ``scan_in[22]``, ``scan_out[22]``            pclk    48
+========  ==========================================  ======  ===================
+
+The two modes of the constraints are ``func`` (``scan_en`` and
+``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). Both
+come with the hand-off views.
 
 Epoch sequence
 --------------
@@ -160,50 +169,69 @@ own bump map.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout (``make handoff``, into
-``build/handoff/LEVEL/``). None of the generated views is committed. The
-tree stage writes the H-tree's tap cells and places to
-``build/dlt_cluster/5_0_tree_htree.rpt``, and ``make check-clock`` reports the
-arrival at every tap at SS and FF.
+``make handoff`` builds the views from a clean checkout into
+``build/handoff/LEVEL/``, from the databases that the sign-off run reads.
+None of the generated views is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Levels
-     - Available
-   * - SDC for ``func`` and ``shift``
+     - Content
+   * - ``LEVEL.gds``
      - both
-     - committed constraints
-   * - Partition budgets
+     - Layout. The top's GDS holds the partitions' layouts, and the eight
+       filter macros as their abstracts (see below).
+   * - ``LEVEL.lef``
+     - both
+     - Abstract, with M5 blocked over a partition but for a window over its
+       clock pin
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - both
+     - Timing model of each corner, each written in a session of its own,
+       from constraints without a driving cell
+   * - ``LEVEL.v``
+     - both
+     - Routed netlist
+   * - ``LEVEL.spef``
+     - both
+     - Extracted parasitics. The kit has one set of extraction rules, so one
+       file serves every corner.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - both
+     - Constraints of both modes. The partition's are its budgets
+       (:doc:`budgets`).
+   * - ``port_slack.rpt``
      - ``dlt_tracker``
-     - from the floorplan on, in :doc:`budgets`
-   * - H-tree script
-     - top
-     - committed flow script
-   * - ``dlt_ram2p_128x64`` LEF, Liberty and model
-     - filter macro
-     - from the committed generator
-   * - Netlist
-     - both
-     - synthesized netlist from synthesis on, routed netlist only after routing
-   * - GDS
-     - both
-     - only after routing
-   * - LEF abstract
-     - both
-     - only after routing
-   * - Liberty timing model, slow, typical and fast
-     - both
-     - only after routing
-   * - SPEF
-     - both
-     - only after routing
-   * - H-tree tap report
-     - top
-     - only after routing
+     - Worst setup and hold slack on each port group at SS and FF
+   * - ``htree.tcl``, ``htree_taps.rpt``
+     - ``dlt_cluster``
+     - The H-tree script, and the rising arrival at each tap's output at SS
+       and FF with their spread
+   * - ``dlt_cluster.png``
+     - ``dlt_cluster``
+     - Picture of the routed top's GDS
 
-The filter macro has no GDS, so the top GDS holds eight black boxes, and they
-are treated as black boxes in DRC and LVS. Flat timing reads the routed
-netlists of both levels with the partition SPEF annotated on each of the four
-instances.
+The filter macro ``dlt_ram2p_128x64`` comes from the project's own generator
+(LEF, Liberty and model), which writes no layout, so DRC and LVS treat it as
+a black box. Its Liberty holds typical figures only, as do the kit's memory
+views, so every timing and power figure that involves a memory is an
+estimate. Flat timing reads the routed netlists of both levels with the
+partition's SPEF on each of its four instances.
+
+Known limitations
+-----------------
+
+The release notes in the README list every open item with its figure. Those
+that a chip integrator must plan for are:
+
+* The block is not signed off. The partition misses hold at FF by a few ps
+  on its spine inputs, which the top does not see, since it times the spine
+  paths on the partition's views and flat timing across both levels.
+* Skew over every flop and memory clock pin is above the 100 ps target,
+  latest at the partitions' gated bank branches. Insertion delay is within
+  595 ps.
+* The IR figures of the project's own check assume the bump grid given in
+  `Supply and IR`_.
+* Memory timing and power rest on typical-only views.
