@@ -94,9 +94,11 @@ they took 17.4 minutes, most of it the two levels' mutants (run r16).
     make signoff
 
 builds both levels from a clean checkout to GDS and the hand-off views
-(`build/handoff/LEVEL/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF
-and the constraints of both modes, the partition's constraints being its
-budgets), runs `signoff` on the partition and then on the top, and then the
+(`make handoff`, into `build/handoff/LEVEL/`: GDS, LEF, Liberty for SS, TT
+and FF, netlist, SPEF and the constraints of both modes, the partition's
+constraints being its budgets; the partition's slack on each port group;
+the H-tree script, its tap report at SS and FF, and a picture of the top's
+GDS), runs `signoff` on the partition and then on the top, and then the
 project's own checks: `check-floorplan`, `test-four-state`,
 `check-flat-timing`, `check-clock`, `check-area`, `check-chains`, `check-ir`,
 `check-utilization` and `scan-sim-LEVEL`. Every step runs, and the target
