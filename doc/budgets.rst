@@ -200,5 +200,5 @@ The top's share of the same paths is judged flat, across both levels, in
 
 Flat timing reads the spine inputs' paths with 29.6 ps of hold at FF, since
 the spine launches them from registers. The partition's miss is against its
-budget alone. The block inputs miss hold flat by 0.6 ps at FF on two
-endpoints, where the top, timed on the partition's views, read +5.3 ps.
+budget alone. The block inputs miss hold flat by 0.6 ps at FF (1.2 ps in
+all), where the top, timed on the partition's views, read +5.3 ps.

@@ -57,7 +57,9 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers on
 the port paths, not from the ``clk`` pin. The block's insertion delay is at
-most 595 ps (530 ps planned), and the slices' own clocks are matched to it,
+most 595 ps. In the release run it spread from 287.8 to 482.0 ps at SS and
+from 186.8 to 334.3 ps at FF over every flop and memory clock pin
+(``make check-clock``). The slices' own clocks are matched to the block's,
 so a slice register and the block register at the other end of a port net
 see the same edge. The chip's clock tree must keep that match. The mean
 arrival at each corner comes with the block's timing views.
@@ -226,12 +228,14 @@ Known limitations
 The release notes in the README list every open item with its figure. Those
 that a chip integrator must plan for are:
 
-* The block is not signed off. The partition misses hold at FF by a few ps
-  on its spine inputs, which the top does not see, since it times the spine
-  paths on the partition's views and flat timing across both levels.
-* Skew over every flop and memory clock pin is above the 100 ps target,
-  latest at the partitions' gated bank branches. Insertion delay is within
-  595 ps.
+* The block is not signed off. The partition misses hold at FF by 3.9 ps
+  on its spine inputs against its own port budget. Flat timing reads those
+  paths with 29.6 ps of hold, since the spine launches them from
+  registers. Flat timing misses hold by 0.6 ps at FF on block inputs into
+  the partitions, 1.2 ps in all.
+* Skew over every flop and memory clock pin is 143.8 ps at SS against the
+  100 ps target, latest at the partitions' gated bank branches. Insertion
+  delay is within 595 ps.
 * The IR figures of the project's own check assume the bump grid given in
   `Supply and IR`_.
 * Memory timing and power rest on typical-only views.

@@ -196,6 +196,24 @@ from a global route made by hand on the placed database.
      - 0 (partition)
      - 0 at both levels
      - partition 4,592.3, top 1,420.6 (``signoff``)
+   * - r17
+     - top grid and partition touch-up, trials on r16's databases
+     - power grid; touch-up
+     - partition +0.4 (touch-up trial)
+     - 0
+     - partition -4.0 (FF, touch-up trial)
+     - not judged
+     - not run
+     - see the record
+   * - r18
+     - both, release run from a clean clone
+     - GDS, views, ``signoff`` at both levels
+     - partition +0.6, top +16.0 (``signoff``)
+     - 0
+     - partition -3.9 (FF), top +5.3 (``signoff``)
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,592.3, top 1,454.2 (``signoff``)
 
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
@@ -206,5 +224,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r07_first_signoff.rst``, ``r08_clock_gates_spine_eco.rst``,
 ``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``,
 ``r12_staggered_memories.rst``, ``r14_partition_outline.rst`` (r11, r13 to
-r15), ``r16_outline_full_pass.rst``. Each record's
+r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
+``r18_release.rst``. Each record's
 figures come from the commit that adds it.
