@@ -104,7 +104,8 @@ placement, `signoff run --early` on the placed partition and the synthesized
 top, and the floorplan check (`tools/check_floorplan.py`) on both placed
 levels, the top placed on the partition's early views. The steps run side
 by side (`make -j 5`, each `signoff` run with four jobs); in a clean clone
-they took 17.4 minutes, most of it the two levels' mutants (run r16).
+they took 16.3 minutes, most of it the two levels' mutants (commit ce05939,
+`runs/r18/ci_times.txt`).
 
     make signoff
 
@@ -170,7 +171,8 @@ Closed in release 1.0:
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
   channels, chain tracing, and IR drop per rail and for both levels together
-- CI with its steps side by side, 17.4 minutes in a clean clone (run r16)
+- CI with its steps side by side, 16.3 minutes in a clean clone (commit
+  ce05939)
 
 Open, each in `signoff/pending` with its figure:
 
