@@ -112,6 +112,13 @@ DETAILED_ROUTE_ITERATIONS = 64
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 12
 ECO_MAX_BUFFER_PERCENT = 10
+# Flat timing read the block inputs into the partitions 18.7 ps worse than
+# the top on the partitions' views in run r18 (-0.6 ps against +17.9 ps at
+# FF). During hold repair the partitions' clock pins take this hold
+# uncertainty (ps) in place of the constraints' 10, so that the paths into
+# the partitions are repaired to 10 ps more than ECO_HOLD_MARGIN, 22 ps on
+# the views (partition_hold.tcl).
+ECO_PARTITION_HOLD_UNCERTAINTY = 20
 # The touch-up moves port registers clocked more than this (ps) from their
 # mean on the extracted wires to a leaf within reach (um) behind the same
 # gate (port_registers.tcl), judged at SS and FF. Sign-off allows 45.5 ps

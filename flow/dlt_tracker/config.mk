@@ -94,3 +94,10 @@ DETAILED_ROUTE_ITERATIONS = 64
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 4
 ECO_MAX_BUFFER_PERCENT = 10
+# The spine inputs' registers stand on the ungated branch, early at SS and
+# late at FF against the port budget's reference (run r18: 2.9 ps between
+# setup at SS and hold at FF, RSZ-0064). Buffers before an endpoint that
+# still misses hold after the touch-up's repair may take one of these, the
+# one that balances setup at SS and hold at FF best (hold_swap.tcl). The
+# large LVT buffers grow least from FF to SS.
+ECO_HOLD_SWAP_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R

@@ -123,10 +123,16 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 unset_case_analysis $scan_enable_pins
 # The repair stops with RSZ-0060 when it reaches the buffer limit; what it
 # inserted up to then stays, and the report below gives what is left.
+# At the top the paths into the partitions get more (partition_hold.tcl).
+source $::env(SCRIPTS_DIR)/partition_hold.tcl
+if {[raise_partition_hold]} {
+  utl::report [format "eco: partition inputs' hold slack %.1f ps with the raised uncertainty" [partition_input_hold]]
+}
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)} message]} {
   utl::warn FLW 20 "eco: hold repair stopped: $message"
 }
+lower_partition_hold
 
 # LEGALISATION
 # Only new and changed cells move: the others are locked meanwhile. New cells

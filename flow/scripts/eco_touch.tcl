@@ -104,6 +104,20 @@ if {[info exists ::env(ECO_PORT_TOLERANCE)]} {
   }
 }
 
+# PARTITION INPUTS
+# At the top the paths into the partitions are repaired with a raised hold
+# uncertainty at the partitions' clock pins (partition_hold.tcl); what the
+# first ECO's routing left under it opens the repair too.
+source $::env(SCRIPTS_DIR)/partition_hold.tcl
+if {[raise_partition_hold]} {
+  set partition_hold [partition_input_hold]
+  utl::report [format "eco touch-up: partition inputs' hold slack %.1f ps with the raised uncertainty" $partition_hold]
+  if {$partition_hold < $::env(ECO_HOLD_MARGIN)} {
+    set open 1
+  }
+  lower_partition_hold
+}
+
 # REPAIR
 # What the first ECO's new routing left: its repair judged the wires before
 # that routing, and the split clock leaves without wire. Setup is repaired
@@ -119,9 +133,18 @@ if {$open} {
     utl::warn FLW 22 "eco touch-up: setup repair stopped: $message"
   }
   unset_case_analysis $scan_enable_pins
+  raise_partition_hold
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
       -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)} message]} {
     utl::warn FLW 21 "eco touch-up: hold repair stopped: $message"
+  }
+  lower_partition_hold
+  # What the repair left between setup at SS and hold at FF: where the level
+  # sets ECO_HOLD_SWAP_CELLS, the buffers before each endpoint that still
+  # misses hold take the candidate that balances the two (hold_swap.tcl).
+  if {[info exists ::env(ECO_HOLD_SWAP_CELLS)] && [worst_slack -min] < 0} {
+    source $::env(SCRIPTS_DIR)/hold_swap.tcl
+    utl::report "eco touch-up: [swap_hold_buffers $::env(ECO_HOLD_SWAP_CELLS)] buffers given another master"
   }
 }
 
