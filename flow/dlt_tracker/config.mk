@@ -33,9 +33,6 @@ PDN_M4_PITCH = 10.8
 # A VDD rail lies on every odd multiple of 0.27 um above the core edge.
 PDN_M4_OFFSET = 1.35
 MAX_SUPPLY_LAYER = M5
-# The memories' grid halo: half the row keep-out, so that the rail along
-# each memory's edge gets its via stacks (pdn.tcl).
-PDN_MEMORY_HALO = 0.54
 
 # PLACEMENT
 DENSITY_MARGIN = 0.10

@@ -55,18 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partitions $master
   }
 }
-# The memories' grid halo may be smaller than the row keep-out too, for the
-# same reason as the partitions' below: with both at 1.08 um the rail along
-# each memory's edge lay on the line where the halo ends and got no via
-# stack, so its cells drew their current along the M1 rail from the nearest
-# strap outside the memory's span. In run r18 that rail, 17 um long under a
-# state memory, held the partition's worst VSS drop in the project's own
-# check (0.90%, at delaybuf_10_clk), and the VDD one lay beside a log memory.
-set memory_halo $halo
-if {[info exists ::env(PDN_MEMORY_HALO)]} {
-  set memory_halo $::env(PDN_MEMORY_HALO)
-}
-set halos [list $memory_halo $memory_halo $memory_halo $memory_halo]
+set halos [list $halo $halo $halo $halo]
 if {[llength $memories] > 0} {
   define_pdn_grid -macro -name memories -cells [lsort -unique $memories] -voltage_domains CORE -halo $halos
   add_pdn_connect -grid memories -layers {M4 M5}
