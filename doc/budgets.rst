@@ -107,8 +107,8 @@ and ``scan_out`` and the top's scan wiring another 2 ns, so the partition's
 scan ports have 4 ns port delays. Its other ports keep their functional
 delays, which the 10 ns period meets with room.
 
-Slack in the release run
-------------------------
+Slack in run r19
+----------------
 
 The partition's worst slack on each port group against these budgets, from
 its routed database with extracted parasitics, one corner a session
@@ -138,15 +138,15 @@ in functional mode, where ``scan_en`` is held low.
      - 35.3
    * - Spine inputs
      - 5
-     - 4.2
-     - 25.5
-     - 80.6
-     - -3.9
+     - 1.1
+     - 30.7
+     - 72.3
+     - 3.0
    * - Spine outputs
      - 42
-     - 0.8
+     - 0.7
      - 74.8
-     - 88.0
+     - 87.9
      - 24.4
    * - Scan inputs
      - 5
@@ -155,11 +155,11 @@ in functional mode, where ``scan_en`` is held low.
      - 267.9
      - 7.8
 
-The spine inputs miss hold at FF by 3.9 ps against the ``-min`` budget of 0.
-Their registers hang on a clock leaf behind a long wire, whose delay does
-not scale with the corner: they are clocked 24 ps after the mean arrival at
-FF and close to it at SS, which leaves their paths a window of 2.9 ps for
-setup and hold together (run r17).
+The spine inputs meet their budget with little room: +1.1 ps of setup at
+SS and +3.0 ps of hold at FF. Their registers are clocked from the ungated
+branch, early at SS and late at FF against the mean arrival that the budget
+counts from, and the touch-up gives the buffers before them the masters
+that balance the two corners (run r19).
 
 The top's share of the same paths is judged flat, across both levels, in
 ``make check-flat-timing``:
@@ -175,30 +175,31 @@ The top's share of the same paths is judged flat, across both levels, in
      - Hold at FF (ps)
    * - Spine registers to partitions
      - 20
-     - 474.9
-     - 112.2
-     - 687.2
-     - 29.6
+     - 471.6
+     - 97.2
+     - 673.8
+     - 28.2
    * - Partitions to spine registers
      - 172
-     - 307.6
-     - 48.4
-     - 576.3
-     - 7.5
+     - 293.9
+     - 44.9
+     - 559.6
+     - 3.0
    * - Block inputs to partitions
      - 13,736
-     - 8.4
-     - 37.0
-     - 261.9
-     - -0.6
+     - 12.3
+     - 41.4
+     - 260.0
+     - 3.3
    * - Partitions to block outputs
      - 80
-     - 129.7
-     - 111.0
-     - 317.9
-     - 44.5
+     - 132.9
+     - 113.9
+     - 320.7
+     - 47.1
 
-Flat timing reads the spine inputs' paths with 29.6 ps of hold at FF, since
-the spine launches them from registers. The partition's miss is against its
-budget alone. The block inputs miss hold flat by 0.6 ps at FF (1.2 ps in
-all), where the top, timed on the partition's views, read +5.3 ps.
+Flat timing reads the spine inputs' paths with 28.2 ps of hold at FF, since
+the spine launches them from registers. Flat timing read the block inputs
+into the partitions 18.7 ps worse than the top on the partitions' views in
+run r18, so the top's hold repair gives the paths into the partitions 10 ps
+more than its 12 ps margin; in run r19 they stand at +3.3 ps flat.

@@ -57,8 +57,8 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers on
 the port paths, not from the ``clk`` pin. The block's insertion delay is at
-most 595 ps. In the release run it spread from 287.8 to 482.0 ps at SS and
-from 186.8 to 334.3 ps at FF over every flop and memory clock pin
+most 595 ps. In run r19 it spread from 285.6 to 472.8 ps at SS and from
+185.4 to 326.8 ps at FF over every flop and memory clock pin
 (``make check-clock``). The slices' own clocks are matched to the block's,
 so a slice register and the block register at the other end of a port net
 see the same edge. The chip's clock tree must keep that match. The mean
@@ -225,17 +225,18 @@ partition's SPEF on each of its four instances.
 Known limitations
 -----------------
 
-The release notes in the README list every open item with its figure. Those
+The README lists every open item with its figure. Those
 that a chip integrator must plan for are:
 
-* The block is not signed off. The partition misses hold at FF by 3.9 ps
-  on its spine inputs against its own port budget. Flat timing reads those
-  paths with 29.6 ps of hold, since the spine launches them from
-  registers. Flat timing misses hold by 0.6 ps at FF on block inputs into
-  the partitions, 1.2 ps in all.
-* Skew over every flop and memory clock pin is 143.8 ps at SS against the
-  100 ps target, latest at the partitions' gated bank branches. Insertion
-  delay is within 595 ps.
+* Both levels pass ``signoff`` (run r19), but the block's skew target is
+  not met: 137.1 ps at SS and 110.8 ps at FF over every flop and memory
+  clock pin against 100 ps, latest at the partitions' gated bank branches.
+  Insertion delay is within 595 ps.
+* The partition meets its spine-input budget with little room: +1.1 ps of
+  setup at SS and +3.0 ps of hold at FF. Flat timing reads those paths
+  with 28.2 ps of hold, since the spine launches them from registers.
+* The partition's IR drop in the project's own check is 0.84% and 0.90%
+  against 0.75%; its drop and the top's together stay within 3%.
 * The IR figures of the project's own check assume the bump grid given in
   `Supply and IR`_.
 * Memory timing and power rest on typical-only views.

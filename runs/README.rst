@@ -215,6 +215,26 @@ from a global route made by hand on the placed database.
      - 0 at both levels
      - partition 4,592.3, top 1,454.2 (``signoff``)
 
+   * - r19
+     - both, from r18's routed partition: cross-corner hold swap, hold into
+       the partitions
+     - GDS, views, ``signoff`` at both levels
+     - partition +0.5, top +24.1 (flow)
+     - 0
+     - partition +3.0 (FF), top +7.6 (flow); flat +2.2
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,594.1, top 1,442.4 (own check)
+   * - r20
+     - ``dlt_tracker``, memories' grid halo 0.54 um (not adopted)
+     - partition views
+     - -5.5 (flow)
+     - see the record
+     - +0.3 (FF, flow)
+     - 0
+     - 0
+     - see the record
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -225,5 +245,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``,
 ``r12_staggered_memories.rst``, ``r14_partition_outline.rst`` (r11, r13 to
 r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
-``r18_release.rst``. Each record's
+``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20). Each
+record's
 figures come from the commit that adds it.

@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top with its four partitions, from the merged GDS (run r18)](runs/p18_cluster_gds.png)
+![Routed top with its four partitions, from the merged GDS (run r19)](runs/p19_cluster_gds.png)
 
 The picture shows the top's merged GDS with the partitions' layouts in it:
 fins and gates of the cells in grey, M2 to M7 in colour, and the M1 rails
@@ -17,42 +17,55 @@ and the M8 and M9 supply straps left out. The specification is in `doc/`
 (start at `doc/spec.rst`; what is seen at the ports and registers is in
 `doc/interface.rst`, and chip integration is in `doc/integration.rst`).
 
-## Release 1.0
+## Status
 
-Release 1.0 is tagged `release-1.0`. Its figures are those of commit
-d9b09cf, whose flow inputs are those of commit e1af6b8, from run r18
-(`runs/r18_release.rst`): a clean clone of commit e1af6b8 built both
-levels with `make handoff`, was brought to commit d9b09cf (pending rows,
-documents and the README only, so every one of the 66 flow stages stayed
-current), and ran `make signoff`. The top's figures moved with the new
-power grid, so `signoff --record` then ran again on the top and renewed its
-rows of `runs/signoff.csv`.
+The figures below are those of run r19 (`runs/r19_cross_corner_hold.rst`),
+whose flow inputs are those of commit 918bcf8; the pending rows are those
+of commit 45f7d21. Run r19 took the clean clone of release 1.0's run r18,
+brought it to commit 918bcf8 and ran `make handoff` and `make signoff`.
+The partition's stages up to the extraction after routing stayed current
+from r18, as their inputs had not changed; its two ECO stages and every top
+stage from placement on ran again. The pending rows were then brought up to
+date, and `signoff run --record` ran on both levels on the same databases
+and renewed `runs/signoff.csv`. A `make signoff` from a clean checkout of
+this commit has not been run.
 
-**The release is not signed off.** Neither level reaches SIGNOFF PASS:
+- `signoff` on the partition: **SIGNOFF PASS**, 27 checks passed.
+  - setup +0.6 ps; hold +3.0 ps at FF;
+  - port skew 28.5 ps;
+  - IR drop 0.50% and 0.55%;
+  - no routing marker, and DRC and LVS pass;
+  - die 13,946 um2;
+  - mutants 28 of 30, and 19 of 20 in control.
+- `signoff` on the top: **SIGNOFF PASS**, 28 checks passed, levels among
+  them.
+  - setup +24.1 ps; hold +7.6 ps at FF;
+  - IR drop 1.95% and 1.42% against 2.25%;
+  - no routing marker, and DRC and LVS pass;
+  - die 75,676 um2;
+  - mutants 26 of 30, and 19 of 20 in control.
+- Lock was N/A in the clone, which has no locked limits beside it; `signoff
+  lock` in the working repository passes. `signoff run --release` was not
+  run, since items are pending.
+- The project's own checks:
+  - flat timing passes: hold +2.2 ps at FF, of which +3.3 ps on block
+    inputs into the partitions and +3.0 ps on the partitions' paths into the
+    spine; setup +3.0 ps at SS.
+  - The clock skew fails: 137.1 ps at SS and 110.8 ps at FF against
+    100 ps. It is pending after three attempts.
+  - The partition's IR drop in the own check is pending: 0.84% and 0.90%
+    against 0.75%.
+  - Every other own check passes.
 
-- `signoff` on the partition: SIGNOFF OPEN, 27 checks passed. Hold misses
-  by 3.9 ps at FF on 5 of 14,066 endpoints, the spine inputs, against the
-  partition's own port budget. Every other check passes: setup +0.6 ps,
-  port skew 28.5 ps, routing, DRC, LVS, IR drop 0.50% and 0.55%, die
-  13,946 um2, mutants 28 of 30 and 19 of 20 in control.
-- `signoff` on the top: SIGNOFF OPEN, 27 checks passed, in the run with
-  `--record`; the run inside `make signoff` failed only on the record
-  figures that this change moved. Levels is open, because the
-  partition's run is OPEN. Every other check passes: setup +16.0 ps, hold
-  +5.3 ps, routing, DRC, LVS, IR drop 1.95% and 1.42% against 2.25%, die
-  75,676 um2.
-- The project's own checks: flat timing misses hold by 0.6 ps at FF on
-  block inputs into the partitions (1.2 ps in all), and the clock skew is 143.8 ps against
-  100 ps. The partition's IR drop in the own check (0.84% and 0.90% against
-  0.75%) is pending. Every other own check passes.
+Each open item stands in `signoff/pending` with its figure and cause. The
+list of open items below gives the attempts made on each.
 
-Each of these stands in `signoff/pending` with its figure and cause, and
-the list of open items below gives the attempts made on each.
+Release 1.0 (tag `release-1.0`, run r18, `runs/r18_release.rst`) stays as it
+was released: not signed off, with the partition's spine inputs and flat
+hold open. The RTL is frozen at commit 6e59f87. Layout figures rest on the
+memories' typical-only views and are estimates.
 
-The RTL is frozen at commit 6e59f87. Layout figures rest on the memories'
-typical-only views and are estimates.
-
-| Target | Limit | Measured (run r18) | Source |
+| Target | Limit | Measured (run r19) | Source |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
@@ -66,20 +79,20 @@ typical-only views and are estimates.
 | Scan chains | 1,500 flops, one domain each | partition 5 chains, at most 1,344; top 23 chains, at most 1,344 | `check-chains` |
 | Scan shift through every chain | pass | partition 5 of 5, top 23 of 23 | `scan-sim-LEVEL` |
 | Partition setup, SS, both modes | met | +0.6 ps | `signoff` |
-| Partition hold, SS and FF, both modes | met | open: -3.9 ps at FF on 5 spine inputs; +25.5 ps at SS | `signoff` |
+| Partition hold, SS and FF, both modes | met | +3.0 ps at FF, +28.5 ps at SS | `signoff` |
 | Partition routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Partition, full `signoff` | SIGNOFF PASS | open: OPEN, 27 passed, slack open | `signoff` |
-| Top setup, SS, both modes | met | +16.0 ps | `signoff` |
-| Top hold, SS and FF, both modes | met | +5.3 ps at FF, +20.6 ps at SS | `signoff` |
+| Partition, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff` |
+| Top setup, SS, both modes | met | +24.1 ps | `signoff` |
+| Top hold, SS and FF, both modes | met | +7.6 ps at FF, +32.9 ps at SS | `signoff` |
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Top, full `signoff` | SIGNOFF PASS | open: OPEN, 27 passed, levels open (the partition's run is OPEN) | `signoff` |
-| Flat timing over both levels | met | setup +3.0 ps at SS; open: hold -0.6 ps at FF on block inputs into the partitions, 1.2 ps in all (+7.5 ps on partition-to-spine paths) | `check-flat-timing` |
-| Insertion delay | 595 ps | 482.0 ps at SS, 334.3 ps at FF | `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | open: 143.8 ps at SS, 116.7 ps at FF | `check-clock` |
+| Top, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, levels among them | `signoff` |
+| Flat timing over both levels | met | setup +3.0 ps at SS; hold +2.2 ps at FF (+3.3 ps on block inputs into the partitions, +3.0 ps on partition-to-spine paths) | `check-flat-timing` |
+| Insertion delay | 595 ps | 472.8 ps at SS, 326.8 ps at FF | `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | open: 137.1 ps at SS, 110.8 ps at FF | `check-clock` |
 | Port skew (partition, `signoff`) | 45.5 ps | 28.5 ps | `signoff` |
-| H-tree tap spread | 15 ps | 13.4 ps at SS, 9.2 ps at FF | `check-clock`, `htree_taps.rpt` |
-| Hold buffers | under 10% of cell area | partition 4.94%, top 7.11%, block 5.10% | `check-area` |
-| SLVT share | 25% of cells | 0% of 118,594 cells | `check-area` |
+| H-tree tap spread | 15 ps | 6.9 ps at SS, 3.3 ps at FF | `check-clock`, `htree_taps.rpt` |
+| Hold buffers | under 10% of cell area | partition 4.95%, top 6.64%, block 5.08% | `check-area` |
+| SLVT share | 25% of cells | 0% of 118,483 cells | `check-area` |
 | Static IR drop, `signoff` | 0.75% partition, 2.25% top | partition 0.50% and 0.55%, top 1.95% and 1.42% (VDD, VSS) | `signoff` |
 | Static IR drop, own check with assumed bumps | 0.75% partition, 2.25% top, 3% together | open: partition 0.84% and 0.90%; top 1.98% and 1.69%; together 2.82% and 2.59% | `check-ir` |
 
@@ -129,7 +142,11 @@ database with parasitics that `flow/scripts/extract.tcl` extracted in a
 session of its own, and routes again only the nets that its changes touched
 (`flow/scripts/eco_route.tcl`). The touch-up stage
 (`flow/scripts/eco_touch.tcl`) repairs what that routing moved in the same
-way. If the detailed router stops with DRT-1231, the pin's cell and the
+way. It then gives the buffers before any endpoint that still misses hold
+the masters from `ECO_HOLD_SWAP_CELLS` that best balance setup at SS and
+hold at FF (`flow/scripts/hold_swap.tcl`). At the top, both ECO stages
+repair hold with a raised hold uncertainty at the partitions' clock pins
+(`flow/scripts/partition_hold.tcl`), which sign-off never sees. If the detailed router stops with DRT-1231, the pin's cell and the
 changed cells beside it move apart and every net is routed again. The tree
 stage (`flow/scripts/cts_tree.tcl`) builds the tree and then, before it
 judges the tree on estimates, cuts leaves whose registers span more than
@@ -148,7 +165,7 @@ by hand; a clean checkout builds into a plain folder.
 
 ## Closed and open
 
-Closed in release 1.0:
+Closed:
 
 - the specification, the interface note, the design review table and the
   Murphi models (`make model`, both pass)
@@ -163,10 +180,16 @@ Closed in release 1.0:
   of touched nets only, fill, extraction, GDS and the hand-off views
 - the partition at the outline of the 53% target (runs r11 to r15, r14
   adopted after two reviews of its floorplan note), and both die-area goals
+- `signoff` at both levels: SIGNOFF PASS for the partition and for the top,
+  levels among the top's checks (run r19)
+- the partition's hold at its spine inputs, +3.0 ps at FF, from the
+  touch-up's choice of buffers that balance setup at SS and hold at FF
+  (run r19)
+- flat hold, +2.2 ps at FF, from the top's hold repair giving the paths
+  into the partitions 10 ps more than its margin (run r19)
 - the top's IR drop, 1.95% and 1.42% in `signoff` against 2.25% (M8 and M9
   at a 4.64 um pitch, run r17), and the drop of both levels together in the
   project's own check, 2.82% and 2.59% against 3%
-- flat hold on the partitions' paths into the spine (+7.5 ps at FF)
 - the project's own checks, each seen to fail on a bad input: scan shift
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
@@ -176,37 +199,36 @@ Closed in release 1.0:
 
 Open, each in `signoff/pending` with its figure:
 
-- The partition's hold at its spine inputs, -3.9 ps at FF against its port
-  budget (`signoff`). The registers hang on a clock leaf behind a long wire,
-  whose delay does not grow at SS as cell delay does, so they are clocked
-  24 ps after the mean arrival at FF and close to it at SS. Setup and hold
-  together leave the path a window of 2.9 ps, in which no delay cell fits.
-  Attempts: port registers moved towards the mean arrival in the tree
-  stage (from run r10, -17.1 ps then), the touch-up's hold repair on
-  extracted wires (r16, -3.9 ps), and port registers moved on extracted
-  wires, judged at both corners (r17), which found no closer leaf within
-  20 um for them. The next step is a
-  clock branch for the spine-port registers built of cells in the tree
-  stage. Flat timing reads these paths with 29.6 ps of hold, since the spine
-  launches them from registers. The top's levels check stays open with it.
-- The clock skew, 143.8 ps at SS against 100 ps, latest at the partitions'
-  gated bank branches, whose nets route about twice their placement
-  estimate (run r14). Attempts: leaf clustering (r09), leaves cut at 24 um
-  with their drivers at the centre of their registers (r10), and leaves cut
-  at the memory columns (r16). Balancing on global-route parasitics, or a
-  skew ECO on extracted ones, has not been written.
-- Flat hold, -0.6 ps at FF on block inputs into the partitions (1.2 ps in
-  all), where
-  the top on the partitions' views read +5.3 ps.
+- The clock skew, 137.1 ps at SS and 110.8 ps at FF against 100 ps, latest
+  at the partitions' gated bank branches, whose nets route about twice
+  their placement estimate (run r14). Attempts: leaf clustering (r09),
+  leaves cut at 24 um with their drivers at the centre of their registers
+  (r10), and leaves cut at the memory columns (r16). Run r19 measured what
+  a skew ECO would need, and none was written. The partition alone spreads
+  135 ps at SS. Reaching 100 ps at the block means pulling the 130 flops
+  over 300 ps about 47 ps earlier, or delaying about 5,800 flops.
 - The partition's IR drop in the project's own check, fed at the top's via
   stacks, 0.84% and 0.90% against 0.75%; `signoff` reads 0.50% and 0.55%
-  on the partition.
+  on the partition. The VSS worst lies on the rail along a state memory's
+  foot, which gets no via stack with the memories' grid halo at the row
+  keep-out. A halo of 0.54 um (run r20) brought VSS to 0.70% and left VDD
+  at 0.84%. Its new placement left the partition at setup -5.5 ps, so it
+  was reverted.
+- A weakness, not a pending row: the spine inputs' room between setup at
+  SS and hold at FF depends on where the ungated clock branch's leaves
+  land, and r19 closes them with +1.1 ps of setup and +3.0 ps of hold. Run
+  r20's placement left them no room at all. Their registers stand on the
+  ungated branch, whose delay buffers and long leaf wire grow less from FF
+  to SS than the gated entries that make up the mean arrival. A clock
+  branch for them that grows like the mean has not been written.
 - The top's port registers at scan chain ends behind late gated branches
   cannot move to another leaf behind their gate; a chain end on an ungated
   register would avoid it.
 - `signoff --release` was not run, since items are pending. The lock check
-  is N/A in the release clone, which has no locked limits beside it; the
-  limits files are the locked ones (`signoff lock`, run in the working
+  is N/A in the clone, which has no locked limits beside it; the limits
+  files are the locked ones (`signoff lock`, run in the working
   repository).
+- No `make signoff` from a clean checkout of this commit has been run;
+  run r19 reused run r18's current stages.
 - The bench takes close to its declared 30 seconds on a loaded machine (about
   28 to 29 seconds while a flow ran beside it).
