@@ -44,8 +44,8 @@ Three fixes were tried on r18's databases (``r19/trials.txt``):
   pointers, so the touch-up ended at setup -23.7 ps and hold -20.0 ps. Not
   adopted; the script was removed.
 - The ungated branch's four root buffers in RVT, which grow more from FF
-  to SS. Timed statically, it shifted the whole branch and broke setup by
-  19.5 to 24.2 ps while hold stayed open. Not adopted.
+  to SS. Timed statically, it shifted the whole branch: setup fell to
+  -19.5 and -24.2 ps, and hold got worse (-5.0 and -12.1 ps). Not adopted.
 - The buffers before each endpoint that still misses hold take, one at a
   time, the master from a short list that leaves the larger of the setup
   slack at SS and the hold slack at FF. Large LVT buffers grow least from
@@ -65,9 +65,10 @@ Hold into the partitions
 ------------------------
 
 In r18, flat timing read block inputs into the partitions 18.7 ps worse
-than the top on the partitions' views: the worst of them stood at +17.9 ps
-on the views (``u_trk1/ev_data[113]``) and -0.6 ps flat, with 48 pins under
-20 ps and 122 under 22 ps. Flat timing derates the partitions' own clock
+than the top on the partitions' views. The worst flat path, from
+``slc1_ev_data[185]``, stood at -0.6 ps flat and +18.1 ps on the views. The
+worst pin on the views stood at +17.9 ps (``u_trk1/ev_data[113]``), with 48
+pins under 20 ps and 122 under 22 ps. Flat timing derates the partitions' own clock
 trees early and late, and takes the port budget's reference from another
 partition's tree. The top's hold repair now runs with a hold uncertainty of
 20 ps at the partitions' clock pins in place of the constraints' 10 ps
@@ -134,7 +135,8 @@ what a skew ECO would need. At SS the late arrivals spread from 198.5 to
 over 300 ps sits on 18 cut leaves of the banks' gated branches, whose
 wire-heavy stages take 35 to 70 ps each. To reach 100 ps at the block with
 the taps' spread, the partition must stay within about 87 ps. That means
-pulling the tail about 47 ps earlier, or delaying about 5,800 flops. The
+bringing the 170 flops later than 285.5 ps down to it, the latest by
+48 ps, or delaying the 5,754 flops earlier than 246.9 ps. The
 skew stays pending with the attempts of runs r09, r10 and r16.
 
 Top

@@ -205,8 +205,9 @@ Open, each in `signoff/pending` with its figure:
   leaves cut at 24 um with their drivers at the centre of their registers
   (r10), and leaves cut at the memory columns (r16). Run r19 measured what
   a skew ECO would need, and none was written. The partition alone spreads
-  135 ps at SS. Reaching 100 ps at the block means pulling the 130 flops
-  over 300 ps about 47 ps earlier, or delaying about 5,800 flops.
+  135 ps at SS. Reaching 100 ps at the block means bringing the 170 flops
+  later than 285.5 ps down to it (the latest by 48 ps), or delaying
+  5,754 flops.
 - The partition's IR drop in the project's own check, fed at the top's via
   stacks, 0.84% and 0.90% against 0.75%; `signoff` reads 0.50% and 0.55%
   on the partition. The VSS worst lies on the rail along a state memory's
