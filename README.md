@@ -117,8 +117,8 @@ placement, `signoff run --early` on the placed partition and the synthesized
 top, and the floorplan check (`tools/check_floorplan.py`) on both placed
 levels, the top placed on the partition's early views. The steps run side
 by side (`make -j 5`, each `signoff` run with four jobs); in a clean clone
-they took 16.3 minutes, most of it the two levels' mutants (commit ce05939,
-`runs/r18/ci_times.txt`).
+they took 14.3 minutes, most of it the two levels' mutants (commit d051f1d,
+`runs/r19/ci_times.txt`).
 
     make signoff
 
@@ -194,8 +194,8 @@ Closed:
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
   channels, chain tracing, and IR drop per rail and for both levels together
-- CI with its steps side by side, 16.3 minutes in a clean clone (commit
-  ce05939)
+- CI with its steps side by side, 14.3 minutes in a clean clone (commit
+  d051f1d)
 
 Open, each in `signoff/pending` with its figure:
 
