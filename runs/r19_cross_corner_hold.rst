@@ -117,6 +117,12 @@ beside r19's top. The flow was stopped after the partition's views.
   memory's east edge at ``clkbuf_memory_9``; by the strap pitch, the first
   VDD strap east of that edge stands 3.7 um from where the rail begins.
 
+The same check on r19's final partition with ``clkbuf_memory_9`` moved
+3 um east, next to the strap at 126.02 um, read VDD 0.65% (``r19/trials.txt``,
+item 8). That move was made only for the analysis: the placement was not
+legalised, and nothing was routed. The memory clock buffers' place beside
+the memories' edges is the VDD cause.
+
 The halo change was reverted (commit 5fc5efe), and the two IR rows stay
 pending. The spine inputs' room between setup and hold depends on where the
 ungated branch's leaves land, and any change before the tree can close it.

@@ -214,7 +214,9 @@ Open, each in `signoff/pending` with its figure:
   foot, which gets no via stack with the memories' grid halo at the row
   keep-out. A halo of 0.54 um (run r20) brought VSS to 0.70% and left VDD
   at 0.84%. Its new placement left the partition at setup -5.5 ps, so it
-  was reverted.
+  was reverted. The VDD worst is a memory's clock buffer at the end of a
+  rail beside the memory; moved 3 um to the next strap (unlegalised, for
+  the analysis only), VDD read 0.65%.
 - A weakness, not a pending row: the spine inputs' room between setup at
   SS and hold at FF depends on where the ungated clock branch's leaves
   land, and r19 closes them with +1.1 ps of setup and +3.0 ps of hold. Run
