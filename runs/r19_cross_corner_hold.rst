@@ -188,6 +188,12 @@ levels' rows of ``runs/signoff.csv``, and its verdicts are the run's:
   - no routing marker, and DRC and LVS pass;
   - mutants 26 of 30, and 19 of 20 in control.
 
+A ``make signoff`` from a clean checkout of commit 12752b8, whose flow
+inputs are those of 918bcf8, then rebuilt both levels from synthesis. It
+gave the same flow figures and SIGNOFF PASS at both levels, with the record
+compared: partition 28 passed, top 29 passed
+(``r19/signoff_clean_checkout.txt``).
+
 Lock was N/A in the clone, which has no locked limits beside it, and
 ``signoff lock`` in the working repository passed. ``signoff run
 --release`` was not run, since items are pending.

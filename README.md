@@ -28,7 +28,10 @@ from r18, as their inputs had not changed; its two ECO stages and every top
 stage from placement on ran again. The pending rows were then brought up to
 date, and `signoff run --record` ran on both levels on the same databases
 and renewed `runs/signoff.csv`. A `make signoff` from a clean checkout of
-this commit has not been run.
+commit 12752b8 (same flow inputs) then rebuilt both levels from synthesis
+and gave the same figures: SIGNOFF PASS for the partition (28 passed, the
+record among them) and for the top (29 passed, levels and record among
+them), `runs/r19/signoff_clean_checkout.txt`.
 
 - `signoff` on the partition: **SIGNOFF PASS**, 27 checks passed.
   - setup +0.6 ps; hold +3.0 ps at FF;
@@ -231,7 +234,5 @@ Open, each in `signoff/pending` with its figure:
   is N/A in the clone, which has no locked limits beside it; the limits
   files are the locked ones (`signoff lock`, run in the working
   repository).
-- No `make signoff` from a clean checkout of this commit has been run;
-  run r19 reused run r18's current stages.
 - The bench takes close to its declared 30 seconds on a loaded machine (about
   28 to 29 seconds while a flow ran beside it).
