@@ -159,7 +159,7 @@ $(ECO_TARGETS): eco-%: route-%
 # repaired, and only the touched nets are routed again.
 $(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_4_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_3_eco.odb \
-	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/port_registers.tcl -i flow/scripts/partition_hold.tcl -i flow/scripts/hold_swap.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
+	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/port_registers.tcl -i flow/scripts/partition_hold.tcl -i flow/scripts/hold_swap.tcl -i flow/scripts/grid_eco.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_4_eco.log flow/scripts/eco_touch.tcl
 
 $(FINAL_TARGETS): final-%: eco-touch-%

@@ -101,3 +101,15 @@ ECO_MAX_BUFFER_PERCENT = 10
 # one that balances setup at SS and hold at FF best (hold_swap.tcl). The
 # large LVT buffers grow least from FF to SS.
 ECO_HOLD_SWAP_CELLS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+# The own IR check read 0.90% of VSS drop on the rail along the north memory
+# row's foot, which pdngen left with one stack in 22 um, and 0.84% of VDD at a
+# memory clock buffer where a rail begins 3.7 um from its first stack. Both
+# are mended on the routed database (grid_eco.tcl): the missing stacks are
+# copied in, and a memory clock buffer with no stack within ECO_GRID_REACH
+# (half the strap pitch) moves to the nearest free place, up to
+# ECO_GRID_WINDOW along and ECO_GRID_ROWS rows across, with one within
+# ECO_GRID_TARGET on both rails.
+ECO_GRID_REACH = 2.7
+ECO_GRID_TARGET = 1.5
+ECO_GRID_WINDOW = 8.0
+ECO_GRID_ROWS = 4
