@@ -231,11 +231,11 @@ LIB_FILES_FF = $(FAST_LIB_FILES)
 
 # FLOORPLAN AND SCAN TARGETS
 # Every level is checked, and any failure or open item fails the target.
-check-floorplan: $(PLACE_TARGETS)
+check-floorplan: $(PLACE_TARGETS) $(STITCH_TARGETS)
 	@status=0; \
 	for level in $(PNR_LEVELS); do \
 	  openroad -python -exit -no_init tools/check_floorplan.py $$level \
-	    --odb $(PNR_BUILD)/$$level/4_place.odb || status=1; \
+	    --odb $(PNR_BUILD)/$$level/4_place.odb --chains-odb $(PNR_BUILD)/$$level/5_0_scan.odb || status=1; \
 	done; \
 	exit $$status
 

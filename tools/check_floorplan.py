@@ -22,6 +22,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=sorted(LAYERS))
 parser.add_argument("--odb", help="placed database (default build/LEVEL/4_place.odb)")
 parser.add_argument("--settings", help="flow settings (default flow/LEVEL/config.mk)")
+parser.add_argument("--chains-odb", help="database with the scan chains stitched (default: the placed one)")
 args = parser.parse_args()
 database = args.odb or f"build/{args.level}/4_place.odb"
 settings_file = args.settings or f"flow/{args.level}/config.mk"
@@ -365,8 +366,19 @@ else:
 # A chain starts at a scan input port and follows QN to SI, through buffers,
 # inverters and lockup latches. SI on the flop's own D net, a tie or any other
 # port means not stitched.
+# The chains are stitched on the database with the clock tree, so they are
+# read from that one where it is given.
 THROUGH = {"BUF": "A", "INV": "A", "HB": "A", "DLL": "D", "DHL": "D"}
-scan_flops = [inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
+chain_block = block
+if args.chains_odb:
+    chain_design = Design(tech)
+    try:
+        chain_design.readDb(args.chains_odb)
+    except Exception as error:
+        print(f"check_floorplan: cannot read {args.chains_odb}: {error}")
+        sys.exit(2)
+    chain_block = chain_design.getBlock()
+scan_flops = [inst for inst in chain_block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
 
 
 def chain_source(net):
