@@ -371,13 +371,19 @@ else:
 THROUGH = {"BUF": "A", "INV": "A", "HB": "A", "DLL": "D", "DHL": "D"}
 chain_block = block
 if args.chains_odb:
-    chain_design = Design(tech)
-    try:
-        chain_design.readDb(args.chains_odb)
-    except Exception as error:
-        print(f"check_floorplan: cannot read {args.chains_odb}: {error}")
+    if not os.path.isfile(args.chains_odb):
+        print(f"check_floorplan: no database {args.chains_odb}")
         sys.exit(2)
-    chain_block = chain_design.getBlock()
+    chain_db = odb.dbDatabase.create()
+    try:
+        chain_db = odb.read_db(chain_db, args.chains_odb)
+    except Exception as error:
+        chain_db = None
+        print(f"check_floorplan: cannot read {args.chains_odb}: {error}")
+    if chain_db is None or chain_db.getChip() is None:
+        print(f"check_floorplan: no design in {args.chains_odb}")
+        sys.exit(2)
+    chain_block = chain_db.getChip().getBlock()
 scan_flops = [inst for inst in chain_block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())]
 
 
