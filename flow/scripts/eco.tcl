@@ -91,6 +91,22 @@ foreach net [$block getNets] {
   }
 }
 
+# POWER GRID
+# Where the level sets ECO_GRID_REACH, the stacks that pdngen left out at the
+# memories' halo lines are added and memory clock buffers at a rail's end
+# move nearer a stack (grid_eco.tcl). The nets whose routes pass the new
+# stacks are routed again below, and the touch-up repairs what that routing
+# moved. Made here rather than in the grid stage, because a grid change
+# there moves the placement (run r20).
+set grid_nets {}
+if {[info exists ::env(ECO_GRID_REACH)]} {
+  source $::env(SCRIPTS_DIR)/grid_eco.tcl
+  set grid_nets [dict keys [nets_near_boxes [add_missing_stacks] 0.1]]
+  set moved [move_memory_clock_buffers $::env(ECO_GRID_REACH) $::env(ECO_GRID_TARGET) \
+    $::env(ECO_GRID_WINDOW) $::env(ECO_GRID_ROWS)]
+  utl::report "eco: [llength $grid_nets] nets pass the new stacks, $moved memory clock buffers moved"
+}
+
 # CLOCK LEAVES
 # Leaves whose registers span more than 24 um (half-perimeter), the span of a
 # 16-register leaf in the partition's dense register columns, are split
@@ -180,8 +196,16 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set grid_net_count 0
+foreach name $grid_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr grid_net_count
+  }
+}
 set added [expr {[llength [$block getInsts]] - [array size cells]}]
-utl::report "eco: [dict size $touched] nets to route again, $added cells more than before"
+utl::report "eco: [dict size $touched] nets to route again ($grid_net_count for new stacks), $added cells more than before"
 
 # ROUTING
 # The touched nets get new global routes, and only they are routed again

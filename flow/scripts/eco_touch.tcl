@@ -93,21 +93,6 @@ foreach net [$block getNets] {
   }
 }
 
-# POWER GRID
-# Where the level sets ECO_GRID_REACH, the stacks that pdngen left out at the
-# memories' halo lines are added and memory clock buffers at a rail's end
-# move nearer a stack (grid_eco.tcl). The nets whose routes pass the new
-# stacks are routed again below. Made here rather than in the grid stage,
-# because a grid change there moves the placement (run r20).
-set grid_nets {}
-if {[info exists ::env(ECO_GRID_REACH)]} {
-  source $::env(SCRIPTS_DIR)/grid_eco.tcl
-  set grid_nets [dict keys [nets_near_boxes [add_missing_stacks] 0.1]]
-  set moved [move_memory_clock_buffers $::env(ECO_GRID_REACH) $::env(ECO_GRID_TARGET) \
-    $::env(ECO_GRID_WINDOW) $::env(ECO_GRID_ROWS)]
-  utl::report "eco touch-up: [llength $grid_nets] nets pass the new stacks, $moved memory clock buffers moved"
-}
-
 # PORT REGISTERS
 # Where the level sets ECO_PORT_TOLERANCE, port registers clocked further
 # than that from their mean on the extracted wires move to a nearby leaf
@@ -206,14 +191,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set grid_net_count 0
-foreach name $grid_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![dict exists $touched $name]} {
-    dict set touched $name $net
-    incr grid_net_count
-  }
-}
 # The nets of the markers that the first round's router left are routed
 # again too: in run r08 one or two markers beside a memory stood through
 # that router's last 50 passes.
@@ -236,7 +213,7 @@ if {[file exists $drc_report]} {
   close $stream
 }
 set added [expr {[llength [$block getInsts]] - [array size cells]}]
-utl::report "eco touch-up: [dict size $touched] nets to route again ($marker_nets for router markers, $grid_net_count for new stacks), $added cells more than before"
+utl::report "eco touch-up: [dict size $touched] nets to route again ($marker_nets for router markers), $added cells more than before"
 
 # ROUTING
 # Only the touched nets lose their wires (eco_route.tcl). On a database that
