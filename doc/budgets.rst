@@ -107,7 +107,7 @@ and ``scan_out`` and the top's scan wiring another 2 ns, so the partition's
 scan ports have 4 ns port delays. Its other ports keep their functional
 delays, which the 10 ns period meets with room.
 
-Slack in run r19
+Slack in run r21
 ----------------
 
 The partition's worst slack on each port group against these budgets, from
@@ -126,40 +126,40 @@ in functional mode, where ``scan_en`` is held low.
      - Hold at FF (ps)
    * - Slice inputs
      - 209
-     - 43.0
-     - 30.3
-     - 254.8
+     - 42.7
+     - 30.7
+     - 258.5
      - 4.1
    * - Slice outputs
      - 20
-     - 107.5
-     - 88.5
-     - 276.8
+     - 106.7
+     - 88.3
+     - 276.5
      - 35.3
    * - Spine inputs
      - 5
-     - 1.1
-     - 30.7
-     - 72.3
-     - 3.0
+     - 1.5
+     - 30.8
+     - 72.4
+     - 2.8
    * - Spine outputs
      - 42
-     - 0.7
-     - 74.8
-     - 87.9
-     - 24.4
+     - 30.1
+     - 74.5
+     - 101.2
+     - 24.3
    * - Scan inputs
      - 5
-     - 180.9
-     - 32.8
+     - 181.2
+     - 33.8
      - 267.9
-     - 7.8
+     - 7.6
 
-The spine inputs meet their budget with little room: +1.1 ps of setup at
-SS and +3.0 ps of hold at FF. Their registers are clocked from the ungated
+The spine inputs meet their budget with little room: +1.5 ps of setup at
+SS and +2.8 ps of hold at FF. Their registers are clocked from the ungated
 branch, early at SS and late at FF against the mean arrival that the budget
 counts from, and the touch-up gives the buffers before them the masters
-that balance the two corners (run r19).
+that balance the two corners (runs r19 and r21).
 
 The top's share of the same paths is judged flat, across both levels, in
 ``make check-flat-timing``:
@@ -198,8 +198,9 @@ The top's share of the same paths is judged flat, across both levels, in
      - 320.7
      - 47.1
 
-Flat timing reads the spine inputs' paths with 28.2 ps of hold at FF, since
+Flat timing reads the spine inputs' paths with 33.3 ps of hold at FF (run
+r21), since
 the spine launches them from registers. Flat timing read the block inputs
 into the partitions 18.7 ps worse than the top on the partitions' views in
 run r18, so the top's hold repair gives the paths into the partitions 10 ps
-more than its 12 ps margin; in run r19 they stand at +3.3 ps flat.
+more than its 12 ps margin; in run r21 they stand at +3.2 ps flat.

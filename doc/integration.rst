@@ -57,8 +57,8 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers on
 the port paths, not from the ``clk`` pin. The block's insertion delay is at
-most 595 ps. In run r19 it spread from 285.6 to 472.8 ps at SS and from
-185.4 to 326.8 ps at FF over every flop and memory clock pin
+most 595 ps. In run r21 it spread from 275.3 to 470.4 ps at SS and from
+177.1 to 318.5 ps at FF over every flop and memory clock pin
 (``make check-clock``). The slices' own clocks are matched to the block's,
 so a slice register and the block register at the other end of a port net
 see the same edge. The chip's clock tree must keep that match. The mean
@@ -228,15 +228,17 @@ Known limitations
 The README lists every open item with its figure. Those
 that a chip integrator must plan for are:
 
-* Both levels pass ``signoff`` (run r19), but the block's skew target is
-  not met: 137.1 ps at SS and 110.8 ps at FF over every flop and memory
-  clock pin against 100 ps, latest at the partitions' gated bank branches.
-  Insertion delay is within 595 ps.
-* The partition meets its spine-input budget with little room: +1.1 ps of
-  setup at SS and +3.0 ps of hold at FF. Flat timing reads those paths
-  with 28.2 ps of hold, since the spine launches them from registers.
-* The partition's IR drop in the project's own check is 0.84% and 0.90%
-  against 0.75%; its drop and the top's together stay within 3%.
+* Both levels pass ``signoff`` (run r21), but the block's skew target is
+  not met: 145.5 ps at SS and 111.4 ps at FF over every flop and memory
+  clock pin against 100 ps, latest at the top's merge entries and the
+  partitions' gated bank branches. Insertion delay is within 595 ps.
+* The partition meets its spine-input budget with little room: +1.5 ps of
+  setup at SS and +2.8 ps of hold at FF. Flat timing reads those paths
+  with 33.3 ps of hold, since the spine launches them from registers.
+* Flat hold is +0.4 ps at FF on the page-query inputs (``qry_req_page``)
+  into the top's ``lookup_page`` registers, which are clocked 41.0 ps after
+  the mean arrival. A chip-level hold margin on those inputs should allow
+  for it.
 * The IR figures of the project's own check assume the bump grid given in
   `Supply and IR`_.
 * Memory timing and power rest on typical-only views.

@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top with its four partitions, from the merged GDS (run r19)](runs/p19_cluster_gds.png)
+![Routed top with its four partitions, from the merged GDS (run r21)](runs/p21_cluster_gds.png)
 
 The picture shows the top's merged GDS with the partitions' layouts in it:
 fins and gates of the cells in grey, M2 to M7 in colour, and the M1 rails
@@ -19,56 +19,53 @@ and the M8 and M9 supply straps left out. The specification is in `doc/`
 
 ## Status
 
-The figures below are those of run r19 (`runs/r19_cross_corner_hold.rst`),
-whose flow inputs are those of commit 918bcf8; the pending rows are those
-of commit 45f7d21. Run r19 took the clean clone of release 1.0's run r18,
-brought it to commit 918bcf8 and ran `make handoff` and `make signoff`.
-The partition's stages up to the extraction after routing stayed current
-from r18, as their inputs had not changed; its two ECO stages and every top
-stage from placement on ran again. The pending rows were then brought up to
-date, and `signoff run --record` ran on both levels on the same databases
-and renewed `runs/signoff.csv`. A `make signoff` from a clean checkout of
-commit 12752b8 (same flow inputs) then rebuilt both levels from synthesis
-and gave the same figures: SIGNOFF PASS for the partition (28 passed, the
-record among them) and for the top (29 passed, levels and record among
-them), `runs/r19/signoff_clean_checkout.txt`.
+The figures below are those of run r21 (`runs/r21_grid_eco.rst`), whose
+flow inputs are those of commit 1e8e1ff; the pending rows are those of
+commit 451576e. Run r21 took the clean checkout of run r19, brought it to
+commit 1e8e1ff and ran `make handoff`. The partition's stages up to the
+extraction after routing stayed current; its two ECO stages and every top
+stage ran again. `signoff run --record` then ran on the partition and the
+top, and renewed `runs/signoff.csv`, and the own checks of `make signoff`
+ran after it.
 
 - `signoff` on the partition: **SIGNOFF PASS**, 27 checks passed.
-  - setup +0.6 ps; hold +3.0 ps at FF;
-  - port skew 28.5 ps;
-  - IR drop 0.50% and 0.55%;
+  - setup +1.5 ps; hold +2.8 ps at FF;
+  - port skew 28.6 ps;
+  - IR drop 0.38% and 0.36%;
   - no routing marker, and DRC and LVS pass;
   - die 13,946 um2;
   - mutants 28 of 30, and 19 of 20 in control.
 - `signoff` on the top: **SIGNOFF PASS**, 28 checks passed, levels among
   them.
-  - setup +24.1 ps; hold +7.6 ps at FF;
+  - setup +1.3 ps; hold +5.7 ps at FF;
+  - port skew 41.0 ps against 45.5 ps;
   - IR drop 1.95% and 1.42% against 2.25%;
   - no routing marker, and DRC and LVS pass;
   - die 75,676 um2;
   - mutants 26 of 30, and 19 of 20 in control.
 - Lock was N/A in the clone, which has no locked limits beside it; `signoff
   lock` in the working repository passes. `signoff run --release` was not
-  run, since items are pending.
+  run, since an item is pending.
 - The project's own checks:
-  - flat timing passes: hold +2.2 ps at FF, of which +3.3 ps on block
-    inputs into the partitions and +3.0 ps on the partitions' paths into the
-    spine; setup +3.0 ps at SS.
-  - The clock skew fails: 137.1 ps at SS and 110.8 ps at FF against
-    100 ps. It is pending after three attempts.
-  - The partition's IR drop in the own check is pending: 0.84% and 0.90%
+  - flat timing passes: hold +0.4 ps at FF, on a block input into the top's
+    `lookup_page` registers, with +3.2 ps on block inputs into the
+    partitions and +4.7 ps on the partitions' paths into the spine; setup
+    +1.3 ps at SS.
+  - The clock skew fails: 145.5 ps at SS and 111.4 ps at FF against
+    100 ps. It is pending.
+  - The partition's IR drop in the own check passes: 0.61% and 0.55%
     against 0.75%.
   - Every other own check passes.
 
-Each open item stands in `signoff/pending` with its figure and cause. The
-list of open items below gives the attempts made on each.
+The open item stands in `signoff/pending` with its figure and cause. The
+list of open items below gives the attempts made on it.
 
 Release 1.0 (tag `release-1.0`, run r18, `runs/r18_release.rst`) stays as it
 was released: not signed off, with the partition's spine inputs and flat
 hold open. The RTL is frozen at commit 6e59f87. Layout figures rest on the
 memories' typical-only views and are estimates.
 
-| Target | Limit | Measured (run r19) | Source |
+| Target | Limit | Measured (run r21) | Source |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
@@ -81,23 +78,23 @@ memories' typical-only views and are estimates.
 | Plain channels | 12 um | 10.80 and 10.58 um at the edges, 9.72 um in the middle | `check-utilization` |
 | Scan chains | 1,500 flops, one domain each | partition 5 chains, at most 1,344; top 23 chains, at most 1,344 | `check-chains` |
 | Scan shift through every chain | pass | partition 5 of 5, top 23 of 23 | `scan-sim-LEVEL` |
-| Partition setup, SS, both modes | met | +0.6 ps | `signoff` |
-| Partition hold, SS and FF, both modes | met | +3.0 ps at FF, +28.5 ps at SS | `signoff` |
+| Partition setup, SS, both modes | met | +1.5 ps | `signoff` |
+| Partition hold, SS and FF, both modes | met | +2.8 ps at FF | `signoff` |
 | Partition routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
 | Partition, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff` |
-| Top setup, SS, both modes | met | +24.1 ps | `signoff` |
-| Top hold, SS and FF, both modes | met | +7.6 ps at FF, +32.9 ps at SS | `signoff` |
+| Top setup, SS, both modes | met | +1.3 ps | `signoff` |
+| Top hold, SS and FF, both modes | met | +5.7 ps at FF | `signoff` |
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
 | Top, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, levels among them | `signoff` |
-| Flat timing over both levels | met | setup +3.0 ps at SS; hold +2.2 ps at FF (+3.3 ps on block inputs into the partitions, +3.0 ps on partition-to-spine paths) | `check-flat-timing` |
-| Insertion delay | 595 ps | 472.8 ps at SS, 326.8 ps at FF | `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | open: 137.1 ps at SS, 110.8 ps at FF | `check-clock` |
-| Port skew (partition, `signoff`) | 45.5 ps | 28.5 ps | `signoff` |
-| H-tree tap spread | 15 ps | 6.9 ps at SS, 3.3 ps at FF | `check-clock`, `htree_taps.rpt` |
-| Hold buffers | under 10% of cell area | partition 4.95%, top 6.64%, block 5.08% | `check-area` |
-| SLVT share | 25% of cells | 0% of 118,483 cells | `check-area` |
-| Static IR drop, `signoff` | 0.75% partition, 2.25% top | partition 0.50% and 0.55%, top 1.95% and 1.42% (VDD, VSS) | `signoff` |
-| Static IR drop, own check with assumed bumps | 0.75% partition, 2.25% top, 3% together | open: partition 0.84% and 0.90%; top 1.98% and 1.69%; together 2.82% and 2.59% | `check-ir` |
+| Flat timing over both levels | met | setup +1.3 ps at SS; hold +0.4 ps at FF (+3.2 ps on block inputs into the partitions, +4.7 ps on partition-to-spine paths) | `check-flat-timing` |
+| Insertion delay | 595 ps | 470.4 ps at SS, 318.5 ps at FF | `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | open: 145.5 ps at SS, 111.4 ps at FF | `check-clock` |
+| Port skew (`signoff`) | 45.5 ps | partition 28.6 ps, top 41.0 ps | `signoff` |
+| H-tree tap spread | 15 ps | 9.6 ps at SS, 5.8 ps at FF | `check-clock`, `htree_taps.rpt` |
+| Hold buffers | under 10% of cell area | partition 5.00%, top 7.25%, block 5.17% | `check-area` |
+| SLVT share | 25% of cells | 0% of 118,702 cells | `check-area` |
+| Static IR drop, `signoff` | 0.75% partition, 2.25% top | partition 0.38% and 0.36%, top 1.95% and 1.42% (VDD, VSS) | `signoff` |
+| Static IR drop, own check with assumed bumps | 0.75% partition, 2.25% top, 3% together | partition 0.61% and 0.55%; top 1.98% and 1.69%; together 2.58% and 2.24% | `check-ir` |
 
 ## Tools
 
@@ -118,7 +115,8 @@ lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation (`tests/four_state/run.sh`), the partition's flow through
 placement, `signoff run --early` on the placed partition and the synthesized
 top, and the floorplan check (`tools/check_floorplan.py`) on both placed
-levels, the top placed on the partition's early views. The steps run side
+levels, the top placed on the partition's early views, with the scan chains
+read from each level's database after the tree and stitching. The steps run side
 by side (`make -j 5`, each `signoff` run with four jobs); in a clean clone
 they took 14.3 minutes, most of it the two levels' mutants (commit d051f1d,
 `runs/r19/ci_times.txt`).
@@ -140,7 +138,10 @@ Stage targets: `synth-`, `floorplan-`, `pdn-`, `place-`, `tree-`, `stitch-`,
 `cts-`, `grt-`, `route-`, `eco-`, `eco-touch-`, `final-`, `gds-` and
 `abstract-LEVEL`. The ECO stage (`flow/scripts/eco.tcl`) splits clock leaves
 whose registers span more than 24 um or a memory column
-(`flow/scripts/clock_leaves.tcl`), repairs slew, setup and hold on the routed
+(`flow/scripts/clock_leaves.tcl`), mends the grid's reach in the partition
+(`flow/scripts/grid_eco.tcl`: the via stacks that pdngen left out at a
+memory row's halo line are copied in, and memory clock buffers at a rail's
+end move nearer a stack), repairs slew, setup and hold on the routed
 database with parasitics that `flow/scripts/extract.tcl` extracted in a
 session of its own, and routes again only the nets that its changes touched
 (`flow/scripts/eco_route.tcl`). The touch-up stage
@@ -184,15 +185,23 @@ Closed:
 - the partition at the outline of the 53% target (runs r11 to r15, r14
   adopted after two reviews of its floorplan note), and both die-area goals
 - `signoff` at both levels: SIGNOFF PASS for the partition and for the top,
-  levels among the top's checks (run r19)
-- the partition's hold at its spine inputs, +3.0 ps at FF, from the
+  levels among the top's checks (runs r19 and r21)
+- the partition's IR drop in the project's own check, 0.61% and 0.55%
+  against 0.75% (0.84% and 0.90% in r19), from the grid ECO on the routed
+  partition: twelve VSS via stacks that pdngen had left out on the rail at
+  the north memory row's halo line, and the two log memories' clock buffers
+  moved 1.7 um to the next stacks (run r21)
+- the floorplan check's scan-chain items, now read from the stitched
+  database (run r21)
+- the partition's hold at its spine inputs, +2.8 ps at FF (r21), from the
   touch-up's choice of buffers that balance setup at SS and hold at FF
   (run r19)
-- flat hold, +2.2 ps at FF, from the top's hold repair giving the paths
-  into the partitions 10 ps more than its margin (run r19)
+- flat hold, +0.4 ps at FF in r21 (+2.2 ps in r19), with the top's hold
+  repair giving the paths into the partitions 10 ps more than its margin
+  (run r19)
 - the top's IR drop, 1.95% and 1.42% in `signoff` against 2.25% (M8 and M9
   at a 4.64 um pitch, run r17), and the drop of both levels together in the
-  project's own check, 2.82% and 2.59% against 3%
+  project's own check, 2.58% and 2.24% against 3% (r21)
 - the project's own checks, each seen to fail on a bad input: scan shift
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
@@ -200,37 +209,44 @@ Closed:
 - CI with its steps side by side, 14.3 minutes in a clean clone (commit
   d051f1d)
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-- The clock skew, 137.1 ps at SS and 110.8 ps at FF against 100 ps, latest
-  at the partitions' gated bank branches, whose nets route about twice
-  their placement estimate (run r14). Attempts: leaf clustering (r09),
-  leaves cut at 24 um with their drivers at the centre of their registers
-  (r10), and leaves cut at the memory columns (r16). Run r19 measured what
-  a skew ECO would need, and none was written. The partition alone spreads
-  135 ps at SS. Reaching 100 ps at the block means bringing the 170 flops
-  later than 285.5 ps down to it (the latest by 48 ps), or delaying
-  5,754 flops.
-- The partition's IR drop in the project's own check, fed at the top's via
-  stacks, 0.84% and 0.90% against 0.75%; `signoff` reads 0.50% and 0.55%
-  on the partition. The VSS worst lies on the rail along a state memory's
-  foot, which gets no via stack with the memories' grid halo at the row
-  keep-out. A halo of 0.54 um (run r20) brought VSS to 0.70% and left VDD
-  at 0.84%. Its new placement left the partition at setup -5.5 ps, so it
-  was reverted. The VDD worst is a memory's clock buffer at the end of a
-  rail beside the memory; moved 3 um to the next strap (unlegalised, for
-  the analysis only), VDD read 0.65%.
-- A weakness, not a pending row: the spine inputs' room between setup at
-  SS and hold at FF depends on where the ungated clock branch's leaves
-  land, and r19 closes them with +1.1 ps of setup and +3.0 ps of hold. Run
-  r20's placement left them no room at all. Their registers stand on the
-  ungated branch, whose delay buffers and long leaf wire grow less from FF
-  to SS than the gated entries that make up the mean arrival. A clock
-  branch for them that grows like the mean has not been written.
+- The clock skew, 145.5 ps at SS and 111.4 ps at FF against 100 ps (run
+  r21), latest at the top's merge entries and at the partitions' gated bank
+  branches, whose nets route about twice their placement estimate (run
+  r14). Attempts: leaf clustering (r09), leaves cut at 24 um with their
+  drivers at the centre of their registers (r10), and leaves cut at the
+  memory columns (r16). Run r19 measured what a skew ECO would need: the
+  partition alone spreads 135 ps at SS, and reaching 100 ps at the block
+  means bringing the 170 flops later than 285.5 ps down to it (the latest
+  by 48 ps), or delaying 5,754 flops. Run r21 studied, statically, a
+  post-route ECO that only resizes the late branches' buffers and gates: it
+  took the partition's spread to 114.9 ps, short of the 87 ps needed, and
+  broke setup by 14.1 ps, so it was not adopted. What is left is wire RC of
+  20 to 37 ps a hop, which needs the gated branches placed and routed
+  again.
+
+Weaknesses, not pending rows:
+
+- The spine inputs' room between setup at SS and hold at FF depends on
+  where the ungated clock branch's leaves land, and r21 closes them with
+  +1.5 ps of setup and +2.8 ps of hold. Run r20's placement left them no
+  room at all. Their registers stand on the ungated branch, whose delay
+  buffers and long leaf wire grow less from FF to SS than the gated entries
+  that make up the mean arrival. A clock branch for them that grows like
+  the mean has not been written. The grid ECO was put on the routed
+  database for this reason.
+- Flat hold is +0.4 ps at FF, on block input `qry_req_page[11]` into the
+  top's `lookup_page[11]`. These port registers are clocked late (41.0 ps
+  after the mean arrival in sign-off's port skew, against 45.5 ps), and the
+  top alone reads +5.7 ps.
+- The top's setup margin fell from +24.1 ps (r19) to +1.3 ps (r21). In
+  r19 a DRT-1231 in the first ECO made the router route every net again;
+  in r21 only the touched nets were routed. The paths were not read.
 - The top's port registers at scan chain ends behind late gated branches
   cannot move to another leaf behind their gate; a chain end on an ungated
   register would avoid it.
-- `signoff --release` was not run, since items are pending. The lock check
+- `signoff --release` was not run, since an item is pending. The lock check
   is N/A in the clone, which has no locked limits beside it; the limits
   files are the locked ones (`signoff lock`, run in the working
   repository).
