@@ -100,8 +100,15 @@ DRT-1231 on ``u_merge.entry[561]``'s SE pin, and the fallback routed every
 net again from its guides; setup went from -0.0 ps before that ECO to
 +25.2 ps after it. In r21 the ECO routed only its 948 touched nets, with no
 DRT-1231, and setup went from +20.7 to +1.3 ps. This points at r19's full
-reroute as the source of its margin, but it was not traced further, and the
-paths behind +1.3 ps were not read.
+reroute as the source of its margin, but it was not traced further.
+
+Sign-off's worst setup paths at SS (``timing/func/SS/setup.rpt``) run from
+the Bloom filter's clear copy register ``u_bloom.clear_copy[1][0]`` to the
+write data of the Bloom memory ``u_bloom.u_ram_p1_h0`` (+1.3 ps, five of
+the ten worst). After two hold buffers (94 ps together) the net is driven
+through a chain of six BUFx6f repeaters in series, each with 11 loads and
+113 ps, which repair built; a tree of two levels would take about half. The
+APB read data paths come next at +284 ps.
 
 Flat hold
 ---------

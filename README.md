@@ -242,7 +242,10 @@ Weaknesses, not pending rows:
   top alone reads +5.7 ps.
 - The top's setup margin fell from +24.1 ps (r19) to +1.3 ps (r21). In
   r19 a DRT-1231 in the first ECO made the router route every net again;
-  in r21 only the touched nets were routed. The paths were not read.
+  in r21 only the touched nets were routed. The worst path runs from the
+  Bloom filter's clear copy register into a Bloom memory's write data,
+  through two hold buffers and a chain of six repeaters in series that
+  repair built (113 ps each), where a two-level tree would take about half.
 - The top's port registers at scan chain ends behind late gated branches
   cannot move to another leaf behind their gate; a chain end on an ungated
   register would avoid it.
