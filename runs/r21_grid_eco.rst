@@ -107,8 +107,8 @@ the Bloom filter's clear copy register ``u_bloom.clear_copy[1][0]`` to the
 write data of the Bloom memory ``u_bloom.u_ram_p1_h0`` (+1.3 ps, five of
 the ten worst). After two hold buffers (94 ps together) the net is driven
 through a chain of six BUFx6f repeaters in series, each with 11 loads and
-113 ps, which repair built; a tree of two levels would take about half. The
-APB read data paths come next at +284 ps.
+113 ps, which repair built. By estimate, a tree of two levels would take
+about half. The APB read data paths come next at +284 ps.
 
 Flat hold
 ---------

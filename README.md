@@ -245,7 +245,8 @@ Weaknesses, not pending rows:
   in r21 only the touched nets were routed. The worst path runs from the
   Bloom filter's clear copy register into a Bloom memory's write data,
   through two hold buffers and a chain of six repeaters in series that
-  repair built (113 ps each), where a two-level tree would take about half.
+  repair built (113 ps each); by estimate, a two-level tree would take about
+  half.
 - The top's port registers at scan chain ends behind late gated branches
   cannot move to another leaf behind their gate; a chain end on an ungated
   register would avoid it.
