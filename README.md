@@ -224,7 +224,10 @@ Open, in `signoff/pending` with its figure:
   took the partition's spread to 114.9 ps, short of the 87 ps needed, and
   broke setup by 14.1 ps, so it was not adopted. What is left is wire RC of
   20 to 37 ps a hop, which needs the gated branches placed and routed
-  again.
+  again. The tree stage balances on placement estimates and sees a spread
+  of 75.0 ps in the partition; global routing gives 134.8 ps and the routed
+  partition 133.0 ps, so the gap opens where the clock nets are first
+  routed, and trials can be judged at global route.
 
 Weaknesses, not pending rows:
 
