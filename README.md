@@ -227,7 +227,10 @@ Open, in `signoff/pending` with its figure:
   again. The tree stage balances on placement estimates and sees a spread
   of 75.0 ps in the partition; global routing gives 134.8 ps and the routed
   partition 133.0 ps, so the gap opens where the clock nets are first
-  routed, and trials can be judged at global route.
+  routed, and trials can be judged at global route. On the latest path
+  the net from a leaf buffer to four clock gates and a bank's level-3
+  buffer net take 24 and 38 ps more than estimated, at about twice the
+  estimated capacitance.
 
 Weaknesses, not pending rows:
 
