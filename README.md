@@ -118,8 +118,8 @@ top, and the floorplan check (`tools/check_floorplan.py`) on both placed
 levels, the top placed on the partition's early views, with the scan chains
 read from each level's database after the tree and stitching. The steps run side
 by side (`make -j 5`, each `signoff` run with four jobs); in a clean clone
-they took 14.3 minutes, most of it the two levels' mutants (commit d051f1d,
-`runs/r19/ci_times.txt`).
+they took 16.4 minutes, most of it the two levels' mutants (commit 451576e,
+`runs/r21/ci_times.txt`).
 
     make signoff
 
@@ -206,8 +206,8 @@ Closed:
   simulation, four-state reset run, flat timing, clock insertion and skew
   with the tap spread, hold-buffer area and SLVT share, utilization and
   channels, chain tracing, and IR drop per rail and for both levels together
-- CI with its steps side by side, 14.3 minutes in a clean clone (commit
-  d051f1d)
+- CI with its steps side by side, 16.4 minutes in a clean clone with an
+  empty HOME (commit 451576e)
 
 Open, in `signoff/pending` with its figure:
 
