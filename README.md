@@ -230,7 +230,10 @@ Open, in `signoff/pending` with its figure:
   routed, and trials can be judged at global route. On the latest path
   the net from a leaf buffer to four clock gates and a bank's level-3
   buffer net take 24 and 38 ps more than estimated, at about twice the
-  estimated capacitance.
+  estimated capacitance. A trial that judged the tree stage's delay-buffer
+  bypass on global-route parasitics brought the partition's spread at
+  global route from 134.8 to 112.5 ps, with setup at -4.2 ps after that
+  stage's repair (`runs/r21/skew_study.txt`); it is not adopted.
 
 Weaknesses, not pending rows:
 
