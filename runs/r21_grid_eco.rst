@@ -141,9 +141,18 @@ missing file it exits 2, and with the placed database it leaves the chain
 item open and exits 1 (``r21/floorplan_chains.txt``). The landing test's
 floorplan step now builds both levels' trees and chains too.
 
+Release bars
+------------
+
+``signoff run --release`` ran on the same databases after the CI run, each
+level with its own ``--out``: **SIGNOFF PASS** for the partition (28
+passed) and for the top (29 passed, levels and record among them),
+``r21/signoff_release_dlt_tracker.txt`` and
+``r21/signoff_release_dlt_cluster.txt``. The release bars judge only
+``signoff``'s checks. The project's own clock-skew check fails as above.
+
 Not run
 -------
 
 - A ``make signoff`` from a clean checkout of the run's commit is recorded
   in the README if it ran.
-- ``signoff run --release`` was not run, since the skew is pending.

@@ -43,9 +43,12 @@ ran after it.
   - no routing marker, and DRC and LVS pass;
   - die 75,676 um2;
   - mutants 26 of 30, and 19 of 20 in control.
+- `signoff run --release` on the same databases: **SIGNOFF PASS** at both
+  levels, partition 28 passed and top 29 passed, the record among them
+  (`runs/r21/signoff_release_*.txt`). The release bars judge `signoff`'s
+  own checks; the project's clock-skew check below still fails.
 - Lock was N/A in the clone, which has no locked limits beside it; `signoff
-  lock` in the working repository passes. `signoff run --release` was not
-  run, since an item is pending.
+  lock` in the working repository passes.
 - The project's own checks:
   - flat timing passes: hold +0.4 ps at FF, on a block input into the top's
     `lookup_page` registers, with +3.2 ps on block inputs into the
@@ -259,9 +262,8 @@ Weaknesses, not pending rows:
 - The top's port registers at scan chain ends behind late gated branches
   cannot move to another leaf behind their gate; a chain end on an ungated
   register would avoid it.
-- `signoff --release` was not run, since an item is pending. The lock check
-  is N/A in the clone, which has no locked limits beside it; the limits
-  files are the locked ones (`signoff lock`, run in the working
-  repository).
+- The lock check is N/A in the clone, which has no locked limits beside
+  it; the limits files are the locked ones (`signoff lock`, run in the
+  working repository).
 - The bench takes close to its declared 30 seconds on a loaded machine (about
   28 to 29 seconds while a flow ran beside it).
