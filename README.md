@@ -230,13 +230,15 @@ Open, in `signoff/pending` with its figure:
   again. The tree stage balances on placement estimates and sees a spread
   of 75.0 ps in the partition; global routing gives 134.8 ps and the routed
   partition 133.0 ps, so the gap opens where the clock nets are first
-  routed, and trials can be judged at global route. On the latest path
+  routed. On the latest path
   the net from a leaf buffer to four clock gates and a bank's level-3
   buffer net take 24 and 38 ps more than estimated, at about twice the
   estimated capacitance. A trial that judged the tree stage's delay-buffer
   bypass on global-route parasitics brought the partition's spread at
-  global route from 134.8 to 112.5 ps, with setup at -4.2 ps after that
-  stage's repair (`runs/r21/skew_study.txt`); it is not adopted.
+  global route from 134.8 to 112.5 ps, but after detailed routing it stood
+  at 135.5 ps against r21's 138.3 ps, the bank 2 scan mask branch 14 ps
+  later than its global route said (`runs/r21/skew_study.txt`). It is not
+  adopted, and global route proved no reliable judge of the tail.
 
 Weaknesses, not pending rows:
 
