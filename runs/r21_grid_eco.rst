@@ -154,5 +154,5 @@ passed) and for the top (29 passed, levels and record among them),
 Not run
 -------
 
-- A ``make signoff`` from a clean checkout of the run's commit is recorded
-  in the README if it ran.
+- Nothing else: a ``make signoff`` from a clean checkout of commit 451576e
+  rebuilt both levels with the same figures (``r21/signoff_clean_checkout.txt``).

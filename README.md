@@ -26,7 +26,16 @@ commit 1e8e1ff and ran `make handoff`. The partition's stages up to the
 extraction after routing stayed current; its two ECO stages and every top
 stage ran again. `signoff run --record` then ran on the partition and the
 top, and renewed `runs/signoff.csv`, and the own checks of `make signoff`
-ran after it.
+ran after it. A `make signoff` from a clean checkout of commit 451576e
+(same flow inputs) then rebuilt both levels from synthesis with the same
+flow and sign-off figures: SIGNOFF PASS for the partition (28 passed) and
+the top (29 passed), the record and levels among them, and every own check
+passing but the clock skew; it exited 2 on that check after 9,404 s
+(`runs/r21/signoff_clean_checkout.txt`).
+
+Release 1.1 (tag `release-1.1`) is this state: `signoff run --release`
+passes at both levels, and the block's clock skew against the
+requirements' 100 ps is open.
 
 - `signoff` on the partition: **SIGNOFF PASS**, 27 checks passed.
   - setup +1.5 ps; hold +2.8 ps at FF;
