@@ -9,6 +9,7 @@ Dirty-line tracker cluster
    partition
    integration
    floorplan
+   flow
    budgets
    models
    design_review

@@ -169,6 +169,23 @@ top's and the partition's worst drops against 3%. The chip must give the
 block at least this supply entry, or the figures must be run again on its
 own bump map.
 
+Each drop is a share of the kit's nominal 0.7 V at the typical corner's
+power, as sign-off states it. The slow corner's timing rests on 0.63 V, so a
+chip that budgets its supply there reads every drop 1.11 times larger:
+
+=================================  ===================  ===================  ======
+Drop (run r24)                     Share of 0.7 V       Share of 0.63 V      Limit
+=================================  ===================  ===================  ======
+Partition, sign-off (VDD, VSS)     0.34%, 0.33%         0.38%, 0.37%         0.75%
+Partition, own check               0.59%, 0.55%         0.66%, 0.61%         0.75%
+Top, sign-off                      1.95%, 1.42%         2.16%, 1.58%         2.25%
+Top, own check                     1.97%, 1.69%         2.19%, 1.88%         2.25%
+Both levels, own check             2.56%, 2.24%         2.85%, 2.49%         3%
+=================================  ===================  ===================  ======
+
+The limits are judged against 0.7 V. Against 0.63 V the top's own check
+leaves 0.06% of its 2.25% and both levels together 0.15% of 3%.
+
 Hand-off views
 --------------
 

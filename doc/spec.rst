@@ -602,5 +602,15 @@ Static IR drop per rail                          3% (2.25% top, 0.75% partition)
 Scan chain length                                at most 1,500 flops
 ===============================================  ================================
 
+Static IR drop is stated as a share of the kit's nominal supply of 0.7 V,
+with the power of the typical corner, which is the basis on which the
+sign-off command states it, so that the project's own check and sign-off
+read the same figure. The typical corner is where the block spends its
+time, and its power gives the current. The slow corner's timing rests on
+0.63 V, against which the same drop reads 0.7 / 0.63 = 1.11 times larger.
+Both checks judge the limits above against 0.7 V. The project's own check
+prints each drop against 0.63 V beside it, for a chip that budgets its
+supply at the slow corner.
+
 No figure in this document has been measured yet. The estimates above stand
 until the runs recorded in ``runs/`` replace them.

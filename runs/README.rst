@@ -235,6 +235,52 @@ from a global route made by hand on the placed database.
      - 0
      - see the record
 
+   * - r21
+     - both, grid ECO on the routed partition
+     - GDS, views, ``signoff`` at both levels
+     - partition +1.5, top +1.3 (``signoff``)
+     - 0
+     - partition +2.8 (FF), top +5.7 (``signoff``)
+     - 0 (both)
+     - 0 at both levels
+     - see the record
+   * - r22
+     - both, clean checkout, clock tree cut at the memory channels
+     - GDS, views, ``signoff`` at both levels
+     - partition +5.4, top +5.0 (``signoff``); flat -10.4
+     - 0
+     - partition +2.0 (FF), top +10.7 (``signoff``); flat -0.9
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,527.9, top see the record
+   * - r23
+     - top, H-tree spacing trials (not adopted)
+     - GDS, views
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - not run
+     - see the record
+   * - r24
+     - both, clean checkout, views with their derates, H-tree spacing rule
+     - GDS, views, ``signoff`` at both levels
+     - partition +5.4, top +31.7 (``signoff``); flat +11.6
+     - 0
+     - partition +2.0 (FF), top +5.0 (``signoff``); flat +1.9
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,527.9, top 1,425.8 (``signoff``)
+   * - r25
+     - both, one ``make signoff`` from a clean clone of commit fa5d41d
+     - GDS, views, ``signoff`` and own checks at both levels
+     - as r24
+     - 0
+     - as r24
+     - 0 (both)
+     - 0 at both levels
+     - as r24
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -245,6 +291,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r09_clock_leaves_touch_up.rst``, ``r10_tree_leaves_full_pass.rst``,
 ``r12_staggered_memories.rst``, ``r14_partition_outline.rst`` (r11, r13 to
 r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
-``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20). Each
-record's
-figures come from the commit that adds it.
+``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20),
+``r21_grid_eco.rst``, ``r22_channel_clock.rst``, ``r23_htree_spacing.rst``,
+``r24_view_derates.rst`` and ``r25_make_signoff.rst``. Each record's
+figures come from the commit that adds it. ``history.rst`` lists what the
+closure work closed and the attempts that it kept for the record.

@@ -9,8 +9,10 @@ from common import Results, open_block, plain, read_block, stop
 
 # SPECIFICATION
 # Static drop per rail, as a share of the nominal supply: 3% for the block,
-# shared as 0.75% in a partition and 2.25% at the top.
+# shared as 0.75% in a partition and 2.25% at the top. The same drop is also
+# printed against the slow corner's supply, for budgets made at that corner.
 SUPPLY_V = 0.7
+SLOW_SUPPLY_V = 0.63
 DROP_LIMIT_PCT = {"dlt_tracker": 0.75, "dlt_cluster": 2.25}
 BLOCK_LIMIT_PCT = 3.0
 MACRO_MW = {"fakeram_256x64": 4.0, "fakeram7_256x32": 3.0, "dlt_ram2p_128x64": 3.0}
@@ -298,9 +300,11 @@ for net in NETS:
             worst_net = (worst[0], copy)
     worst_copy[net] = worst_net[1]
     percent = 100 * worst_net[0] / SUPPLY_V
+    slow_percent = 100 * worst_net[0] / SLOW_SUPPLY_V
+    summary["drop"][f"{net}:{worst_net[1]}"]["slow_pct"] = slow_percent
     results.item(f"{args.level}:{net}:drop", percent <= limit,
                  f"{1000 * worst_net[0]:.2f} mV, {percent:.2f}% of {SUPPLY_V} V, fed as {worst_net[1]} "
-                 f"(limit {limit}%)")
+                 f"(limit {limit}%; {slow_percent:.2f}% of {SLOW_SUPPLY_V} V)")
 
 # BOTH LEVELS
 # The drops of the two levels add up: the top's worst drop, which includes
@@ -318,10 +322,11 @@ if args.level != PARTITION:
             stop("check_ir", f"{args.partition_power} gives no {net} drop")
         top_pct = summary["drop"][f"{net}:{worst_copy[net]}"]["pct"]
         total = top_pct + max(own)
-        summary["drop"][f"{net}:both_levels"] = {"pct": total}
+        slow_total = total * SUPPLY_V / SLOW_SUPPLY_V
+        summary["drop"][f"{net}:both_levels"] = {"pct": total, "slow_pct": slow_total}
         results.item(f"block:{net}:drop", total <= BLOCK_LIMIT_PCT,
                      f"{total:.2f}% ({top_pct:.2f}% at the top and {max(own):.2f}% in the partition, "
-                     f"limit {BLOCK_LIMIT_PCT}%)")
+                     f"limit {BLOCK_LIMIT_PCT}%; {slow_total:.2f}% of {SLOW_SUPPLY_V} V)")
 
 with open(f"{out}/ir.json", "w") as stream:
     json.dump(summary, stream, indent=1)
