@@ -1157,11 +1157,16 @@ module dlt_cluster_tb;
   localparam int FOLLOW_ROWS = 32;
   bit follow_scan = 0;
 
+  // A slice with a clean limit takes that many more requests and then holds cr_ready low
+  int clean_limit [4] = '{-1, -1, -1, -1};
+
   task automatic drive_clean_requests();
     for (int s = 0; s < 4; s++) begin
-      bit ready = !clean_hold[s] && chance(clean_percent);
+      bit ready = !clean_hold[s] && clean_limit[s] != 0 && chance(clean_percent);
       cr_ready[s] = ready;
       if (ready && cr_valid[s] && reset_edge < 0) begin
+        if (clean_limit[s] > 0)
+          clean_limit[s]--;
         clean_request(s * 32768 + int'(cr_data[s]));
         if (follow_scan && cr_data[s][12:5] < FOLLOW_ROWS)
           file_events[s * 4 + int'(cr_data[s][14:13])].push_back(
@@ -1347,6 +1352,8 @@ module dlt_cluster_tb;
         4'd8: begin
           clean_hold = word[3:0];
           follow_scan = word[59];
+          for (int s = 0; s < 4; s++)
+            clean_limit[s] = word[58] && word[4 + s] ? int'(word[31:16]) : -1;
         end
         4'd9: begin
           cycles(3);
@@ -2040,8 +2047,12 @@ module dlt_cluster_tb;
       "resetcore": resets(1, 0);
       "resetapb": resets(0, 1);
       "resetboth": resets(1, 1);
-      "backtoback", "fullslots", "walkskip", "prevpage", "query", "apberr":
+      "backtoback", "fullslots", "prevpage", "query", "apberr", "walkclose":
         run_program({"tests/cases/", test_name, ".mem"});
+      "walkskip": begin
+        run_program("tests/cases/walkskip.mem");
+        run_program("tests/cases/walkclose.mem");
+      end
       default: fail({"unknown test ", test_name});
     endcase
     cycles(20);

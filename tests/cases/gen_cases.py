@@ -147,8 +147,9 @@ class Program:
 
     # FLIPS, WALKS AND CLEARS
 
-    def hold_clean_requests(self, slices, follow=False):
-        self.emit(CRREADY, follow << 59 | slices)
+    def hold_clean_requests(self, slices, follow=False, limited=0, limit=0):
+        # Slices in limited take limit more requests and then hold cr_ready low
+        self.emit(CRREADY, follow << 59 | (limited != 0) << 58 | limit << 16 | limited << 4 | slices)
 
     def flip(self, accepted=True):
         assert self.command(CMD_FLIP) == accepted, f"{self.name}: flip at epoch {self.model.epoch}"
@@ -513,6 +514,148 @@ def forward_scan(program, flip_position):
     return [line for line in lines if line[2] < 2 * (FOLLOW_ROWS + 1)]
 
 
+def walk_close():
+    program = Program("walkclose", 7)
+    # The run follows the walk-skip program, so it starts from a core reset
+    program.core_reset(200)
+    program.init_end()
+    rng = program.random
+    dirty_lines(program, lines_of(program, 1))
+    program.next_epoch()
+
+    # Epoch 1 closes parity 1 with its walk held. Every line of bank 2 and half of the others are
+    # then cleaned or invalidated in epoch 2, so the held walk meets most of them clean.
+    assert program.model.parity == 1
+    lines = []
+    for slice_ in range(SLICES):
+        for bank in range(BANKS):
+            count = 96 if bank == 2 else 8
+            pairs = rng.sample([(s, w) for s in range(512) for w in range(16)], count)
+            lines += [(slice_, bank, s, w) for s, w in pairs]
+    dirty_lines(program, lines)
+    program.idle()
+    program.clear()
+    program.clear_end()
+    program.hold_clean_requests(0xF)
+    program.flip()
+    for n, line in enumerate(lines):
+        if line[1] == 2 or n % 2 == 0:
+            program.event(*line, OP_CLEAN if n % 3 else OP_INVALIDATE)
+    program.idle()
+    program.status()
+    program.walk_end(STALLED_REQUESTS)
+
+    # Cleans queued just before the flip commit on either side of it. Two epochs later the same
+    # parity overflows its log, and the row scan over those sets must find every line again.
+    straddled = straddle_flip(program)
+    program.next_epoch()
+    overflow_over(program, straddled)
+
+    # The last request of each walk is held, so WALK_BUSY stays high
+    for count in (1, 2, 3, 6):
+        last_request_held(program, count)
+
+    # Core reset in the middle of a held walk, then a new epoch and its walk
+    lines = lines_of(program, 12)
+    dirty_lines(program, lines)
+    program.idle()
+    if not program.model.filter_clear[1 - program.model.parity]:
+        program.clear()
+        program.clear_end()
+    program.hold_clean_requests(0xF)
+    program.flip()
+    program.wait(150)
+    program.core_reset(200)
+    program.hold_clean_requests(0)
+    program.init_end()
+    program.status()
+    dirty_lines(program, lines + lines_of(program, 2))
+    program.next_epoch()
+    dirty_lines(program, lines_of(program, 3))
+    program.next_epoch()
+    program.counters()
+    return program
+
+
+def straddle_flip(program):
+    """Cleans of closing lines queued ahead of a held flip; each commits before or after it."""
+    rng = program.random
+    lines = []
+    for slice_ in range(SLICES):
+        for bank in range(BANKS):
+            pairs = rng.sample([(s, w) for s in range(512) for w in range(16)], 24)
+            lines += [(slice_, bank, s, w) for s, w in pairs
+                      if program.model.lines[line_index(slice_, bank, s, w)] == 0]
+    dirty_lines(program, lines)
+    program.idle()
+    if not program.model.filter_clear[1 - program.model.parity]:
+        program.clear()
+        program.clear_end()
+    # The events wait in the ingress queues behind reserved events and reach the banks around
+    # the flip. The model takes them after it, so every cleaned line may or may not be requested.
+    cleaned = lines[::2]
+    for slice_ in range(SLICES):
+        for bank in range(BANKS):
+            for n in range(4):
+                program.emit(EV, slice_ << 58 | bank << 56 | event_word(n, 0, OP_RESERVED, 0))
+    for line in cleaned:
+        program.emit(EV, line[0] << 58 | line[1] << 56 | event_word(line[2], line[3], OP_CLEAN, 0))
+    program.quiet = False
+    program.hold_clean_requests(0xF)
+    program.flip()
+    for line in cleaned:
+        program.model.event(*line, OP_CLEAN, 0)
+    program.idle()
+    program.walk_end(STALLED_REQUESTS)
+    return lines
+
+
+def overflow_over(program, lines):
+    """An epoch that dirties lines again and overflows every log, walked by the row scan."""
+    rng = program.random
+    chosen = {line_index(*line) for line in lines}
+    fillers = []
+    for slice_ in range(SLICES):
+        for bank in range(BANKS):
+            while sum(1 for line in fillers if line[:2] == (slice_, bank)) < 110:
+                line = (slice_, bank, rng.randrange(512), rng.randrange(16))
+                if line_index(*line) not in chosen:
+                    chosen.add(line_index(*line))
+                    fillers.append(line)
+    pages = [program.new_page() for _ in range(SLICES)]
+    for line in lines + fillers:
+        program.event(*line, OP_DIRTY, pages[line[0]])
+    program.idle()
+    assert all(program.model.overflow[s][program.model.parity] for s in range(SLICES)), "no overflow"
+    if not program.model.filter_clear[1 - program.model.parity]:
+        program.clear()
+        program.clear_end()
+    program.flip()
+    program.walk_end()
+
+
+def last_request_held(program, count):
+    """A walk of count lines in bank 0 of each slice, whose slice holds the last request."""
+    # Reserved events keep bank 0 busy, so each probe waits for its slot in four. The walk
+    # has not ended while its last request waits at the port.
+    rng = program.random
+    sets = rng.sample(range(512), count)
+    lines = [(slice_, 0, set_, rng.randrange(16)) for slice_ in range(SLICES) for set_ in sets]
+    dirty_lines(program, lines)
+    program.idle()
+    if not program.model.filter_clear[1 - program.model.parity]:
+        program.clear()
+        program.clear_end()
+    for slice_ in range(SLICES):
+        for n in range(160):
+            program.event(slice_, 0, n % 512, n % 16, OP_RESERVED)
+    program.hold_clean_requests(0, limited=0xF, limit=count - 1)
+    program.flip()
+    program.wait(400)
+    program.read(REG_STATUS, ST_WALK_BUSY)
+    program.walk_end()
+
+
 def previous_page():
     program = Program("prevpage", 4)
     program.init_end()
@@ -867,7 +1010,7 @@ def apb_errors():
     return program
 
 
-RUNS = [back_to_back, full_slots, walk_skip, previous_page, query_case, apb_errors]
+RUNS = [back_to_back, full_slots, walk_skip, previous_page, query_case, apb_errors, walk_close]
 
 
 def main():
