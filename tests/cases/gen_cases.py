@@ -545,11 +545,15 @@ def walk_close():
     program.status()
     program.walk_end(STALLED_REQUESTS)
 
-    # Cleans queued just before the flip commit on either side of it. Two epochs later the same
-    # parity overflows its log, and the row scan over those sets must find every line again.
-    straddled = straddle_flip(program)
+    # In the next two epochs of parity 1, cleans queued just before the flip commit on either
+    # side of it. A pclk cycle is 11 clk cycles, so the second flip, one pclk cycle later, meets
+    # the other pair of banks in the cycle in which the new parity takes effect. Parity 1 then
+    # overflows its log, and the row scan must find every line of those epochs again.
+    for delay in (0, 11):
+        program.next_epoch()
+        lines += straddle_flip(program, delay)
     program.next_epoch()
-    overflow_over(program, straddled)
+    overflow_over(program, lines)
 
     # The last request of each walk is held, so WALK_BUSY stays high
     for count in (1, 2, 3, 6):
@@ -577,7 +581,7 @@ def walk_close():
     return program
 
 
-def straddle_flip(program):
+def straddle_flip(program, delay):
     """Cleans of closing lines queued ahead of a held flip; each commits before or after it."""
     rng = program.random
     lines = []
@@ -602,6 +606,8 @@ def straddle_flip(program):
         program.emit(EV, line[0] << 58 | line[1] << 56 | event_word(line[2], line[3], OP_CLEAN, 0))
     program.quiet = False
     program.hold_clean_requests(0xF)
+    if delay:
+        program.wait(delay)
     program.flip()
     for line in cleaned:
         program.model.event(*line, OP_CLEAN, 0)
@@ -613,11 +619,12 @@ def straddle_flip(program):
 def overflow_over(program, lines):
     """An epoch that dirties lines again and overflows every log, walked by the row scan."""
     rng = program.random
+    lines = list(dict.fromkeys(lines))
     chosen = {line_index(*line) for line in lines}
     fillers = []
     for slice_ in range(SLICES):
         for bank in range(BANKS):
-            while sum(1 for line in fillers if line[:2] == (slice_, bank)) < 110:
+            while sum(1 for line in fillers if line[:2] == (slice_, bank)) < 80:
                 line = (slice_, bank, rng.randrange(512), rng.randrange(16))
                 if line_index(*line) not in chosen:
                     chosen.add(line_index(*line))
