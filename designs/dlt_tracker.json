@@ -58,9 +58,9 @@
       "+test=fliptraffic +seed=2",
       "+test=overflow +seed=3",
       "+test=walkskip",
-      "+test=prevpage",
+      "+test=prevpage +then=slotshare",
       "+test=query",
-      "+test=apberr",
+      "+test=apberr +then=filterlanes,resetfilter",
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
       "+test=resetboth +seed=6"

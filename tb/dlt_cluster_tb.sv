@@ -1976,6 +1976,293 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // SLOT SHARE, FILTER LANES AND FILTERS AFTER A CORE RESET
+  localparam int SHARE_LINES = 48;       // logged lines per bank in each walk
+
+  int share_requests [16];
+  longint unsigned share_first [16];
+  longint unsigned share_last [16];
+  longint unsigned share_accepted_first [16];
+  longint unsigned share_accepted_last [16];
+  bit share_busy_ports = 0;
+
+  // Clean requests by bank, with the bank port's accepted events at the first and the last
+  always @(posedge clk) begin
+    int port;
+    for (int s = 0; s < 4; s++)
+      if (cr_valid[s] && cr_ready[s] && rst_n) begin
+        port = s * 4 + int'(cr_data[s][14:13]);
+        if (share_requests[port] == 0) begin
+          share_first[port] = cycle;
+          share_accepted_first[port] = port_accepted[port];
+        end
+        share_last[port] = cycle;
+        share_accepted_last[port] = port_accepted[port];
+        share_requests[port]++;
+      end
+  end
+
+  function automatic void share_clear();
+    for (int port = 0; port < 16; port++)
+      share_requests[port] = 0;
+  endfunction
+
+  // Lines are dirtied one bank at a time, so that the log holds them bank by bank
+  task automatic share_fill(int first_set);
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < SHARE_LINES; i++)
+          file_events[s * 4 + b].push_back(pack_event((s * 4 + b) * 8192 + (first_set + i) * 16 + i % 16, OP_DIRTY,
+                                                      new_page()));
+      wait_idle();
+    end
+  endtask
+
+  task automatic share_keep_busy();
+    while (share_busy_ports) begin
+      @(posedge clk);
+      for (int port = 0; port < 16; port++)
+        while (file_events[port].size() < 2)
+          file_events[port].push_back(pack_event(port * 8192 + int'(below(8192)), OP_RESERVED, random_page()));
+    end
+  endtask
+
+  task automatic slot_share();
+    int span;
+    int longest = 0;
+    int shortest = 1 << 30;
+    int slowest = 1000;
+    wait_init();
+    clean_percent = 100;
+
+    // A probe that meets no event takes the next slot, so without events a
+    // bank grants probes faster than the one slot in four of a full load.
+    share_fill(0);
+    share_clear();
+    flip(1);
+    wait_walks();
+    for (int port = 0; port < 16; port++) begin
+      span = int'(share_last[port] - share_first[port]);
+      if (share_requests[port] != SHARE_LINES)
+        fail($sformatf("slice %0d bank %0d: %0d clean requests, expected %0d", port / 4, port % 4,
+                       share_requests[port], SHARE_LINES));
+      else if (span >= 7 * (SHARE_LINES - 1))
+        fail($sformatf("slice %0d bank %0d: %0d probes took %0d cycles without events, as slow as one slot in four",
+                       port / 4, port % 4, SHARE_LINES, span));
+      if (span > longest)
+        longest = span;
+    end
+    $display("walk without events: %0d lines a bank in at most %0d cycles", SHARE_LINES, longest);
+
+    // Every event port busy: one slot in four goes to the probe, every 8 cycles
+    share_fill(64);
+    clear_filter();
+    share_busy_ports = 1;
+    fork
+      share_keep_busy();
+    join_none
+    cycles(40);
+    share_clear();
+    flip(1);
+    wait_walks();
+    share_busy_ports = 0;
+    for (int port = 0; port < 16; port++) begin
+      int rate;
+      span = int'(share_last[port] - share_first[port]);
+      if (share_requests[port] != SHARE_LINES) begin
+        fail($sformatf("slice %0d bank %0d: %0d clean requests, expected %0d", port / 4, port % 4,
+                       share_requests[port], SHARE_LINES));
+        continue;
+      end
+      if (span < 8 * (SHARE_LINES - 1) - 4)
+        fail($sformatf("slice %0d bank %0d: %0d probes took %0d cycles with every event port busy, under 8 a probe",
+                       port / 4, port % 4, SHARE_LINES, span));
+      if (8 * int'(share_accepted_last[port] - share_accepted_first[port]) < 3 * span - 32)
+        fail($sformatf("slice %0d bank %0d: port accepted %0d events in the %0d cycles of its probes", port / 4,
+                       port % 4, share_accepted_last[port] - share_accepted_first[port], span));
+      rate = int'((share_accepted_last[port] - share_accepted_first[port]) * 1000 / (span > 0 ? span : 1));
+      if (rate < slowest)
+        slowest = rate;
+      if (span < shortest)
+        shortest = span;
+    end
+    $display("walk with every event port busy: %0d lines a bank in at least %0d cycles, slowest port %0d events per 1000 cycles",
+             SHARE_LINES, shortest, slowest);
+    quiesce();
+    count_check();
+  endtask
+
+  // Each filter memory gets a page in every one of its 64 bit lanes
+  task automatic lanes_epoch(int first_set);
+    bit [63:0] covered [4];
+    bit [63:0] written;
+    int placed = 0;
+    logic [35:0] page;
+    bit fresh;
+    for (int k = 0; k < 4; k++)
+      covered[k] = '0;
+    while (!(&covered[0] && &covered[1] && &covered[2] && &covered[3])) begin
+      page = new_page();
+      fresh = 0;
+      for (int k = 0; k < 4; k++)
+        fresh |= !covered[k][bloom_index(k, page) % 64];
+      if (fresh) begin
+        for (int k = 0; k < 4; k++)
+          covered[k][bloom_index(k, page) % 64] = 1'b1;
+        file_events[placed % 16].push_back(pack_event((placed % 16) * 8192 + (first_set + placed / 16) * 16, OP_DIRTY,
+                                                      page));
+        placed++;
+      end
+    end
+    quiesce();
+    for (int k = 0; k < 4; k++) begin
+      written = '0;
+      for (int i = 0; i < 8192; i++)
+        written[i % 64] |= bloom[DEFINITE][sb_parity][k][i];
+      if (!(&written))
+        fail($sformatf("bench: lanes %h of hash %0d parity %0d hold no inserted page", ~written, k, sb_parity));
+    end
+    $display("parity %0d: %0d pages cover the 64 bit lanes of each hash", sb_parity, placed);
+  endtask
+
+  task automatic filter_lanes();
+    wait_init();
+    clean_percent = 100;
+    lanes_epoch(0);
+    query_definite_pages();
+    flip(1);
+    wait_walks();
+    lanes_epoch(256);
+    query_definite_pages();
+    count_check();
+  endtask
+
+  // A target page per hash and parity is inserted before a core reset. After
+  // it, pages that share one hash each with a target set its other three
+  // bits again, so a target hits only if its own hash's bit survived the
+  // reset's clear.
+  logic [35:0] reset_targets [2][4];
+  logic [35:0] hash_zero [4];            // hash k zero, every other hash not
+
+  task automatic target_epoch();
+    for (int k = 0; k < 4; k++) begin
+      reset_targets[sb_parity][k] = new_page();
+      file_events[k * 5].push_back(pack_event(k * 5 * 8192 + (400 + sb_parity) * 16 + k, OP_DIRTY,
+                                              reset_targets[sb_parity][k]));
+    end
+    quiesce();
+  endtask
+
+  task automatic helper_epoch();
+    int placed = 0;
+    for (int k = 0; k < 4; k++)
+      for (int j = 0; j < 4; j++)
+        if (j != k) begin
+          file_events[placed].push_back(pack_event(placed * 8192 + (420 + sb_parity) * 16 + k, OP_DIRTY,
+                                                   reset_targets[sb_parity][k] ^ hash_zero[j]));
+          placed++;
+        end
+    quiesce();
+  endtask
+
+  task automatic query_targets();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++)
+        query_queue.push_back('{reset_targets[p][k], p[0], 0, 0, 0, 0, 0, 0, 0});
+    drain_queries();
+  endtask
+
+  task automatic reset_filters();
+    logic [35:0] page;
+    bit ok;
+    wait_init();
+    clean_percent = 100;
+    for (int k = 0; k < 4; k++) begin
+      do begin
+        page = random_page();
+        ok = page != 0;
+        for (int j = 0; j < 4; j++)
+          ok &= (bloom_index(j, page) == 0) == (j == k);
+      end while (!ok);
+      hash_zero[k] = page;
+    end
+
+    // Targets in both parities, then a core reset
+    target_epoch();
+    flip(1);
+    wait_walks();
+    target_epoch();
+    query_definite_pages();
+    fork
+      reset_pulse(1, 0, 100.0);
+      begin
+        @(posedge rst_n);
+        query_targets();
+      end
+      begin
+        @(posedge rst_n);
+        for (int n = 0; n < 128; n++) begin
+          @(negedge clk);
+          if (qry_req_ready)
+            fail($sformatf("qry_req_ready high %0d cycles after a core reset, before the filters were cleared", n));
+        end
+      end
+    join
+    wait_init();
+    expect_read(REG_STATUS, 32'h0002_0000, 32'h0003_0007, 0);
+    query_targets();
+
+    // Helpers in both parities
+    helper_epoch();
+    flip(1);
+    wait_walks();
+    helper_epoch();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 4; j++)
+          if (bloom[j == k ? POSSIBLE : DEFINITE][p][j][bloom_index(j, reset_targets[p][k])] != (j != k))
+            fail($sformatf("bench: hash %0d of target %h in parity %0d is %s", j, reset_targets[p][k], p,
+                           j == k ? "set" : "not set"));
+    query_targets();
+    query_definite_pages();
+    count_check();
+  endtask
+
+  // FOLLOW-ON TESTS
+  // A run can go on with further tests, each after a core reset, so that new
+  // tests do not add to the number of runs.
+  task automatic follow_on(string names);
+    string name = "";
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+        continue;
+      end
+      quiesce();
+      reset_pulse(1, 0, 100.0);
+      auto_events = 0;
+      auto_queries = 0;
+      fd_mode = FD_NONE;
+      event_percent = 100;
+      clean_percent = 100;
+      clean_hold = 0;
+      follow_scan = 0;
+      port_enable = 16'hFFFF;
+      set_low = 0;
+      set_span = 512;
+      pages_known = 1;
+      test_name = name;
+      $display("cycle %0d: core reset, then test %s", cycle, name);
+      case (name)
+        "slotshare": slot_share();
+        "filterlanes": filter_lanes();
+        "resetfilter": reset_filters();
+        default: fail({"unknown follow-on test ", name});
+      endcase
+      name = "";
+    end
+  endtask
+
   // MAIN
   initial begin
     #0.001;
@@ -2002,6 +2289,7 @@ module dlt_cluster_tb;
 
   initial begin
     int seed = 1;
+    string follow_names;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2040,10 +2328,15 @@ module dlt_cluster_tb;
       "resetcore": resets(1, 0);
       "resetapb": resets(0, 1);
       "resetboth": resets(1, 1);
+      "slotshare": slot_share();
+      "filterlanes": filter_lanes();
+      "resetfilter": reset_filters();
       "backtoback", "fullslots", "walkskip", "prevpage", "query", "apberr":
         run_program({"tests/cases/", test_name, ".mem"});
       default: fail({"unknown test ", test_name});
     endcase
+    if ($value$plusargs("then=%s", follow_names))
+      follow_on(follow_names);
     cycles(20);
     if (errors == 0)
       $display("BENCH PASS");
