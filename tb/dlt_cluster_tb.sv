@@ -2221,8 +2221,8 @@ module dlt_cluster_tb;
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
           if (bloom[j == k ? POSSIBLE : DEFINITE][p][j][bloom_index(j, reset_targets[p][k])] != (j != k))
-            fail($sformatf("bench: hash %0d of target %h in parity %0d is %s", j, reset_targets[p][k], p,
-                           j == k ? "set" : "not set"));
+            fail($sformatf("bench: hash %0d bit of target %h in parity %0d is %0d, expected %0d", j, reset_targets[p][k],
+                           p, j == k, j != k));
     query_targets();
     query_definite_pages();
     count_check();
