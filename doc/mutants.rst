@@ -6,8 +6,9 @@ control logic, and runs the testbench on each. A mutant survives when every
 run still passes. We answer each survivor with a better test, and keep here
 the ones for which no test can exist because the mutant is equivalent to the
 design at its ports. The RTL is frozen, so none is removed by a design
-change. The draw depends on the RTL only, so the same mutants come back in
-every run.
+change. The default draw depends on the RTL only, so the same mutants come back in
+every run. Further draws (``--seed``) pick other mutants from the same RTL.
+The sections below answer the default draw first, then each further draw.
 
 Each reason below was worked out on the RTL and on the mutated netlist that
 ``signoff`` writes (``mutants/mutated.v``), and the tests named were run with
@@ -86,3 +87,97 @@ Top
        ``u_trk1``
      - Equivalent, as for partition mutant 13. A scan with no closing count
        also writes back its row, whose closing fields are already zero.
+
+Draw of seed 11
+---------------
+
+Partition: 27 of 30 and 18 of 20 before the tests below, top: 24 of 30 and
+19 of 20 (the top's draw failed the 85% bar). Three survivors are now caught:
+
+* Partition 17 (``closing`` inverted in ``effect_decrement_next`` of bank 2)
+  is caught by the walk-close program in the ``walkskip`` run. In the
+  mutated netlist the changed term is the clean term for line code 2 (dirty
+  in parity 1), which reduces to ``next_parity``. A clean or invalidate of a
+  parity-1 line in an epoch of parity 0 then leaves the line dirty, and the
+  walk requests a line that was cleaned after the flip: "slice 0 sent 104
+  requests for lines met after the flip, at most 33".
+* Partition 27 (``probe_valid`` ignored in ``walk_end``) is caught by the same
+  program. The walker goes idle while bank 0's last log probe still waits for
+  a slot, so ``WALK_BUSY`` reads 0 for slice 0 before its last clean request.
+* Partition 94 (``slot_count == 2'd3`` stuck at 1 in ``take_probe``) and top
+  109 (``event_ok`` stuck at 1 in ``take_probe``) are caught by ``slotshare``
+  (run after ``prevpage``), which times a walk of 48 logged lines in every
+  bank with every event port offering and with none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Number
+     - Mutant
+     - Reason
+   * - P2
+     - Enable of the parity-0 log's write-side clock gate stuck at 1
+     - Equivalent. The gate clocks only the write address and data
+       registers. The address register feeds only ``write_valid[0] ?
+       address : read_address`` and the data register only the write port,
+       which writes under ``write_valid[0]``. ``write_valid[0]`` loads at
+       every edge the same term that drives the gate's enable, so whenever
+       the memory uses the registers both designs loaded them at the edge
+       before. The extra loads change the memory's pins only while it does
+       not write.
+   * - P97 (control)
+     - Reset of the walker's ``hit_b`` lost
+     - Equivalent for every reset that the interface allows. ``hit_b``
+       loads ``clean_hit[1] | clean_hit[3]`` at every edge, and those
+       registers share its reset, so the two designs differ only in the
+       first cycle of a reset. The queue's pointers and count clear at the
+       next edge, and ``cr_valid`` is held low in reset, so nothing reaches
+       a port. A 40 ns ``rst_n`` gives at least 44 cycles.
+   * - T0
+     - ``issue_probe`` stuck at 0 in ``issue_probe & !issue_op[0]`` in
+       ``effect_code_next`` of ``u_trk3`` bank 1
+     - Equivalent. In the mutated netlist the mutated term is ANDed with
+       ``2'h3 == (next_parity ? 2'h1 : 2'h2)``, which is constant 0 (the
+       probe term for line code 3, which never occurs).
+   * - T2
+     - ``test_en`` stuck at 0 at the clock gate of page queue entry 12 in
+       ``u_trk2``
+     - Shows only with ``scan_en`` or ``test_mode`` high. With
+       ``test_mode`` high inside a core reset the queue is cleared before
+       entry 12 is read again. With either high while the core runs, the
+       unmutated design overwrites a queued page, a behaviour that the
+       specification leaves undefined because the block is then in test.
+       ``signoff`` sets such a mutant aside on a smaller design.
+   * - T9
+     - ``ce`` of ``u_trk1``'s parity-1 log memory stuck at 1
+     - Equivalent. Writes are unchanged, and the extra reads change only
+       the memory's output. The walker takes ``read_word`` only two cycles
+       after a read that it enabled, which reads the same address in both
+       designs, and the walk stays in its log state through those cycles.
+   * - T22
+     - Bit 1 of ``slot_count`` inverted on its hold path in ``u_trk3`` bank 0
+     - Not equivalent, and no test from the specification can catch it.
+       The count still takes every value once in four slots, so a waiting
+       probe still wins one slot in four, but a different one. With every
+       port busy the bank's clean requests come every 8 cycles in both
+       designs, 4 cycles apart. The specification does not fix which slot
+       of the four goes to the probe.
+   * - T25
+     - Bit 43 of the write data of Bloom memory ``u_ram_p0_h2`` stuck at 0
+     - Equivalent. The mutated net drives nothing: it is the data bit 43 of
+       the write port that the memory model makes for lane 0, whose enable
+       covers bit 0 only, as for the default draw's top mutant 22. A lane
+       that really sticks is caught by ``filterlanes`` (run after
+       ``apberr``), which sets and queries all 64 lanes of the eight filter
+       memories.
+   * - T27
+     - ``rst_n`` ignored where ``u_bloom.clear_copy`` is set
+     - Equivalent. With the reset asserted an earlier assignment already
+       sets ``clear_copy``, and with it released the term is 1 in both
+       designs. ``resetfilter`` (run after ``apberr``) tests the filters
+       after a core reset and fails on a filter copy that is not reset.
+   * - T98 (control)
+     - ``line_changed`` stuck at 1 in ``changed`` of ``u_trk3`` bank 3
+     - Equivalent, as for the default draw's partition 13: an unchanged row
+       is written back with its own contents.

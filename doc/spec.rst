@@ -131,7 +131,8 @@ Arbitration
 ~~~~~~~~~~~
 
 Events win the bank's slots. A waiting probe is granted one slot in four,
-which guarantees that a walk progresses. A probe is granted only when the
+which guarantees that a walk progresses, and any slot in which no event can
+commit. Which slot of the four it wins while events wait is not fixed. A probe is granted only when the
 clean-request queue has room for all the lines it can clean (one for a log
 probe, 32 for a row probe of the overflow walk), counting the probes already
 in flight. A probe therefore never waits inside a bank, and a slice that holds
