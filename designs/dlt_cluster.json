@@ -55,7 +55,8 @@
       "+test=apberr",
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
-      "+test=resetboth +seed=6"
+      "+test=resetboth +seed=6",
+      "+test=logedge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1976,6 +1976,55 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // LOG EDGE
+  // Every partition ends epoch 0 with exactly 512 first-dirtying events and epoch 1 with 513. The
+  // last two of each epoch go to two banks that merge in the same cycle, so the log takes them as
+  // one pair at its last free entries. Slices 0 and 2 use banks 0 and 1, slices 1 and 3 banks 2 and 3.
+  // Each bank also fills all 16 ways of set 1, one line after each event to another row, so every
+  // count update reads the memory. In the banks outside the pair set 1 is the last line, and the
+  // overflow scan then takes row 0 from the write-data register with its closing count at 16.
+  // A slice repeats one page, so that no event waits for the page stream.
+  task automatic log_edge_fill(int total);
+    logic [35:0] page [4];
+    for (int s = 0; s < 4; s++)
+      page[s] = new_page();
+    for (int port = 0; port < 16; port++) begin
+      int fillers = (total - 2) / 4 + ((total - 2) % 4 > port % 4) - 16;
+      for (int i = 0; i < fillers; i++) begin
+        file_events[port].push_back(pack_event(port * 8192 + (2 + i) * 16 + (i + port) % 16, OP_DIRTY, page[port / 4]));
+        if (i >= fillers - 16)
+          file_events[port].push_back(pack_event(port * 8192 + 16 + i - fillers + 16, OP_DIRTY, page[port / 4]));
+      end
+    end
+    wait_idle();
+    for (int s = 0; s < 4; s++)
+      for (int b = 2 * (s % 2); b < 2 * (s % 2) + 2; b++)
+        file_events[s * 4 + b].push_back(pack_event((s * 4 + b) * 8192 + 200 * 16 + b, OP_DIRTY, page[s]));
+    wait_idle();
+  endtask
+
+  task automatic log_edge();
+    longint unsigned start;
+    wait_init();
+    pages_known = 0;
+    clean_percent = 100;
+    log_edge_fill(512);
+    flip(1);
+    wait_walks();
+
+    // The walk after an overflow scans every row of the four banks
+    log_edge_fill(513);
+    wait_walks();
+    clear_filter();
+    start = cycle;
+    flip(1);
+    wait_walks();
+    $display("walk of 513 first-dirtying events a partition: %0d cycles from the FLIP", cycle - start);
+    quiesce();
+    query_definite_pages();
+    count_check();
+  endtask
+
   // MAIN
   initial begin
     #0.001;
@@ -2040,6 +2089,7 @@ module dlt_cluster_tb;
       "resetcore": resets(1, 0);
       "resetapb": resets(0, 1);
       "resetboth": resets(1, 1);
+      "logedge": log_edge();
       "backtoback", "fullslots", "walkskip", "prevpage", "query", "apberr":
         run_program({"tests/cases/", test_name, ".mem"});
       default: fail({"unknown test ", test_name});
