@@ -56,7 +56,8 @@
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
       "+test=resetboth +seed=6",
-      "+test=logedge"
+      "+test=logedge",
+      "+test=pageflood"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,7 +64,8 @@
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
       "+test=resetboth +seed=6",
-      "+test=logedge"
+      "+test=logedge",
+      "+test=pageflood"
     ],
     "instance": "dut.u_trk0"
   },

@@ -2025,6 +2025,58 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // PAGE FLOOD
+  // Every slice offers only first-dirtying events, more than the filters take, so each page queue and
+  // merge buffer stays full of pages of the new epoch. The walk of slice 3 is held until the flood
+  // runs and must still end during it. The CLEAR of the closing parity, with no page of that parity
+  // left, must be accepted at once.
+  function automatic bit flood_running();
+    for (int port = 12; port < 16; port++)
+      if (held[port] || file_events[port].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic page_flood();
+    logic [31:0] data;
+    bit error;
+    wait_init();
+    clean_percent = 100;
+    for (int port = 0; port < 16; port++)
+      for (int n = 0; n < 4; n++)
+        file_events[port].push_back(pack_event(port * 8192 + n * 48 + port % 16, OP_DIRTY, new_page()));
+    quiesce();
+    clean_hold = 4'h8;
+    flip(1);
+    for (int port = 0; port < 16; port++)
+      for (int n = 0; n < 200; n++)
+        file_events[port].push_back(pack_event(port * 8192 + 1024 + n * 16 + n % 16, OP_DIRTY, new_page()));
+    cycles(300);
+
+    // Walks end while pages of the new epoch wait
+    clean_hold = 4'h0;
+    do begin
+      read_register(REG_STATUS, data, error);
+      if (data[7:4] != 0 && !flood_running())
+        fail($sformatf("STATUS %h: walks still busy when the flood of new pages ended", data));
+    end while (data[7:4] != 0 && flood_running());
+
+    // No page of the closing parity is left, those of the current parity keep coming. The CLEAR
+    // is repeated because each one meets the merge buffers in a single cycle.
+    for (int n = 0; n < 6 && flood_running(); n++) begin
+      read_register(REG_STATUS, data, error);
+      if (data[18])
+        fail($sformatf("STATUS %h: PAGES_IDLE during the flood", data));
+      expect_write(REG_CMD, CMD_CLEAR, 0);
+      poll_status(32'h2, 32'h0, 100);
+    end
+    if (!flood_running())
+      fail("flood of new pages ended before the last CLEAR");
+    quiesce();
+    query_definite_pages();
+    count_check();
+  endtask
+
   // MAIN
   initial begin
     #0.001;
@@ -2090,6 +2142,7 @@ module dlt_cluster_tb;
       "resetapb": resets(0, 1);
       "resetboth": resets(1, 1);
       "logedge": log_edge();
+      "pageflood": page_flood();
       "backtoback", "fullslots", "walkskip", "prevpage", "query", "apberr":
         run_program({"tests/cases/", test_name, ".mem"});
       default: fail({"unknown test ", test_name});
