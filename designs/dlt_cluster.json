@@ -45,13 +45,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backtoback",
+      "+test=backtoback +then=pageflood",
       "+test=fullslots",
       "+test=fliptraffic +seed=2",
       "+test=overflow +seed=3",
       "+test=walkskip",
       "+test=prevpage +then=slotshare",
-      "+test=query",
+      "+test=query +then=logedge",
       "+test=apberr +then=filterlanes,resetfilter",
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",

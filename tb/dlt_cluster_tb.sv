@@ -2264,10 +2264,113 @@ module dlt_cluster_tb;
         "slotshare": slot_share();
         "filterlanes": filter_lanes();
         "resetfilter": reset_filters();
+        "logedge": log_edge();
+        "pageflood": page_flood();
         default: fail({"unknown follow-on test ", name});
       endcase
       name = "";
     end
+  endtask
+
+  // LOG EDGE
+  // Every partition ends epoch 0 with exactly 512 first-dirtying events and epoch 1 with 513. The
+  // last two of each epoch go to two banks that merge in the same cycle, so the log takes them as
+  // one pair at its last free entries. Slices 0 and 2 use banks 0 and 1, slices 1 and 3 banks 2 and 3.
+  // Each bank also fills all 16 ways of set 1, one line after each event to another row, so every
+  // count update reads the memory. In the banks outside the pair set 1 is the last line, and the
+  // overflow scan then takes row 0 from the write-data register with its closing count at 16.
+  // A slice repeats one page, so that no event waits for the page stream.
+  task automatic log_edge_fill(int total);
+    logic [35:0] page [4];
+    for (int s = 0; s < 4; s++)
+      page[s] = new_page();
+    for (int port = 0; port < 16; port++) begin
+      int fillers = (total - 2) / 4 + ((total - 2) % 4 > port % 4) - 16;
+      for (int i = 0; i < fillers; i++) begin
+        file_events[port].push_back(pack_event(port * 8192 + (2 + i) * 16 + (i + port) % 16, OP_DIRTY, page[port / 4]));
+        if (i >= fillers - 16)
+          file_events[port].push_back(pack_event(port * 8192 + 16 + i - fillers + 16, OP_DIRTY, page[port / 4]));
+      end
+    end
+    wait_idle();
+    for (int s = 0; s < 4; s++)
+      for (int b = 2 * (s % 2); b < 2 * (s % 2) + 2; b++)
+        file_events[s * 4 + b].push_back(pack_event((s * 4 + b) * 8192 + 200 * 16 + b, OP_DIRTY, page[s]));
+    wait_idle();
+  endtask
+
+  task automatic log_edge();
+    longint unsigned start;
+    wait_init();
+    pages_known = 0;
+    clean_percent = 100;
+    log_edge_fill(512);
+    flip(1);
+    wait_walks();
+
+    // The walk after an overflow scans every row of the four banks
+    log_edge_fill(513);
+    wait_walks();
+    clear_filter();
+    start = cycle;
+    flip(1);
+    wait_walks();
+    $display("walk of 513 first-dirtying events a partition: %0d cycles from the FLIP", cycle - start);
+    quiesce();
+    query_definite_pages();
+    count_check();
+  endtask
+
+  // PAGE FLOOD
+  // Every slice offers only first-dirtying events, more than the filters take, so each page queue and
+  // merge buffer stays full of pages of the new epoch. The walk of slice 3 is held until the flood
+  // runs and must still end during it. The CLEAR of the closing parity, with no page of that parity
+  // left, must be accepted at once.
+  function automatic bit flood_running();
+    for (int port = 12; port < 16; port++)
+      if (held[port] || file_events[port].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic page_flood();
+    logic [31:0] data;
+    bit error;
+    wait_init();
+    clean_percent = 100;
+    for (int port = 0; port < 16; port++)
+      for (int n = 0; n < 4; n++)
+        file_events[port].push_back(pack_event(port * 8192 + n * 48 + port % 16, OP_DIRTY, new_page()));
+    quiesce();
+    clean_hold = 4'h8;
+    flip(1);
+    for (int port = 0; port < 16; port++)
+      for (int n = 0; n < 200; n++)
+        file_events[port].push_back(pack_event(port * 8192 + 1024 + n * 16 + n % 16, OP_DIRTY, new_page()));
+    cycles(300);
+
+    // Walks end while pages of the new epoch wait
+    clean_hold = 4'h0;
+    do begin
+      read_register(REG_STATUS, data, error);
+      if (data[7:4] != 0 && !flood_running())
+        fail($sformatf("STATUS %h: walks still busy when the flood of new pages ended", data));
+    end while (data[7:4] != 0 && flood_running());
+
+    // No page of the closing parity is left, those of the current parity keep coming. The CLEAR
+    // is repeated because each one meets the merge buffers in a single cycle.
+    for (int n = 0; n < 6 && flood_running(); n++) begin
+      read_register(REG_STATUS, data, error);
+      if (data[18])
+        fail($sformatf("STATUS %h: PAGES_IDLE during the flood", data));
+      expect_write(REG_CMD, CMD_CLEAR, 0);
+      poll_status(32'h2, 32'h0, 100);
+    end
+    if (!flood_running())
+      fail("flood of new pages ended before the last CLEAR");
+    quiesce();
+    query_definite_pages();
+    count_check();
   endtask
 
   // MAIN
@@ -2338,6 +2441,8 @@ module dlt_cluster_tb;
       "slotshare": slot_share();
       "filterlanes": filter_lanes();
       "resetfilter": reset_filters();
+      "logedge": log_edge();
+      "pageflood": page_flood();
       "backtoback", "fullslots", "prevpage", "query", "apberr", "walkclose":
         run_program({"tests/cases/", test_name, ".mem"});
       "walkskip": begin
