@@ -181,3 +181,87 @@ Partition: 27 of 30 and 18 of 20 before the tests below, top: 24 of 30 and
      - ``line_changed`` stuck at 1 in ``changed`` of ``u_trk3`` bank 3
      - Equivalent, as for the default draw's partition 13: an unchanged row
        is written back with its own contents.
+
+Draw of seed 12
+---------------
+
+Partition: 25 of 30 and 19 of 20 before the tests below; top: 25 of 30 and
+18 of 20. Both levels failed the 85% bar. Now caught:
+
+* Partition 25 (the log's ``last_free`` stuck at 0) by ``logedge`` (run
+  after ``query``), which gives every partition exactly 512 first-dirtying
+  events in epoch 0 and 513 in epoch 1. The mutant keeps the 513th entry and
+  sets no overflow flag, so the walk misses two lines and ``WALK_OVERFLOW``
+  reads 0.
+* Top 20 (bit 25 of a count memory's read data stuck at 1) by ``logedge``,
+  whose banks fill all 16 ways of set 1 in parity 1. The count wraps and the
+  overflow scan skips the set's lines.
+* Top 17 (``closing_pages`` taken from the current parity) and top 29 (a
+  page of either parity marked pending in stream 0) by ``pageflood`` (run
+  after ``backtoback``), which holds a walk and then floods new pages of the
+  next epoch: the walk must end during the flood, and every ``CLEAR`` of the
+  closing parity must be accepted at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Number
+     - Mutant
+     - Reason
+   * - P2
+     - ``merge_active & changed`` stuck at 1 where ``write_enable`` is set in
+       bank 0
+     - Equivalent, as for the default draw's partition 13. The mutated
+       netlist gives ``write_enable <= reset_n``: every write slot writes
+       the write-data register, which always holds the newest copy of
+       ``write_row``.
+   * - P7
+     - ``flip`` stuck at 1 as the condition of ``parity <= flip_parity``
+     - Equivalent. ``ep_parity`` is launched with ``ep_flip`` and held
+       after it, so ``flip_parity`` changes only together with ``flip``.
+       The two designs differ only for one cycle inside a core reset, while
+       the banks, log and walker are held in reset.
+   * - P10
+     - The state memory model's write under ``ce`` taken in every cycle, bank
+       3
+     - Equivalent. The mutant also writes the write-data register into the
+       row being read in each read slot. The bank's own write slot three
+       edges later restores the row, and the only read in between is the
+       next operation's, two edges later, which takes the row from the
+       register on a row match.
+   * - P11
+     - ``scan_index[1:0] == 2'(b)`` inverted in the walker's ``probe_load``
+     - Not equivalent, and no test from the specification can catch it. The
+       overflow walk's row probes reach the banks in another order and the
+       walk cleans the same lines, but takes longer: 9,307 cycles against
+       7,723 in ``logedge``. The specification gives the length of an
+       overflow walk only as an estimate.
+   * - P100 (control)
+     - ``closing_set != '0`` stuck at 1 in ``changed`` of bank 3
+     - Equivalent, as for the default draw's partition 13. A row probe with
+       no closing count writes back its row, whose closing counts are
+       already zero.
+   * - T1
+     - Clock inverted at the gate of entry 6 of ``u_trk3``'s clean-request
+       queue
+     - Equivalent. The entry then loads on the falling edge from
+       register-driven inputs that are the same at both edges. It is popped
+       only when the queue holds more than one entry, and a push into the
+       entry at the read pointer needs an empty queue.
+   * - T12
+     - ``state == IDLE`` stuck at 1 for the APB slave's ``request_code``
+     - Equivalent. The mutant changes only when ``request_code`` and
+       ``request_write`` load, not the request toggle. The core takes them
+       once for each toggle, about 3 ns after the ``pclk`` edge, and in the
+       later states the slave reloads the access that the bus still holds.
+   * - T97 (control)
+     - ``event_ok`` stuck at 0 in ``take_probe`` of ``u_trk1`` bank 2
+     - The slot share, answered by ``slotshare``.
+   * - T102 (control)
+     - ``closing_set != '0`` stuck at 1 in ``changed`` of ``u_trk0`` bank 3
+     - Equivalent, as for P100.
+
+The equivalences of P2, P7, P10 and P100, and of T1, T12 and T102, were also
+checked by comparing the ports of the mutated and the plain design in every
+cycle of every run of the bench: no difference.

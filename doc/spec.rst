@@ -217,7 +217,12 @@ We estimate the length of an overflow walk as follows.
   port busy ``w`` is about 4 on average (7,168 + ``D`` cycles). For ``D`` =
   1,000 that is about 5,100 to 8,200 cycles.
 
-These figures are estimates until a bench run measures the overflow walk. A
+These figures are estimates. The bench measures two cases. In ``slotshare``
+a log walk of 48 lines in each bank takes 8 cycles a probe with every event
+port busy, and about 3 cycles a line without events. In ``logedge`` an
+overflow walk without events that cleans 513 lines a partition ends 7,723
+cycles after the FLIP, against the estimate of 4,096 + 513 = 4,609, so the
+row probes take about 7 cycles each, not 4. A
 slice that holds ``cr_ready`` low lengthens the walk by the time it holds it.
 
 Page path
