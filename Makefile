@@ -123,11 +123,14 @@ htree-taps:
 OWN_CHECKS := check-floorplan test-four-state check-flat-timing check-clock check-area check-chains \
   check-ir check-utilization scan-sim-dlt_tracker scan-sim-dlt_cluster
 
+# A release run passes SIGNOFF_FLAGS=--release, which judges the release bars.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	for level in $(PNR_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
