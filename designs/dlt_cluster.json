@@ -50,7 +50,7 @@
       "+test=fliptraffic +seed=2",
       "+test=overflow +seed=3",
       "+test=walkskip",
-      "+test=prevpage +then=slotshare",
+      "+test=prevpage +then=slotshare,ingressburst,fullsetscan",
       "+test=query",
       "+test=apberr +then=filterlanes,resetfilter",
       "+test=resetcore +seed=4",

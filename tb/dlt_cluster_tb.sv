@@ -2235,6 +2235,56 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // INGRESS BURST
+  // Every port starts empty and gets a burst of reserved events, which need
+  // no page. The queue holds 16 events, so each port must take the first 16
+  // in consecutive cycles.
+  localparam int INGRESS_DEPTH = 16;
+  localparam int BURST_EVENTS = 24;
+
+  task automatic ingress_burst();
+    longint unsigned accepted_before [16];
+    wait_init();
+    wait_idle();
+    @(posedge clk);
+    for (int port = 0; port < 16; port++) begin
+      accepted_before[port] = port_accepted[port];
+      for (int i = 0; i < BURST_EVENTS; i++)
+        file_events[port].push_back(pack_event(port * 8192 + (100 + i) * 16 + i % 16, OP_RESERVED, random_page()));
+    end
+    repeat (INGRESS_DEPTH) @(posedge clk);
+    for (int port = 0; port < 16; port++)
+      if (port_accepted[port] - accepted_before[port] != INGRESS_DEPTH)
+        fail($sformatf("slice %0d bank %0d took %0d events in the first %0d cycles of a burst into an empty queue",
+                       port / 4, port % 4, port_accepted[port] - accepted_before[port], INGRESS_DEPTH));
+    quiesce();
+    count_check();
+  endtask
+
+  // FULL SET SCAN
+  // Set 0 of slice 0 bank 0 gets all 16 ways dirty in an epoch of parity 0,
+  // the last one after an event to another row, and the other banks
+  // overflow the log. Nothing else reaches bank 0 before the walk, whose row
+  // scan starts at row 0, so the scan takes that row from the write-data
+  // register with a parity-0 count of 16.
+  localparam int FULL_SET_FILL = 170;    // first-dirtying events in each of banks 1 to 3
+
+  task automatic full_set_scan();
+    wait_init();
+    for (int way = 0; way < 15; way++)
+      file_events[0].push_back(pack_event(way, OP_DIRTY, new_page()));
+    file_events[0].push_back(pack_event(2 * 16, OP_DIRTY, new_page()));
+    file_events[0].push_back(pack_event(15, OP_DIRTY, new_page()));
+    for (int b = 1; b < 4; b++)
+      for (int i = 0; i < FULL_SET_FILL; i++)
+        file_events[b].push_back(pack_event(b * 8192 + i * 16 + i % 16, OP_DIRTY, new_page()));
+    quiesce();
+    flip(1);
+    wait_walks();
+    expect_read(REG_STATUS, 32'h0000_0100, 32'h0000_0FF0, 0);
+    count_check();
+  endtask
+
   // FOLLOW-ON TESTS
   // A run can go on with further tests, each after a core reset, so that new
   // tests do not add to the number of runs.
@@ -2264,6 +2314,8 @@ module dlt_cluster_tb;
         "slotshare": slot_share();
         "filterlanes": filter_lanes();
         "resetfilter": reset_filters();
+        "ingressburst": ingress_burst();
+        "fullsetscan": full_set_scan();
         default: fail({"unknown follow-on test ", name});
       endcase
       name = "";
