@@ -60,7 +60,7 @@
       "+test=walkskip",
       "+test=prevpage +then=slotshare,ingressburst,fullsetscan",
       "+test=query",
-      "+test=apberr +then=filterlanes,resetfilter",
+      "+test=apberr +then=filterlanes,resetfilter,countscan,pagerate",
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
       "+test=resetboth +seed=6"

@@ -2285,6 +2285,68 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // COUNT SCAN
+  // In an epoch of parity 1, set 301 of slice 0 bank 2 gets four ways dirty,
+  // each after an event to another row, so that every one of them reads its
+  // count row from the memory. The other banks overflow the log, and the
+  // walk scans that row with a parity-1 count of 4.
+  task automatic count_scan();
+    wait_init();
+    flip(1);
+    wait_walks();
+    for (int way = 0; way < 4; way++) begin
+      file_events[2].push_back(pack_event(2 * 8192 + 301 * 16 + way, OP_DIRTY, new_page()));
+      file_events[2].push_back(pack_event(2 * 8192 + 500 * 16, OP_RESERVED, new_page()));
+    end
+    for (int b = 0; b < 4; b++)
+      if (b != 2)
+        for (int i = 0; i < FULL_SET_FILL + 1; i++)
+          file_events[b].push_back(pack_event(b * 8192 + i * 16 + i % 16, OP_DIRTY, new_page()));
+    quiesce();
+    next_epoch();
+    wait_walks();
+    expect_read(REG_STATUS, 32'h0000_0100, 32'h0000_0FF0, 0);
+    count_check();
+  endtask
+
+  // PAGE RATE
+  // One slice at a time dirties lines on its four banks, two a cycle, so
+  // that its page stream sets the pace. One stream alone inserts a page
+  // every cycle, so once the ingress queues have filled, and while every
+  // port still offers, the slice must take close to one event a cycle.
+  localparam int RATE_EVENTS = 150;      // per bank
+  localparam int RATE_START = 50;
+  localparam int RATE_WINDOW = 200;
+
+  function automatic longint unsigned slice_accepted(int s);
+    return port_accepted[s * 4] + port_accepted[s * 4 + 1] + port_accepted[s * 4 + 2] + port_accepted[s * 4 + 3];
+  endfunction
+
+  task automatic page_rate();
+    longint unsigned start_count;
+    longint unsigned accepted;
+    wait_init();
+    for (int s = 0; s < 4; s++) begin
+      @(posedge clk);
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < RATE_EVENTS; i++)
+          file_events[s * 4 + b].push_back(pack_event((s * 4 + b) * 8192 + i * 16 + i % 16, OP_DIRTY, new_page()));
+      repeat (RATE_START) @(posedge clk);
+      start_count = slice_accepted(s);
+      repeat (RATE_WINDOW) @(posedge clk);
+      accepted = slice_accepted(s) - start_count;
+      $display("slice %0d alone: %0d first-dirtying events in %0d cycles", s, accepted, RATE_WINDOW);
+      for (int b = 0; b < 4; b++)
+        if (file_events[s * 4 + b].size() == 0)
+          fail($sformatf("bench: slice %0d bank %0d ran out of events before the end of the window", s, b));
+      if (10 * accepted < 9 * RATE_WINDOW)
+        fail($sformatf("slice %0d alone took %0d first-dirtying events in %0d cycles, under 0.9 a cycle", s, accepted,
+                       RATE_WINDOW));
+      wait_idle();
+    end
+    count_check();
+  endtask
+
   // FOLLOW-ON TESTS
   // A run can go on with further tests, each after a core reset, so that new
   // tests do not add to the number of runs.
@@ -2316,6 +2378,8 @@ module dlt_cluster_tb;
         "resetfilter": reset_filters();
         "ingressburst": ingress_burst();
         "fullsetscan": full_set_scan();
+        "countscan": count_scan();
+        "pagerate": page_rate();
         default: fail({"unknown follow-on test ", name});
       endcase
       name = "";
