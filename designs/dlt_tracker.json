@@ -58,9 +58,9 @@
       "+test=fliptraffic +seed=2",
       "+test=overflow +seed=3",
       "+test=walkskip",
-      "+test=prevpage +then=slotshare",
+      "+test=prevpage +then=slotshare,ingressburst,fullsetscan",
       "+test=query +then=logedge",
-      "+test=apberr +then=filterlanes,resetfilter",
+      "+test=apberr +then=filterlanes,resetfilter,countscan,pagerate",
       "+test=resetcore +seed=4",
       "+test=resetapb +seed=5",
       "+test=resetboth +seed=6"
