@@ -265,3 +265,85 @@ Partition: 25 of 30 and 19 of 20 before the tests below; top: 25 of 30 and
 The equivalences of P2, P7, P10 and P100, and of T1, T12 and T102, were also
 checked by comparing the ports of the mutated and the plain design in every
 cycle of every run of the bench: no difference.
+
+Draw of seed 13
+---------------
+
+Partition: 24 of 30 and 19 of 20 before the tests below; top: 24 of 30 and
+18 of 20. Both levels failed the 85% bar. Now caught:
+
+* Partition 19 (the ingress queue's ``last_free`` inverted) by
+  ``ingressburst`` (run after ``prevpage``): every port, starting empty,
+  must take the first 16 events of a burst in 16 consecutive cycles. The
+  mutant drops ready after every push without a pop, which still matches the
+  bank's drain rate in ``workload``.
+* Partition 24 (bit 4 of ``read_count`` stuck at 1) by ``fullsetscan`` (run
+  after ``prevpage``), whose set 0 gets all 16 ways dirty in an epoch of
+  parity 0 before an overflow walk. The count goes from 15 to 0, and the
+  scan skips the set.
+* Top 8 (bit 23 of a count memory's read data inverted) by ``countscan``
+  (run after ``apberr``), an overflow walk of parity 1 over a set whose
+  count is read from the memory at every dirtying.
+* Top 5 (bit 1 of a page queue's ``credits`` stuck at 0) by ``pagerate``
+  (run after ``apberr``): each slice alone must take at least 0.9
+  first-dirtying events a cycle while its four ports offer, since one
+  stream alone inserts a page every cycle.
+* Top 24 (``event_ok`` stuck at 1) and top 27 (``slot_count == 2'd3``
+  inverted) are the slot share, caught by ``slotshare``; the draw ran before
+  that run was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Number
+     - Mutant
+     - Reason
+   * - P8
+     - Clock inverted at the gate of page queue entry 4
+     - Equivalent. The entry then loads half a cycle early from
+       register-driven inputs. Its early value could show only if the entry
+       were written in the cycle in which it is popped as the head, which
+       needs more pushes than the queue's room allows.
+   * - P10
+     - State memory's write under ``ce`` taken in every cycle, bank 2
+     - Equivalent, as for seed 12's P10.
+   * - P21
+     - Bit 4 of ``init_row`` inverted in bank 1's memory address
+     - Equivalent. The zeroing after reset writes every row once in another
+       order, with zero data, and no read is used while ``init_busy`` is
+       high.
+   * - P22
+     - ``parity`` stuck at 1 in ``flush_here`` of the parity-0 log
+     - Equivalent. The flush at a flip from 0 to 1 is unchanged. At a flip
+       from 1 to 0 the mutant writes one extra word into the parity-0 log,
+       which the new epoch's entries overwrite, the real word taking
+       priority in the same cycle, before the parity-0 walk reads it.
+   * - P106 (control)
+     - ``write_enable`` stuck at 1 in bank 2
+     - Equivalent, as for the default draw's partition 13. Every write slot
+       writes the write-data register, which equals the memory row at
+       ``write_row`` after initialisation.
+   * - T12
+     - ``position[9]`` stuck at 0 in the log's ``pending_next`` of
+       ``u_trk2``
+     - Equivalent. ``position[9]`` is set only at exactly 512, whose bit 0
+       is 0, and both arms then give the first entry.
+   * - T18
+     - Stage 1 of the core's request synchronizer not reset
+     - Equivalent for every reset of at least 40 ns, as the interface asks.
+       Stage 1 follows ``request_toggle``, which the APB half's reset holds
+       at 0 before the core half leaves reset.
+   * - T93 (control)
+     - ``read_slot`` stuck at 0 in ``ram_we`` of ``u_trk1`` bank 1
+     - Equivalent. ``write_enable`` is high only in the cycle after a read
+       slot, which is never a read slot, so the memory's pins are the same
+       in every cycle.
+   * - T101 (control)
+     - The APB slave's ``IDLE`` case match stuck at 1 in ``answer``
+     - Not equivalent. After a local or refused access the slave holds
+       ``apb_pready`` and ``apb_pslverr`` one cycle longer, outside any
+       access phase, and ``apb_prdata`` is not zero while ``apb_pready`` is
+       low. An APB3 master never samples them there, and the interface
+       note does not define them outside an access, so no test can be
+       written from it.
