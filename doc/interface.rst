@@ -338,9 +338,17 @@ few ``pclk`` cycles. ``apb_paddr[1:0]`` is ignored.
      - ``HITS``
      - RO
      - Queries answered with hit
+   * - 0x020
+     - ``OVERFLOWS``
+     - RO
+     - Walks that ended with their partition's ``WALK_OVERFLOW`` set, summed
+       over the four partitions. Added in release 1.3, see below.
 
 Counters are 32 bits, wrap, and are cleared by reset of the core and by the
-``CLRCNT`` command. A write to a read-only register, an access to any other
+``CLRCNT`` command. A counter read executes in one core cycle and returns the
+count at the start of that cycle. A ``CLRCNT`` executes in one core cycle,
+and the counts read 0 from the next cycle on: what would have been counted in
+the cycle of a ``CLRCNT`` is lost. A write to a read-only register, an access to any other
 offset, and a command value other than those below end with ``PSLVERR`` and
 change nothing. A read that ends with ``PSLVERR`` returns 0.
 
@@ -372,6 +380,36 @@ of the command until the walk ends. Events that were accepted before the flip
 but commit from ``T+3`` on belong to the new epoch. To close an epoch with
 every accepted event in it, software stops the slices' traffic, waits until
 ``EVENTS_IDLE`` is all ones, and then flips.
+
+``OVERFLOWS``
+~~~~~~~~~~~~~
+
+Release 1.3 adds ``OVERFLOWS`` by a functional ECO on the routed top of
+release 1.2, so that software that sizes epochs can count the walks that
+overflowed between two reads. Release 1.2 and earlier answer offset 0x020
+like any other unused offset, with ``PSLVERR`` and read data 0.
+
+* A walk of partition ``s`` ends in the core cycle in which bit ``s`` of
+  ``WALK_BUSY`` falls. If bit ``s`` of ``WALK_OVERFLOW`` is set in that
+  cycle, the walk is counted: ``OVERFLOWS`` is one higher from the next
+  cycle on. ``WALK_OVERFLOW`` holds the flag of the walk until the next walk
+  of the same partition starts, so a read of ``STATUS`` after the walk shows
+  the flag that was counted.
+* Walks of several partitions that end in the same cycle are all counted in
+  that cycle, up to four.
+* A read in the cycle of an increment returns the count before it; the next
+  read returns the count after it.
+* A walk that ends in the cycle in which ``CLRCNT`` executes is not counted,
+  as for the other counters. One that ends in the next cycle is.
+* From ``0xFFFFFFFF`` the count wraps to 0, or to 1, 2 or 3 when several
+  walks end together.
+* A reset of the core clears ``OVERFLOWS`` and ends every walk without
+  counting it. A read that ends from edge 3 up to edge ``R+2`` of the reset
+  (`Reset of the core alone`_) ends with ``PSLVERR``. The first read after
+  that returns 0, since no flip is accepted while ``INIT_BUSY`` is high.
+* A reset of the APB interface alone leaves ``OVERFLOWS`` as it is, and a
+  read after it returns the count.
+* A write to ``OVERFLOWS`` ends with ``PSLVERR`` and changes nothing.
 
 ``STATUS`` bits:
 
