@@ -14,3 +14,4 @@ Dirty-line tracker cluster
    models
    design_review
    mutants
+   eco1
