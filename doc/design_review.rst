@@ -237,3 +237,129 @@ adopted. Each finding came with a failing case worked by hand.
      - run r14 grid stage (count of M5 straps over each memory); run r22,
        the partition's IR in sign-off 0.34% and 0.33%, and 0.59% and 0.55%
        in the project's own check
+
+Review of the OVERFLOWS ECO
+---------------------------
+
+The plan of the functional ECO (:doc:`eco1`) and the definition of
+``OVERFLOWS`` in :doc:`interface` were reviewed once by a reviewer who had
+only the requirements, the specification, the interface note and the plan.
+Each finding came with a failing case. The ECO stage and its tests are not
+built yet, so a finding that they must cover is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new leaf buffer fed from the spine tap bypasses the spine's delay
+       buffers and clocks its registers about 160 ps early, so skew passes
+       100 ps and hold fails into them.
+     - serious
+     - The plan feeds a new leaf from the net that drives the existing leaf
+       buffers, and its arrival must lie within the leaves' spread.
+     - open: ``check-clock`` on the ECO's database
+   * - E2
+     - The changed registers were listed by hand, and a changed clock-gate
+       enable would not be replaced; new registers on a gated leaf count only
+       when that leaf is enabled.
+     - serious
+     - Changed registers and enables come from a mismatch run of the release
+       netlist against the patched synthesis; the new registers join
+       ungated leaves.
+     - open: ``equiv`` in the ECO's sign-off, gate-level bench
+   * - E3
+     - A read of 0x020 during a core reset could alias to ``ID`` (index 0)
+       and return its value without an error, or other offsets could alias
+       to 0x020.
+     - medium
+     - ``OVERFLOWS`` is decoded on ``apb_paddr[11:2]``, ``ID`` stays inside
+       the 0x000 to 0x01C range, and the ECO's tests read and write 0x020
+       in normal use and inside each reset window.
+     - open: the ECO's bench patch
+   * - E4
+     - The ``CMD`` table still cleared "the four counters" while
+       ``OVERFLOWS`` is cleared too.
+     - low
+     - The table says the counters, five from release 1.3.
+     - the interface note
+   * - E5
+     - A gap in ``WALK_BUSY`` between the pending bit and the partition's
+       own busy would count one walk twice.
+     - medium
+     - The note states that ``WALK_BUSY`` has no gap inside a walk; two
+       overflowed epochs in a row must add exactly 4 each.
+     - open: the ECO's bench patch
+   * - E6
+     - A walk that ends before the partition's overflow flag takes the new
+       walk's value would be counted with the old flag.
+     - medium
+     - The note gives when the flag changes (when the log closes, before
+       the walker reads the log); the tests run an overflowed epoch, then an
+       empty one, then an overflowed one.
+     - open: the ECO's bench patch
+   * - E7
+     - The plan's free-area figures around ``u_regs`` did not add up (more
+       cell area than the window holds), and ``u_apb`` had no room
+       analysis.
+     - medium
+     - The figures were removed; free sites are measured from the release
+       database in a window around each group of changed registers before
+       the stage is written.
+     - open: the ECO stage
+   * - E8
+     - The estimates left out the ``u_apb`` read data registers (about 73
+       changed registers, not 45), the fill of the windows and the existing
+       nets that gain loads.
+     - medium
+     - The estimate was recounted, and becomes the ECO's goals once the
+       netlist change is counted on the release database.
+     - open: the ECO's sign-off configuration
+   * - E9
+     - Adding each cone separately duplicates shared logic, cone inputs may
+       sit behind repair buffers, and cells left without a load can leave
+       floating wires.
+     - medium
+     - Cones are added once with shared logic, inputs join the routed net
+       behind any buffer, and unloaded cells are removed with their wires
+       until none is left.
+     - open: ``equiv``, gate-level bench and ``routing`` in the ECO's
+       sign-off
+   * - E10
+     - Extra sinks on a leaf delay the registers already on it, and the
+       new add path starts at a register that another spine tree can clock.
+     - medium
+     - Full timing in every mode at SS and FF before routing, and repair of
+       every path whose clock or load changed.
+     - open: ``slack`` in the ECO's sign-off, ``check-flat-timing``
+   * - E11
+     - Stitching all new registers between one pair of chain neighbours
+       mixes leaves in the chain and adds shift links that are not timed.
+     - medium
+     - Each new register goes beside a neighbour on its own leaf; shift
+       mode is timed at SS and FF and chain 21 is simulated again.
+     - open: ``scan-sim-dlt_cluster`` and ``check-chains`` on the ECO
+   * - E12
+     - Removed cone cells and decap are start cells that the ``[frozen]``
+       table did not except, and it did not freeze the grid or the H-tree.
+     - low
+     - The plan lists the exceptions with their reasons and freezes the
+       grid and the H-tree's routing; IR is judged again.
+     - open: ``frozen`` and ``ir`` in the ECO's sign-off
+   * - E13
+     - "A reset of the APB side alone leaves OVERFLOWS as it is" did not say
+       whether walks that end during it are counted.
+     - low
+     - They are counted; the counter resets on the core reset only.
+     - open: the ECO's bench patch
+   * - E14
+     - ``ID`` keeps its value, so software cannot tell release 1.3 from its
+       ID.
+     - low
+     - The plan says that software tells them apart by reading 0x020.
+     - the plan

@@ -35,8 +35,10 @@ Netlist change
 --------------
 
 We synthesize the patched top with the project's synthesis script. Register
-names survive synthesis, and every register whose next-state function the
-patch changes is known from the patch:
+names survive synthesis. The registers whose next-state function changes,
+and any clock-gate enable that changes, are found by a mismatch run between
+the release netlist and the patched synthesis, not by hand. From the patch
+we expect these:
 
 * in ``u_apb`` the request registers (``request_toggle``,
   ``request_write``, ``request_code``), the transfer state and the
@@ -46,33 +48,46 @@ patch changes is known from the patch:
   mux;
 * the 36 new registers of ``dlt_overflow_count``.
 
-For each of these registers the ECO takes the cone of logic in front of
+That is about 73 registers, 41 in ``u_apb`` and 32 in ``u_regs``, and the
+36 new ones. For each of them the ECO takes the cone of logic in front of
 its D pin from the patched synthesis, back to registers and ports, and adds
-its cells to the routed database. The D pin is moved to the new cone, and
-an old cone cell left without a load is removed. Every other register and
-cone is left as it is. ``signoff``'s ``equiv`` then compares the ECO's
-netlist with the patched synthesis, register by register.
+its cells to the routed database once, shared logic included. Each cone
+input is joined to the routed net of the same register or port, behind any
+buffer that repair put on it. The D pin is moved to the new cone, and old
+cone cells left without a load are removed, with their wires, until none is
+left. Every other register and cone is left as it is. ``signoff``'s
+``equiv`` then compares the ECO's netlist with the patched synthesis,
+register by register, and the gate-level bench runs on it.
 
 Placement, clock and scan
 -------------------------
 
-The ``u_regs`` cells lie in the spine between x = 95 and 199 um and y = 103
-and 145 um. Within 15 um of their centre (170, 133 um) filler and decap
-cells take 666 of 1,403 um\ :sup:`2` in run r24, so the new cells fit in
-free rows next to the logic that they join. Every start cell is held FIRM,
-the fill in the region is removed, the new cells are legalized into the
-free sites, and the fill is placed again. No start cell moves.
+The registers that the change touches stand in the spine's north half,
+``u_regs`` mostly around x = 170 um and y = 133 um and ``u_apb`` at the
+north end, beside the APB pins. Before the stage is written we measure the
+free sites from the release database in a 20 um window around each group of
+changed registers, and give each new cell a start point there, next to the
+registers that it feeds. Every start cell is held FIRM, the fill in the
+window is removed, the new cells are legalized into the free sites, and the
+fill is placed again. No start cell moves.
 
-The 36 new registers join the leaf nets of the spine's north register tree
-that clock the other counters (``clknet_leaf_*_htree_spine_north_regs``),
-each on the leaf nearest to it, or on one new leaf buffer fed from the same
-tap where those leaves are full. The tree's skew, insertion and tap spread
-are judged again by ``check-clock`` on the ECO's database.
+The 36 new registers are not gated, as in the patched RTL. They join the
+ungated leaf nets of the spine's north register tree that clock the other
+counters (``clknet_leaf_*_htree_spine_north_regs``), each on the leaf
+nearest to it. Where those leaves are full, one new leaf buffer is fed from
+the net that drives the existing leaf buffers, never from the tap itself,
+which would bypass the spine's delay buffers and clock the new registers
+about 160 ps early. Its arrival must lie within the leaves' spread before
+routing. The tree's skew, insertion and tap spread are judged again by
+``check-clock`` on the ECO's database.
 
 The new registers are scan flip-flops like the others. They are stitched
-into chain 21 (733 flip-flops in run r24), between two of its registers
-that stand nearest to them, which gives 769 against the limit of 1,500.
-Chain 20 and every partition chain stay as they are.
+into chain 21 (733 flip-flops in run r24), which gives 769 against the
+limit of 1,500. Each new register goes beside a chain neighbour on its own
+leaf, so that the chain keeps each leaf's registers together. The new shift
+links are timed for hold at FF in shift mode, and the shift simulation runs
+through chain 21 again. Chain 20 and every partition chain stay as they
+are.
 
 What stays frozen
 -----------------
@@ -83,9 +98,11 @@ table, with the release database as the start:
 * the pins, their order and the outline;
 * the clock tree's cells, places and sinks, except the new sinks, and the
   new leaf buffer if one is needed;
-* the placement of every start cell, fill aside: the fill cells that make
-  room are removed and placed again, so the table excepts them with that
-  reason;
+* the placement of every start cell, with three exceptions, each with its
+  reason: fill and decap cells in the windows, which are removed and placed
+  again; the old cone cells, which are removed; and the routing of the
+  touched nets;
+* the power grid and the H-tree's routing;
 * the four partitions, their GDS and their views, which the top reads
   unchanged.
 
@@ -95,19 +112,38 @@ added and the cones named above are replaced.
 Estimate
 --------
 
-=====================  ============  =============================================
-Figure                 Estimate      From
-=====================  ============  =============================================
-Cells added            at most 400   36 registers, about 100 cells of adder and
-                                     popcount, the replaced cones of about 45
-                                     registers, buffers from repair
-Cells removed          at most 250   the old cones, and fill in the region
-Cells moved            0             start cells held FIRM
-Nets rerouted          at most 500   the new nets and every net that a moved D pin,
-                                     a scan link or a clock leaf touches
-=====================  ============  =============================================
+=====================  ==============  ==========================================
+Figure                 Estimate        From
+=====================  ==============  ==========================================
+Cells added            about 600       36 registers, about 100 cells of adder and
+                                       popcount, the replaced cones of about 73
+                                       registers, buffers from repair, fill
+                                       again in the windows
+Cells removed          about 300       the old cones, besides the fill and decap
+                                       of the windows
+Cells moved            0               start cells held FIRM
+Nets rerouted          about 700       the new nets, and every existing net that
+                                       gains or loses a load: ``clear_counters``,
+                                       the ``WALK_BUSY`` and ``WALK_OVERFLOW``
+                                       sources, the cones' inputs, the clock
+                                       leaves and the scan links
+=====================  ==============  ==========================================
 
-The new logic runs on ``clk``. Its longest path, the counter's increment, is
-a 32-bit add of at most 4, far inside the 909 ps period. The ``pclk``
-logic has 10 ns. Hold is repaired on the changed nets with the partitions'
-views as they are.
+These become the goals of the ECO's own sign-off configuration once the
+netlist change has been counted on the release database.
+
+Timing
+------
+
+The new logic runs on ``clk``. Its longest path starts at a spine port's
+capture register, which the south spine tree can clock, and runs through the
+end detection, the count of up to four and a 32-bit add into the counter on
+a north leaf. ``pclk`` logic has 10 ns. Full timing in every mode at SS and
+FF runs before routing, and every path whose clock arrival or load changed
+is repaired, not only the changed nets. Extra sinks on a leaf also delay the
+registers already on it. The crossings check runs again, since the request
+code feeds the held command crossing, and the hand-off views are written
+again.
+
+``ID`` keeps its value, so software tells release 1.3 from 1.2 by reading
+0x020: release 1.2 answers with ``PSLVERR``.

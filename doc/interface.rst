@@ -370,7 +370,7 @@ change nothing. A read that ends with ``PSLVERR`` returns 0.
      - ``INIT_BUSY``, ``CLEAR_BUSY``, any ``WALK_BUSY``, or a page of the
        closing parity waits at the top
    * - 4
-     - ``CLRCNT``: clear the four counters
+     - ``CLRCNT``: clear the counters (five from release 1.3)
      - never
 
 A ``FLIP`` that is accepted in core cycle ``T`` increments ``EPOCH``. Every
@@ -407,8 +407,14 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
   counting it. A read that ends from edge 3 up to edge ``R+2`` of the reset
   (`Reset of the core alone`_) ends with ``PSLVERR``. The first read after
   that returns 0, since no flip is accepted while ``INIT_BUSY`` is high.
-* A reset of the APB interface alone leaves ``OVERFLOWS`` as it is, and a
-  read after it returns the count.
+* A reset of the APB interface alone leaves ``OVERFLOWS`` as it is. Walks
+  that end during it are counted, and a read after it returns the count.
+* ``WALK_BUSY`` has no gap inside a walk: it is high from the cycle after
+  the ``FLIP`` executes until the walk ends, through the top's pending bit,
+  so each walk falls once. The partition's overflow flag takes the new
+  walk's value when its log closes, three cycles after the partition
+  captures the flip, before the walker has read its log, so a walk cannot
+  end with the flag of the walk before it.
 * A write to ``OVERFLOWS`` ends with ``PSLVERR`` and changes nothing.
 
 ``STATUS`` bits:
