@@ -389,8 +389,8 @@ release 1.2, so that software that sizes epochs can count the walks that
 overflowed between two reads. Release 1.2 and earlier answer offset 0x020
 like any other unused offset, with ``PSLVERR`` and read data 0.
 
-* A walk of partition ``s`` ends in the core cycle in which bit ``s`` of
-  ``WALK_BUSY`` falls. If bit ``s`` of ``WALK_OVERFLOW`` is set in that
+* A walk of partition ``s`` ends in the last core cycle in which bit ``s``
+  of ``WALK_BUSY`` is high. If bit ``s`` of ``WALK_OVERFLOW`` is set in that
   cycle, the walk is counted: ``OVERFLOWS`` is one higher from the next
   cycle on. ``WALK_OVERFLOW`` holds the flag of the walk until the next walk
   of the same partition starts, so a read of ``STATUS`` after the walk shows
@@ -403,8 +403,9 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
   as for the other counters. One that ends in the next cycle is.
 * From ``0xFFFFFFFF`` the count wraps to 0, or to 1, 2 or 3 when several
   walks end together.
-* A reset of the core clears ``OVERFLOWS`` and ends every walk without
-  counting it. A read that ends from edge 3 up to edge ``R+2`` of the reset
+* A reset of the core clears ``OVERFLOWS`` and ``WALK_OVERFLOW`` and ends
+  every walk without counting it. A read that ends at edge 2 or earlier of
+  the reset keeps the core's response, the count before the reset. A read that ends from edge 3 up to edge ``R+2`` of the reset
   (`Reset of the core alone`_) ends with ``PSLVERR``. The first read after
   that returns 0, since no flip is accepted while ``INIT_BUSY`` is high.
 * A reset of the APB interface alone leaves ``OVERFLOWS`` as it is. Walks
