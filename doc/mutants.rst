@@ -88,11 +88,34 @@ Top
      - Equivalent, as for partition mutant 13. A scan with no closing count
        also writes back its row, whose closing fields are already zero.
 
+Further draws
+-------------
+
+Three further draws (``signoff run --only mutants --seed N``) ran before and
+after the tests that answer them. Each figure is caught of 30, and of 20 in
+control logic. Mutants that ``signoff`` proved equivalent are replaced in the
+draw.
+
+=====  =========  ===============  ===============
+Seed   Level      Before           After
+=====  =========  ===============  ===============
+11     partition  27, 18           29, 19
+11     top        24, 18 (fails)   24, 19 (fails)
+12     partition  25, 19 (fails)   26, 19
+12     top        25, 18 (fails)   28, 19
+13     partition  24, 19 (fails)   26, 19
+13     top        24, 18 (fails)   28, 18
+=====  =========  ===============  ===============
+
+The top's draw of seed 11 stays below the bar of 26: its six survivors in
+all logic are equivalent at the ports or change only what the specification
+leaves free, as the table below gives.
+
 Draw of seed 11
 ---------------
 
 Partition: 27 of 30 and 18 of 20 before the tests below, top: 24 of 30 and
-19 of 20 (the top's draw failed the 85% bar). Three survivors are now caught:
+18 of 20 (the top's draw failed the 85% bar). Three survivors are now caught:
 
 * Partition 17 (``closing`` inverted in ``effect_decrement_next`` of bank 2)
   is caught by the walk-close program in the ``walkskip`` run. In the
