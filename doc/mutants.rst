@@ -38,6 +38,18 @@ Partition
        never occurs: initialization writes zero to every row, and a merge
        writes only codes 0, 1 and 2 or the old code. ``fullslots`` runs this
        path and passes with the mutant in place.
+   * - 95 (control)
+     - ``push_first`` stuck at 1 in ``first_here`` of page queue entry 7
+     - Not reachable from the block's ports, so it survives the block bench
+       at a release, when the partition's own bench does not count. Entry 7
+       then loads the staged page in every cycle in which the write pointer
+       is at 7 without a push, and it holds a queued page then only when the
+       queue holds all 16 entries. The room flag keeps four places, and a
+       granted event is pushed 6 cycles later, so 16 entries need about 7
+       cycles without a pop. The top's round-robin merge returns a credit to
+       a waiting stream at least every 4 cycles, and the queue peaks at 14
+       entries in ``pageflood``. The partition's own bench, which holds
+       ``pg_credit`` low, catches it in ``pagefill``.
    * - 104 (control)
      - ``line_changed`` stuck at 1 in ``changed`` of bank 2
      - Equivalent, as for 13: an unchanged row is written back.
