@@ -281,6 +281,17 @@ from a global route made by hand on the placed database.
      - 0 at both levels
      - as r24
 
+   * - r26
+     - both, release run of release 1.2 from a clean clone of commit eb497d9
+     - GDS, views, ``signoff --release`` and own checks at both levels
+     - as r24
+     - 0
+     - as r24
+     - 0 (both)
+     - 0 at both levels, and in four more DRC draws at the partition and two
+       at the top
+     - as r24
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -293,6 +304,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20),
 ``r21_grid_eco.rst``, ``r22_channel_clock.rst``, ``r23_htree_spacing.rst``,
-``r24_view_derates.rst`` and ``r25_make_signoff.rst``. Each record's
+``r24_view_derates.rst``, ``r25_make_signoff.rst`` and
+``r26_release.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.

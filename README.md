@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top with its four partitions, from the merged GDS (run r24)](runs/p24_cluster_gds.png)
+![Routed top with its four partitions, from the merged GDS (runs r24 and r26)](runs/p24_cluster_gds.png)
 
 The picture shows the top's merged GDS with the partitions' layouts in it:
 cells in grey, M2 to M7 in colour, the M1 rails and the M8 and M9 supply
@@ -19,32 +19,43 @@ registers are in `doc/interface.rst`, chip integration in
 
 ## Release
 
-Releases are named by their commit and the run that signed them off. The
-figures below are those of run r24 (`runs/r24_view_derates.rst`), which
-run r25 reproduced exactly with one `make signoff` from a clean checkout
-(`runs/r25_make_signoff.rst`): SIGNOFF PASS at both levels and every own
-check passing. Release 1.2 is named here once its release run, `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout with the locked
-limits beside it, has passed.
+Release 1.2 is commit eb497d9, signed off by run r26
+(`runs/r26_release.rst`): one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout with the locked limits beside it gave SIGNOFF PASS with the
+release bars at both levels (partition 29 passed, top 30 passed, `lock` and
+`levels` among them), and every own check passed. Its databases are byte
+for byte those of runs r24 and r25, apart from the dates in GDS and SPEF.
+The figures below are run r26's. Releases are named by their commit and
+run; the commits after eb497d9 change documents, tests of further mutant
+draws and the patches of the next ECO, and no input of the flow.
 
 | Release | Commit | Run | Signed off | What it lacked |
 |---|---|---|---|---|
 | 1.0 | 893d4d4 | r18 (`runs/r18_release.rst`) | no | partition hold at its spine inputs -3.9 ps at FF, the top's levels check, flat hold -0.6 ps, clock skew 143.8 ps |
 | 1.1 | 8fd83fc | r21 (`runs/r21_grid_eco.rst`) | no | the block's clock skew, 145.5 ps at SS against 100 ps in the project's own check (its `signoff run --release` passed at both levels) |
+| 1.2 | eb497d9 | r26 (`runs/r26_release.rst`) | yes | nothing that the targets ask |
 
 The RTL is frozen at commit 6e59f87. Layout figures rest on the memories'
 typical-only views and are estimates.
 
 ## Open items and weaknesses
 
+- The functional ECO that adds `OVERFLOWS` (release 1.3) is defined in
+  `doc/interface.rst`, planned and reviewed (`doc/eco1.rst`, and the review
+  in `doc/design_review.rst`), and its RTL and bench patches in `eco/eco1/`
+  pass `make test-eco1`. The ECO stage on the routed top, its sign-off
+  configuration and release 1.3 are not built.
 - Further mutant draws (`signoff run --only mutants --seed N`, seeds 11
   to 13) left survivors at both levels. Each now has a test that catches it
-  or a reason in `doc/mutants.rst`. Three are not equivalent but change
-  only what the specification leaves free: which slot of four a waiting
-  probe wins (seed 11, top 22), the length of an overflow walk (seed 12,
-  partition 11), and the APB outputs outside an access (seed 13, top 101).
-  With the equivalent survivors, the top's draws stay below the 85% bar.
-- The functional ECO that adds the `OVERFLOWS` register has not started.
+  or a reason in `doc/mutants.rst`. The top's draw of seed 11 stays at 24
+  of 30, below the 85% bar, with survivors that are equivalent or change
+  only what the specification leaves free. Three such survivors are not
+  equivalent: which slot of four a waiting probe wins (seed 11, top 22),
+  the length of an overflow walk (seed 12, partition 11), and the APB
+  outputs outside an access (seed 13, top 101).
+- Partition mutant 95 of the release's draw is caught only by the
+  partition's own bench, which a release does not count; no block-bench
+  test can reach it (`doc/mutants.rst`).
 
 Known weaknesses, none of them a missed target:
 
@@ -70,12 +81,12 @@ and each run's record is in `runs/`.
 
 ## Targets
 
-| Target | Limit | Measured (run r24) | Source |
+| Target | Limit | Measured (run r26) | Source |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, one walker branch excluded with its reason | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | default draw: partition 28 of 30 and 19 of 20, top 26 of 30 and 19 of 20; further draws in `doc/mutants.rst` | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 by the block bench alone, top 26 of 30 and 19 of 20; further draws in `doc/mutants.rst` | `signoff` |
 | Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | `test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 23,290 | `signoff` |
 | Partition utilization | 53% | 51.9% at placement, 52.8% of placed cells on the final partition | `check-floorplan`, `check-utilization` |
@@ -86,11 +97,11 @@ and each run's record is in `runs/`.
 | Partition setup, SS, both modes | met | +5.4 ps | `signoff` |
 | Partition hold, SS and FF, both modes | met | +2.0 ps at FF | `signoff` |
 | Partition routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Partition, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 27 passed (28 in run r25) | `signoff` |
+| Partition, `signoff --release` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `signoff` |
 | Top setup, SS, both modes | met | +31.7 ps | `signoff` |
 | Top hold, SS and FF, both modes | met | +5.0 ps at FF | `signoff` |
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Top, full `signoff` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, levels among them (29 in run r25) | `signoff` |
+| Top, `signoff --release` | SIGNOFF PASS | SIGNOFF PASS, 30 passed, lock and levels among them | `signoff` |
 | Flat timing over both levels | met | setup +11.6 ps at SS, hold +1.9 ps at FF; block inputs into the partitions +37.5 and +9.3 ps | `check-flat-timing` |
 | Insertion delay | 595 ps | 387.5 ps at SS, 267.7 ps at FF | `check-clock` |
 | Skew over every flop and SRAM clock pin | 100 ps | 78.3 ps at SS, 69.0 ps at FF | `check-clock` |
@@ -119,8 +130,12 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation, the partition's flow through placement, `signoff run --early`
-on the placed partition and the synthesized top, and the floorplan check on
-both placed levels. In a clean clone with an empty HOME it took 15.7 minutes for commit fa5d41d on seven cores beside a full `make signoff` (`runs/r24/ci_times.txt`).
+on the placed partition and the synthesized top, the floorplan check on
+both placed levels, and `test-eco1`: the ECO's patches applied to a copy of
+the sources, with the model's tests, `signoff run --only design,bench` and
+the wrap test there. In a clean clone with an empty HOME, commit 8af4dfd
+(before `test-eco1`, which takes about 3 minutes beside the others) took
+14.7 minutes on seven cores beside the release run.
 
     make signoff
 
