@@ -174,7 +174,7 @@ power, as sign-off states it. The slow corner's timing rests on 0.63 V, so a
 chip that budgets its supply there reads every drop 1.11 times larger:
 
 =================================  ===================  ===================  ======
-Drop (run r24)                     Share of 0.7 V       Share of 0.63 V      Limit
+Drop (runs r24, r26)               Share of 0.7 V       Share of 0.63 V      Limit
 =================================  ===================  ===================  ======
 Partition, sign-off (VDD, VSS)     0.34%, 0.33%         0.38%, 0.37%         0.75%
 Partition, own check               0.59%, 0.55%         0.66%, 0.61%         0.75%
@@ -251,7 +251,8 @@ Known limitations
 The README lists every open item with its figure. Those
 that a chip integrator must plan for are:
 
-* Both levels pass ``signoff`` (run r24), and so do flat timing and the
+* Release 1.2 (commit eb497d9, run r26) is the block to integrate. Both
+  levels pass ``signoff`` with the release bars, and so do flat timing and the
   block's skew: 78.3 ps at SS and 69.0 ps at FF against 100 ps, tap spread
   5.0 ps at SS. The block inputs into the partitions keep 37.5 ps of setup
   at SS and 9.3 ps of hold at FF flat.

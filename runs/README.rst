@@ -295,6 +295,9 @@ from a global route made by hand on the placed database.
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
+Releases: 1.0 is commit 893d4d4 (run r18), 1.1 commit 8fd83fc (run r21)
+and 1.2 commit eb497d9 (run r26), the first signed off.
+
 Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r03_cluster_place.rst``, ``r04_count_scan_place.rst``,
 ``r05_partition_congestion.rst``, ``r06_first_routing.rst``,
