@@ -17,27 +17,6 @@ straps left out. The specification starts at `doc/spec.rst`; the ports and
 registers are in `doc/interface.rst`, chip integration in
 `doc/integration.rst` and the flow in `doc/flow.rst`.
 
-## Release
-
-Release 1.2 is commit eb497d9, signed off by run r26
-(`runs/r26_release.rst`): one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout with the locked limits beside it gave SIGNOFF PASS with the
-release bars at both levels (partition 29 passed, top 30 passed, `lock` and
-`levels` among them), and every own check passed. Its databases are byte
-for byte those of runs r24 and r25, apart from the dates in GDS and SPEF.
-The figures below are run r26's. Releases are named by their commit and
-run; the commits after eb497d9 change documents, tests of further mutant
-draws and the patches of the next ECO, and no input of the flow.
-
-| Release | Commit | Run | Signed off | What it lacked |
-|---|---|---|---|---|
-| 1.0 | 893d4d4 | r18 (`runs/r18_release.rst`) | no | partition hold at its spine inputs -3.9 ps at FF, the top's levels check, flat hold -0.6 ps, clock skew 143.8 ps |
-| 1.1 | 8fd83fc | r21 (`runs/r21_grid_eco.rst`) | no | the block's clock skew, 145.5 ps at SS against 100 ps in the project's own check (its `signoff run --release` passed at both levels) |
-| 1.2 | eb497d9 | r26 (`runs/r26_release.rst`) | yes | nothing that the targets ask |
-
-The RTL is frozen at commit 6e59f87. Layout figures rest on the memories'
-typical-only views and are estimates.
-
 ## Open items and weaknesses
 
 - The functional ECO that adds `OVERFLOWS` (release 1.3) is defined in
@@ -74,10 +53,34 @@ Known weaknesses, none of them a missed target:
 - Against the slow corner's 0.63 V, the top's IR drop in the own check is
   2.19% of its 2.25% and both levels together 2.85% of 3% (see
   `doc/integration.rst`).
-- The bench's twelve runs take about 27 s together on a loaded machine, of the 40 s that `signoff` allows, and `signoff` allows no more runs: further tests run after another test in the same run (`+then=`).
+- The bench's twelve runs take about 27 s together on a loaded machine, of
+  the 40 s that `signoff` allows, and `signoff` allows no more runs.
+  Further tests run after another test in the same run (`+then=`).
 
 The closure work's history and earlier attempts are in `runs/history.rst`,
 and each run's record is in `runs/`.
+
+## Release
+
+Release 1.2 is commit eb497d9, signed off by run r26
+(`runs/r26_release.rst`): one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout with the locked limits beside it gave SIGNOFF PASS with the
+release bars at both levels (partition 29 passed, top 30 passed, `lock` and
+`levels` among them), and every own check passed. Its databases are byte
+for byte those of runs r24 and r25, apart from the dates in GDS and SPEF.
+The figures below are run r26's. Releases are named by their commit and
+run. The commits after eb497d9 add documents, run records, and the next
+ECO's patches and test target, and change no input of the flow or of the
+sign-off runs.
+
+| Release | Commit | Run | Signed off | What it lacked |
+|---|---|---|---|---|
+| 1.0 | 893d4d4 | r18 (`runs/r18_release.rst`) | no | partition hold at its spine inputs -3.9 ps at FF, the top's levels check, flat hold -0.6 ps, clock skew 143.8 ps |
+| 1.1 | 8fd83fc | r21 (`runs/r21_grid_eco.rst`) | no | the block's clock skew, 145.5 ps at SS against 100 ps in the project's own check (its `signoff run --release` passed at both levels) |
+| 1.2 | eb497d9 | r26 (`runs/r26_release.rst`) | yes | nothing that the targets ask |
+
+The RTL is frozen at commit 6e59f87. Layout figures rest on the memories'
+typical-only views and are estimates.
 
 ## Targets
 
