@@ -129,8 +129,14 @@ Nets rerouted          about 700       the new nets, and every existing net that
                                        leaves and the scan links
 =====================  ==============  ==========================================
 
-These become the goals of the ECO's own sign-off configuration once the
-netlist change has been counted on the release database.
+A first synthesis of the patched top with the project's script, in a copy
+made by ``make eco1-sources``, has 7,468 cells against the release's 7,092
+and 1,551 registers against 1,515. The 36 new registers are named
+``u_regs.overflows``, after the signal that they drive, and one unnamed
+register of the release came out under another unnamed name, so the
+mismatch run must match unnamed registers by their function, not by name.
+These figures become the goals of the ECO's own sign-off configuration once
+the netlist change has been counted on the release database.
 
 Timing
 ------
