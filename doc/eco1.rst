@@ -130,7 +130,7 @@ Nets rerouted          about 700       the new nets, and every existing net that
 =====================  ==============  ==========================================
 
 A first synthesis of the patched top with the project's script, in a copy
-made by ``make eco1-sources``, has 7,468 cells against the release's 7,092
+of the sources with both patches applied, has 7,468 cells against the release's 7,092
 and 1,551 registers against 1,515. The 36 new registers are named
 ``u_regs.overflows``, after the signal that they drive, and one unnamed
 register of the release came out under another unnamed name, so the
