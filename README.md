@@ -136,9 +136,8 @@ simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, the floorplan check on
 both placed levels, and `test-eco1`: the ECO's patches applied to a copy of
 the sources, with the model's tests, `signoff run --only design,bench` and
-the wrap test there. In a clean clone with an empty HOME, commit 8af4dfd
-(before `test-eco1`, which takes about 3 minutes beside the others) took
-14.7 minutes on seven cores beside the release run.
+the wrap test there. In a clean clone with an empty HOME, commit ca020d8
+took 15.0 minutes (`runs/r26/ci_times.txt`).
 
     make signoff
 
