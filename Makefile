@@ -56,7 +56,7 @@ test-four-state:
 # sources, so that the frozen files still build release 1.2.
 ECO1_SOURCES := rtl models model tb tests designs signoff views doc flow constraints
 ECO1_DIR := build/eco1/src
-ECO1_CHECKS := design,bench
+ECO1_CHECKS := lock,design,bench
 
 .PHONY: eco1-sources
 eco1-sources:
@@ -64,10 +64,11 @@ eco1-sources:
 	mkdir -p $(ECO1_DIR)
 	cp -r $(ECO1_SOURCES) $(ECO1_DIR)/
 	cd $(ECO1_DIR) && patch -p1 -s < $(CURDIR)/eco/eco1/rtl.patch && patch -p1 -s < $(CURDIR)/eco/eco1/bench.patch
+	ln -s ../.. $(ECO1_DIR)/build
 
 test-eco1: eco1-sources
 	$(call timed,cd $(ECO1_DIR) && python3 -m pytest -q tests && \
-	  signoff run signoff/dlt_cluster.toml --only $(ECO1_CHECKS) -j $(SIGNOFF_CORES) --out $(CURDIR)/$(CI_OUT)/eco1.function && \
+	  signoff run signoff/dlt_cluster_eco1.toml --only $(ECO1_CHECKS) -j $(SIGNOFF_CORES) --out $(CURDIR)/$(CI_OUT)/eco1.function && \
 	  sh tests/eco1/run_wrap.sh)
 
 test-early-dlt_tracker: place-dlt_tracker abstract-early-dlt_tracker

@@ -109,6 +109,19 @@ table, with the release database as the start:
 The netlist and the logic cannot be kept, because registers and logic are
 added and the cones named above are replaced.
 
+Sign-off configuration
+----------------------
+
+``signoff/dlt_cluster_eco1.toml`` includes the top's locked limits and the
+top's shared settings (``signoff/dlt_cluster.common.toml``) unchanged. It
+runs from the patched copy, whose ``build`` link leads back to the
+project's build folder, so that its design and bench are the patched ones.
+It names the resynthesis of the patched RTL for ``equiv``, the ECO's
+database, and a ``[frozen]`` table whose start is the release database, and
+its goals bound ``cells_added``, ``cells_moved`` and ``nets_rerouted``. The
+exceptions for fill, decap and the old cone cells are added with the stage,
+once their names are known.
+
 Estimate
 --------
 

@@ -22,8 +22,10 @@ registers are in `doc/interface.rst`, chip integration in
 - The functional ECO that adds `OVERFLOWS` (release 1.3) is defined in
   `doc/interface.rst`, planned and reviewed (`doc/eco1.rst`, and the review
   in `doc/design_review.rst`), and its RTL and bench patches in `eco/eco1/`
-  pass `make test-eco1`. The ECO stage on the routed top, its sign-off
-  configuration and release 1.3 are not built.
+  pass `make test-eco1` with the ECO's sign-off configuration
+  (`signoff/dlt_cluster_eco1.toml`: lock, design and bench). The ECO stage
+  on the routed top and release 1.3 are not built, so the configuration's
+  layout checks and `[frozen]` table have not run.
 - Further mutant draws (`signoff run --only mutants --seed N`, seeds 11
   to 13) left survivors at both levels. Each now has a test that catches it
   or a reason in `doc/mutants.rst`. The top's draw of seed 11 stays at 24
@@ -70,8 +72,10 @@ release bars at both levels (partition 29 passed, top 30 passed, `lock` and
 for byte those of runs r24 and r25, apart from the dates in GDS and SPEF.
 The figures below are run r26's. Releases are named by their commit and
 run. The commits after eb497d9 add documents, run records, and the next
-ECO's patches and test target, and change no input of the flow or of the
-sign-off runs.
+ECO's patches, sign-off configuration and test target. They change no input
+of the flow, and the top's sign-off configuration only moved its shared
+part into `signoff/dlt_cluster.common.toml`, with the same content, for the
+ECO's configuration to include.
 
 | Release | Commit | Run | Signed off | What it lacked |
 |---|---|---|---|---|
@@ -135,8 +139,8 @@ lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, the floorplan check on
 both placed levels, and `test-eco1`: the ECO's patches applied to a copy of
-the sources, with the model's tests, `signoff run --only design,bench` and
-the wrap test there. In a clean clone with an empty HOME, commit ca020d8
+the sources, with the model's tests, the ECO configuration's `lock`,
+`design` and `bench`, and the wrap test there. In a clean clone with an empty HOME, commit ca020d8
 took 15.0 minutes (`runs/r26/ci_times.txt`).
 
     make signoff
