@@ -140,8 +140,8 @@ simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, the floorplan check on
 both placed levels, and `test-eco1`: the ECO's patches applied to a copy of
 the sources, with the model's tests, the ECO configuration's `lock`,
-`design` and `bench`, and the wrap test there. In a clean clone with an empty HOME, commit ca020d8
-took 15.0 minutes (`runs/r26/ci_times.txt`).
+`design` and `bench`, and the wrap test there. In a clean clone with an empty HOME, commit b4961b3
+took 13.9 minutes (`runs/r26/ci_times.txt`).
 
     make signoff
 
