@@ -45,9 +45,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backtoback +then=pageflood",
+      "+test=backtoback +then=pageflood,queryreset",
       "+test=fullslots",
-      "+test=fliptraffic +seed=2",
+      "+test=fliptraffic +seed=2 +then=walkorder",
       "+test=overflow +seed=3",
       "+test=walkskip",
       "+test=prevpage +then=slotshare,ingressburst,fullsetscan",

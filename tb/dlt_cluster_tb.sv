@@ -2347,6 +2347,228 @@ module dlt_cluster_tb;
     count_check();
   endtask
 
+  // WALK ORDER
+  // Slice 0 logs 48 lines in each bank, one line at a time and in a chosen
+  // bank order, and then walks them with its four event ports busy. Probes of
+  // different banks overlap, so the walk must take about 8 cycles a line of
+  // its busiest bank whatever the order of the log.
+  localparam int ORDER_LINES = 48;       // logged lines per bank
+  localparam int ORDER_LIMIT = 8 * (ORDER_LINES - 1) + 64;   // 8 cycles a probe of the busiest bank, plus 64
+  localparam int ORDER_BANKS = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_INTERLEAVED = 2;
+
+  // An idle bank commits an event within a few cycles of its acceptance, so
+  // lines sent this many cycles apart reach the log in the order sent. A
+  // STATUS poll after each line would take many times longer over APB.
+  localparam int ORDER_GAP = 8;
+
+  bit order_busy = 0;
+
+  // Clean events of clean lines change nothing and need no page
+  task automatic order_keep_busy();
+    while (order_busy) begin
+      @(posedge clk);
+      for (int b = 0; b < 4; b++)
+        while (file_events[b].size() < 2)
+          file_events[b].push_back(pack_event(b * 8192 + (100 + int'(below(400))) * 16 + int'(below(16)), OP_CLEAN,
+                                              random_page()));
+    end
+  endtask
+
+  task automatic walk_order_trial(int order);
+    string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
+    int bank_order [4 * ORDER_LINES];
+    int logged [4];
+    int requests = 0;
+    longint unsigned start;
+    longint unsigned first = 0;
+    longint unsigned last = 0;
+    string banks = "";
+
+    // Bank order of the log
+    foreach (bank_order[n])
+      bank_order[n] = order == ORDER_BANKS ? n / ORDER_LINES : n % 4;
+    if (order == ORDER_RANDOM) begin
+      for (int n = 4 * ORDER_LINES - 1; n > 0; n--) begin
+        int k = int'(below(n + 1));
+        int bank = bank_order[n];
+        bank_order[n] = bank_order[k];
+        bank_order[k] = bank;
+      end
+    end
+
+    // One line at a time, sets 0 to 47
+    wait_walks();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+    for (int b = 0; b < 4; b++)
+      logged[b] = 0;
+    foreach (bank_order[n]) begin
+      int b = bank_order[n];
+      file_events[b].push_back(pack_event(b * 8192 + logged[b] * 16 + logged[b] % 16, OP_DIRTY, new_page()));
+      logged[b]++;
+      drain_events();
+      cycles(ORDER_GAP);
+    end
+    wait_idle();
+
+    // Walk with every event port of slice 0 busy
+    order_busy = 1;
+    fork
+      order_keep_busy();
+    join_none
+    cycles(100);
+    share_clear();
+    for (int index = 0; index < 32768; index++)
+      request_seen[index] = 0;
+    start = cycle;
+    flip(1);
+    wait_walks();
+    order_busy = 0;
+    quiesce();
+
+    // Every logged line exactly once, and nothing else
+    for (int b = 0; b < 4; b++) begin
+      requests += share_requests[b];
+      for (int n = 0; n < ORDER_LINES; n++)
+        if (request_seen[b * 8192 + n * 16 + n % 16] != 1)
+          fail($sformatf("walk in %s order: bank %0d set %0d requested %0d times", name, b, n,
+                         request_seen[b * 8192 + n * 16 + n % 16]));
+    end
+    if (requests != 4 * ORDER_LINES) begin
+      fail($sformatf("walk in %s order: %0d clean requests, expected %0d", name, requests, 4 * ORDER_LINES));
+      return;
+    end
+
+    // Span of the walk
+    first = share_first[0];
+    for (int b = 0; b < 4; b++) begin
+      if (share_first[b] < first)
+        first = share_first[b];
+      if (share_last[b] > last)
+        last = share_last[b];
+      banks = {banks, $sformatf(", bank %0d %0d to %0d", b, share_first[b] - start, share_last[b] - start)};
+    end
+    $display("walk in %s order: clean requests %0d to %0d cycles after the FLIP, %0d from first to last%s", name,
+             first - start, last - start, last - first, banks);
+    if (last - first > ORDER_LIMIT)
+      fail($sformatf("walk in %s order took %0d cycles from its first clean request to its last, over %0d", name,
+                     last - first, ORDER_LIMIT));
+  endtask
+
+  task automatic walk_order();
+    wait_init();
+    clean_percent = 100;
+    walk_order_trial(ORDER_BANKS);
+    walk_order_trial(ORDER_RANDOM);
+    walk_order_trial(ORDER_INTERLEAVED);
+    count_check();
+  endtask
+
+  // QUERY PORT AT A CORE RESET
+  // Queries are offered in every cycle while rst_n falls at a different point
+  // of the clk period each time. A query taken at edge n is answered at edge
+  // n+4, so the first response that never comes, owed at edge D, shows that
+  // the reset cleared the query logic at edge D-1. No query may be taken from
+  // that edge on.
+  localparam int QUERY_RESETS = 16;
+  localparam real QUERY_RESET_NS = 40.0;
+
+  bit query_watch = 0;
+  int query_edge = 0;
+  int query_edge0 = 0;                   // edge 0 of the watched reset
+  bit query_rst_n = 1;                   // rst_n at the last edge
+  bit query_owed [8];
+  int query_last_taken;                  // last edge of the reset that took a query
+  int query_first_lost;                  // first edge of the reset that lost a response
+
+  always @(posedge clk) begin
+    int index;
+    bit owed;
+    owed = query_owed[query_edge % 8];
+    query_owed[query_edge % 8] = 0;
+    if (!rst_n && query_rst_n)
+      query_edge0 = query_edge;
+    query_rst_n = rst_n;
+    index = query_edge - query_edge0;
+    if (query_watch && owed && !qry_rsp_valid && index < query_first_lost)
+      query_first_lost = index;
+    if (qry_req_valid && qry_req_ready) begin
+      query_owed[(query_edge + 4) % 8] = 1;
+      if (query_watch && !rst_n)
+        query_last_taken = index;
+    end
+    query_edge++;
+  end
+
+  function automatic bit near_pclk_edge();
+    realtime now = $realtime;
+    realtime edges [3] = '{pclk_rise_time, pclk_rise_time + 5.0, pclk_rise_time + 10.0};
+    foreach (edges[i])
+      if (now - edges[i] < 0.04 && edges[i] - now < 0.04)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic query_ready_wait();
+    for (int n = 0; n < 400 && !qry_req_ready; n++)
+      @(negedge clk);
+  endtask
+
+  task automatic query_reset();
+    real offset;
+    int taken_low = 1000;
+    int taken_high = -1000;
+    int lost_low = 1000;
+    int lost_high = -1000;
+    wait_init();
+    auto_queries = 1;
+    query_percent = 100;
+
+    for (int trial = 0; trial < QUERY_RESETS; trial++) begin
+      query_ready_wait();
+      cycles(20 + below(20));
+      query_last_taken = -1000;
+      query_first_lost = 1000;
+      query_watch = 1;
+
+      // Assert at the trial's offset after a rising edge
+      offset = (trial + 0.5) * period_ns / QUERY_RESETS;
+      do begin
+        @(posedge clk);
+        #(offset);
+      end while (near_pclk_edge());
+      rst_n = 0;
+      #(QUERY_RESET_NS);
+      while (near_edge())
+        #0.07;
+      rst_n = 1;
+      query_ready_wait();
+      query_watch = 0;
+
+      if (query_first_lost == 1000) begin
+        fail($sformatf("core reset at %0.3f ns after the clk edge lost no query response", offset));
+        continue;
+      end
+      if (query_last_taken >= query_first_lost - 1)
+        fail($sformatf("core reset at %0.3f ns after the clk edge: query taken at edge %0d, query logic cleared at edge %0d",
+                       offset, query_last_taken, query_first_lost - 1));
+      if (query_last_taken < taken_low)
+        taken_low = query_last_taken;
+      if (query_last_taken > taken_high)
+        taken_high = query_last_taken;
+      if (query_first_lost < lost_low)
+        lost_low = query_first_lost;
+      if (query_first_lost > lost_high)
+        lost_high = query_first_lost;
+    end
+    $display("query port at %0d core resets: last query taken at edge %0d to %0d, first lost response owed at edge %0d to %0d",
+             QUERY_RESETS, taken_low, taken_high, lost_low, lost_high);
+    quiesce();
+    count_check();
+  endtask
+
   // FOLLOW-ON TESTS
   // A run can go on with further tests, each after a core reset, so that new
   // tests do not add to the number of runs.
@@ -2382,6 +2604,8 @@ module dlt_cluster_tb;
         "fullsetscan": full_set_scan();
         "countscan": count_scan();
         "pagerate": page_rate();
+        "walkorder": walk_order();
+        "queryreset": query_reset();
         default: fail({"unknown follow-on test ", name});
       endcase
       name = "";
@@ -2559,6 +2783,8 @@ module dlt_cluster_tb;
       "resetfilter": reset_filters();
       "logedge": log_edge();
       "pageflood": page_flood();
+      "walkorder": walk_order();
+      "queryreset": query_reset();
       "backtoback", "fullslots", "prevpage", "query", "apberr", "walkclose":
         run_program({"tests/cases/", test_name, ".mem"});
       "walkskip": begin
