@@ -63,6 +63,10 @@ block reacts only at ``clk`` edges:
   transfer completes. A transfer that completes before edge 6 is accepted and
   then lost with the rest of the state. These outputs change only just after
   ``clk`` edges, never directly from ``rst_n``.
+* ``qry_req_ready`` is low from edge 1 on, so the last query is taken at
+  edge 1. The reset clears the query logic at edge 2, so the last response
+  comes at edge 2. The queries taken at edges 0 and 1 and at the edge before
+  edge 0 are not answered.
 * After ``rst_n`` rises, ``slc<s>_ev_ready`` rises within 12 cycles. Events
   are queued at once but are committed only after the partitions have written
   zero to every row of their state and count memories (256 cycles).
@@ -246,8 +250,7 @@ Query port
      - Query valid
    * - ``qry_req_ready``
      - out
-     - Query ready, from a register. High whenever the core is out of reset
-       and initialised.
+     - Query ready. High whenever the core is out of reset and initialised.
    * - ``qry_req_page[35:0]``
      - in
      - Page number

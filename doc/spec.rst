@@ -187,10 +187,16 @@ Walks
 
 A walk starts on ``wk_start`` and reads the closing log two entries a word.
 Each entry becomes a probe of one line, which needs one free entry in the
-clean-request queue, and probes to different banks overlap. With every event
-port busy a bank grants a probe every 8 cycles, and 512 entries spread over
-four banks take about 1,024 cycles (4,096 if they all fall in one bank). This
-is an estimate until the bench measures it.
+clean-request queue, and probes to different banks overlap. Each bank follows
+the log with a pointer of its own, which starts at the word of its first
+entry (the log records it as it is written), and queues up to four of its
+entries. A bank reads only with room for two more entries, and the bank with
+the fewest entries waiting reads first, so a bank that waits for its slot
+holds back no other bank. With every event port busy a bank grants a probe
+every 8 cycles, so the clean requests of a log walk span at most
+8 x (N - 1) + 64 cycles, where N is the largest number of lines logged for
+one bank. 512 entries spread over four banks therefore take about 1,024
+cycles (4,096 if they all fall in one bank).
 
 After an overflow the walker ignores the log and probes all 256 rows of each
 bank, 1,024 row probes a partition. A row probe reads the state and count rows
@@ -217,13 +223,18 @@ We estimate the length of an overflow walk as follows.
   port busy ``w`` is about 4 on average (7,168 + ``D`` cycles). For ``D`` =
   1,000 that is about 5,100 to 8,200 cycles.
 
-These figures are estimates. The bench measures two cases. In ``slotshare``
+These figures are estimates. The bench measures three cases. In ``slotshare``
 a log walk of 48 lines in each bank takes 8 cycles a probe with every event
-port busy, and about 3 cycles a line without events. In ``logedge`` an
-overflow walk without events that cleans 513 lines a partition ends 7,723
-cycles after the FLIP, against the estimate of 4,096 + 513 = 4,609, so the
-row probes take about 7 cycles each, not 4. A
-slice that holds ``cr_ready`` low lengthens the walk by the time it holds it.
+port busy. Without events each bank's requests span 190 cycles, about 4 a
+line, because the slice takes one clean request a cycle for its 192 lines
+(run r27). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
+bank, in random bank order and interleaved, and walks them with its four event
+ports busy. The clean requests span 379, 386 and 379 cycles (run r27), against
+8 x 47 + 64 = 440. In ``logedge`` an overflow walk without events that
+cleans 513 lines a partition ends 7,723 cycles after the FLIP, against the
+estimate of 4,096 + 513 = 4,609, so the row probes take about 7 cycles each,
+not 4. A slice that holds ``cr_ready`` low lengthens the walk by the time it
+holds it.
 
 Page path
 ---------

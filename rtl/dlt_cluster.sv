@@ -70,6 +70,7 @@ module dlt_cluster (
 
   logic        test_enable;
   logic        core_rst_n;
+  logic        core_rst_sync_n;
   logic        apb_rst_n;
   logic        core_rst_pclk_n;
   logic        apb_rst_clk_n;
@@ -143,31 +144,35 @@ module dlt_cluster (
   // Each reset is synchronized in both clock domains. The command handshake
   // is held in reset while either reset is asserted.
   dlt_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_sync_n (core_rst_sync_n)
   );
 
   dlt_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_in_n  (presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+    .clk        (pclk),
+    .rst_in_n   (presetn),
+    .test_mode  (test_mode),
+    .rst_out_n  (apb_rst_n),
+    .rst_sync_n ()
   );
 
   dlt_reset_sync u_core_reset_pclk_sync (
-    .clk       (pclk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_pclk_n)
+    .clk        (pclk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_pclk_n),
+    .rst_sync_n ()
   );
 
   dlt_reset_sync u_apb_reset_clk_sync (
-    .clk       (clk),
-    .rst_in_n  (presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_clk_n)
+    .clk        (clk),
+    .rst_in_n   (presetn),
+    .test_mode  (test_mode),
+    .rst_out_n  (apb_rst_clk_n),
+    .rst_sync_n ()
   );
 
   assign handshake_rst_n = core_rst_n & apb_rst_clk_n;
@@ -455,6 +460,7 @@ module dlt_cluster (
   dlt_query u_query (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_sync_n     (core_rst_sync_n),
     .initializing   (filter_initializing),
     .qry_req_valid  (qry_req_valid),
     .qry_req_ready  (qry_req_ready),

@@ -22,6 +22,8 @@ module dlt_log (
   output logic [31:0]     read_word,
   output logic [9:0]      closing_count,
   output logic            closing_overflow,
+  output logic [3:0]      closing_seen,
+  output logic [3:0][7:0] closing_first,
   output logic            sealed
 );
 
@@ -48,6 +50,8 @@ module dlt_log (
 
   logic [9:0]  count [2];
   logic        overflow [2];
+  logic [3:0]  seen [2];                  // banks with an entry in the log
+  logic [3:0][7:0] first [2];             // word of each bank's first entry
   logic        write_valid [2];
   logic [7:0]  write_address [2];
   logic [31:0] write_data [2];
@@ -155,6 +159,9 @@ module dlt_log (
     logic        write_clk;
     logic [7:0]  address;
     logic [31:0] data;
+    logic [3:0]  marks;
+    logic [3:0]  banks_seen;
+    logic [3:0][7:0] words;
 
     assign word_here  = word_done & entry_parity == 1'(x);
     assign flush_here = flush & closing == 1'(x);
@@ -186,6 +193,40 @@ module dlt_log (
 
     assign write_address[x] = address;
     assign write_data[x]    = data;
+
+    // FIRST WORD OF EACH BANK
+    // The walker starts each bank at its first entry, so that a log written
+    // bank after bank overlaps its banks from the start.
+    always_comb begin
+      marks = '0;
+      if (data[15]) begin
+        marks[data[14:13]] = 1'b1;
+      end
+      if (data[31]) begin
+        marks[data[30:29]] = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        banks_seen <= '0;
+      end else if (flip && flip_parity == 1'(x)) begin
+        banks_seen <= '0;
+      end else if (write_valid[x]) begin
+        banks_seen <= banks_seen | marks;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (write_valid[x] && marks[b] && !banks_seen[b]) begin
+          words[b] <= address;
+        end
+      end
+    end
+
+    assign seen[x]  = banks_seen;
+    assign first[x] = words;
 
     dlt_sram_256x32 u_ram (
       .clk   (clk),
@@ -221,5 +262,7 @@ module dlt_log (
   assign read_word        = ram_word[closing];
   assign closing_count    = count[closing];
   assign closing_overflow = overflow[closing];
+  assign closing_seen     = seen[closing];
+  assign closing_first    = first[closing];
 
 endmodule

@@ -2,6 +2,7 @@
 module dlt_query (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        initializing,
 
   // PORT
@@ -19,19 +20,25 @@ module dlt_query (
   input  logic        lookup_hit
 );
 
+  logic ready;
   logic read_valid;
   logic bit_valid;
 
   // REQUEST
+  // The port is masked with the synchronized reset, so that no request is
+  // taken at the edge at which the reset clears the lookup. The mask skips
+  // the test-mode bypass, so that the port still changes only at clk edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      qry_req_ready <= 1'b0;
-      lookup_valid  <= 1'b0;
+      ready        <= 1'b0;
+      lookup_valid <= 1'b0;
     end else begin
-      qry_req_ready <= !initializing;
-      lookup_valid  <= qry_req_valid & qry_req_ready;
+      ready        <= !initializing;
+      lookup_valid <= qry_req_valid & qry_req_ready;
     end
   end
+
+  assign qry_req_ready = ready & rst_sync_n;
 
   always_ff @(posedge clk) begin
     lookup_page   <= qry_req_page;

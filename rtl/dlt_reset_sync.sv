@@ -3,7 +3,8 @@ module dlt_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_sync_n                 // never bypassed
 );
 
   // Assertion is synchronous too, so that ready and valid outputs fall only
@@ -16,6 +17,7 @@ module dlt_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  assign rst_out_n  = test_mode ? rst_in_n : stage2;
+  assign rst_sync_n = stage2;
 
 endmodule

@@ -80,6 +80,8 @@ module dlt_tracker #(
   logic [31:0]      read_word;
   logic [9:0]       closing_count;
   logic             closing_overflow;
+  logic [3:0]       closing_seen;
+  logic [3:0][7:0]  closing_first;
   logic             sealed;
 
   logic [1:0]       pages_waiting;
@@ -188,6 +190,8 @@ module dlt_tracker #(
     .read_word        (read_word),
     .closing_count    (closing_count),
     .closing_overflow (closing_overflow),
+    .closing_seen     (closing_seen),
+    .closing_first    (closing_first),
     .sealed           (sealed)
   );
 
@@ -224,6 +228,8 @@ module dlt_tracker #(
     .sealed           (sealed),
     .closing_count    (closing_count),
     .closing_overflow (closing_overflow),
+    .closing_seen     (closing_seen),
+    .closing_first    (closing_first),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_word        (read_word),

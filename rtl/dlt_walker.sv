@@ -13,6 +13,8 @@ module dlt_walker (
   input  logic             sealed,
   input  logic [9:0]       closing_count,
   input  logic             closing_overflow,
+  input  logic [3:0]       closing_seen,
+  input  logic [3:0][7:0]  closing_first,
   output logic             read_enable,
   output logic [7:0]       read_address,
   input  logic [31:0]      read_word,
@@ -58,24 +60,25 @@ module dlt_walker (
   walk_state_t state;
   walk_state_t state_next;
 
-  logic [8:0]  word_index;
   logic [8:0]  word_end;
-  logic        words_left;
-  logic        read_sent;
-  logic        read_back;
-  logic        buffer_clk;
-  logic [1:0]  buffer_valid;
-  logic [14:0] buffer [2];
-  logic        read_idle;
-  logic        dispatch_low;
-  logic        dispatch_high;
+  logic [8:0]  word_end_next;
+  logic [3:0][8:0] pointer;               // next word of each bank
+  logic [3:0]  read_request;
+  logic [3:0]  read_grant;
+  logic [3:0]  beaten;
+  logic [1:0]  read_turn;
+  logic [3:0]  read_sent;                 // bank of the word in the memory
+  logic [3:0]  read_back;                 // bank of the word in read_word
+  logic [3:0][2:0] entry_count;
+  logic [3:0][2:0] level;
+  logic [3:0][12:0] entry_head;
+  logic [3:0]  entry_pop;
   logic        log_finished;
 
   logic [9:0]  scan_index;                // {row, bank}
   logic        scan_load;
 
   logic [3:0]  probe_load;
-  logic [3:0]  load_from_high;
 
   logic        scan_take;
   logic        scan_empty;
@@ -194,57 +197,111 @@ module dlt_walker (
   end
 
   // LOG READ
-  // One word is read at a time. The next read waits until both entries of
-  // the word have gone to the probe registers.
-  assign words_left   = word_index != word_end;
-  assign read_idle    = !read_sent & !read_back & buffer_valid == '0;
-  assign read_enable  = state == LOG & words_left & read_idle;
-  assign read_address = word_index[7:0];
-  assign log_finished = !words_left & read_idle;
+  // Each bank follows the log with a pointer of its own from its first
+  // entry, and queues up to four of its entries, so that a bank that waits
+  // for its slot holds back no other bank. A bank reads only with room for
+  // two entries beyond its reads in flight. The bank with the fewest entries
+  // waiting reads first, ties in turn.
+  assign word_end_next = closing_count[9:1] + 9'(closing_count[0]);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      level[b]        = entry_count[b] + 3'(probe_valid[b]);
+      read_request[b] = state == LOG & pointer[b] != word_end & !read_sent[b]
+                      & (read_back[b] ? entry_count[b] == '0 : entry_count[b] <= 3'd2);
+    end
+    for (int b = 0; b < 4; b++) begin
+      beaten[b] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && read_request[c]
+            && (level[c] < level[b]
+                || (level[c] == level[b] && 2'(c - read_turn) < 2'(b - read_turn)))) begin
+          beaten[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign read_grant   = read_request & ~beaten;
+  assign read_enable  = read_grant != '0;
+  assign log_finished = pointer == {4{word_end}} & read_sent == '0 & read_back == '0 & entry_count == '0;
+
+  always_comb begin
+    read_address = '0;
+    for (int b = 0; b < 4; b++) begin
+      read_address |= pointer[b][7:0] & {8{read_grant[b]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      word_index <= '0;
-      word_end   <= '0;
-      read_sent  <= 1'b0;
-      read_back  <= 1'b0;
+      word_end  <= '0;
+      pointer   <= '0;
+      read_turn <= '0;
+      read_sent <= '0;
+      read_back <= '0;
     end else begin
-      if (state == SEAL) begin
-        word_index <= '0;
-        word_end   <= closing_count[9:1] + 9'(closing_count[0]);
-      end else if (read_enable) begin
-        word_index <= word_index + 9'd1;
+      for (int b = 0; b < 4; b++) begin
+        if (state == SEAL) begin
+          pointer[b] <= closing_seen[b] ? {1'b0, closing_first[b]} : word_end_next;
+        end else if (read_grant[b]) begin
+          pointer[b] <= pointer[b] + 9'd1;
+        end
+        if (read_grant[b]) begin
+          read_turn <= 2'(b + 1);
+        end
       end
-      read_sent <= read_enable;
+      if (state == SEAL) begin
+        word_end <= word_end_next;
+      end
+      read_sent <= read_grant;
       read_back <= read_sent;
     end
   end
 
-  // ENTRY BUFFER
-  assign dispatch_low  = buffer_valid[0] & !probe_valid[buffer[0][14:13]];
-  assign dispatch_high = buffer_valid[1] & !probe_valid[buffer[1][14:13]]
-                       & !(dispatch_low & buffer[0][14:13] == buffer[1][14:13]);
+  // ENTRY QUEUES
+  for (genvar b = 0; b < 4; b++) begin : g_entries
+    logic             push_low;
+    logic             push_high;
+    logic [1:0]       write_slot;
+    logic [1:0]       read_slot;
+    logic [2:0]       count;
+    logic [3:0][12:0] slots;
+    logic             entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      buffer_valid <= '0;
-    end else if (read_back) begin
-      buffer_valid <= {read_word[31], read_word[15]};
-    end else begin
-      buffer_valid <= buffer_valid & ~{dispatch_high, dispatch_low};
+    assign push_low  = read_back[b] & read_word[15] & read_word[14:13] == 2'(b);
+    assign push_high = read_back[b] & read_word[31] & read_word[30:29] == 2'(b);
+    assign entry_pop[b]   = state == LOG & count != '0 & !probe_valid[b];
+    assign entry_count[b] = count;
+    assign entry_head[b] = slots[read_slot];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_slot <= '0;
+        read_slot  <= '0;
+        count      <= '0;
+      end else begin
+        write_slot <= write_slot + 2'(push_low) + 2'(push_high);
+        read_slot  <= read_slot + 2'(entry_pop[b]);
+        count      <= count + 3'(push_low) + 3'(push_high) - 3'(entry_pop[b]);
+      end
     end
-  end
 
-  dlt_clock_gate u_buffer_gate (
-    .clk     (clk),
-    .en      (read_back),
-    .test_en (test_en),
-    .gclk    (buffer_clk)
-  );
+    dlt_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push_low | push_high),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
 
-  always_ff @(posedge buffer_clk) begin
-    buffer[0] <= read_word[14:0];
-    buffer[1] <= read_word[30:16];
+    always_ff @(posedge entry_clk) begin
+      if (push_low) begin
+        slots[write_slot] <= read_word[12:0];
+      end
+      if (push_high) begin
+        slots[write_slot + 2'(push_low)] <= read_word[28:16];
+      end
+    end
   end
 
   // ROW SCAN
@@ -268,10 +325,7 @@ module dlt_walker (
     logic [8:0] set;
     logic [3:0] way;
 
-    assign load_from_high[b] = dispatch_high & buffer[1][14:13] == 2'(b);
-    assign probe_load[b]     = (dispatch_low & buffer[0][14:13] == 2'(b))
-                             | load_from_high[b]
-                             | (scan_load & scan_index[1:0] == 2'(b));
+    assign probe_load[b] = entry_pop[b] | (scan_load & scan_index[1:0] == 2'(b));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -294,12 +348,9 @@ module dlt_walker (
       if (scan_load) begin
         set <= {scan_index[9:2], 1'b0};
         way <= '0;
-      end else if (load_from_high[b]) begin
-        set <= buffer[1][12:4];
-        way <= buffer[1][3:0];
       end else begin
-        set <= buffer[0][12:4];
-        way <= buffer[0][3:0];
+        set <= entry_head[b][12:4];
+        way <= entry_head[b][3:0];
       end
     end
 
