@@ -143,7 +143,10 @@ Software runs each checkpoint as follows.
    ``FLIP`` is refused until the closing parity's ``FILTER_CLEAR`` is set.
 
 Events that are not stopped in step 1 are not lost. Those that commit from
-the third cycle after the flip on belong to the new epoch. A query of a
+the third cycle after the flip on belong to the new epoch. Their pages can
+still wait in the top's merge buffers when the walks end, and every page of
+the closing epoch is in its filter 32 cycles after the last ``WALK_BUSY`` bit
+falls. A query of a
 parity whose clear is running returns hit, so the engine must finish step 6
 before step 7.
 

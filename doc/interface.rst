@@ -10,7 +10,8 @@ note gives what is seen at the ports and registers. The partition
 
 All figures are in cycles of ``clk`` unless a time is given. A transfer on a
 valid/ready port completes in the cycle in which both are high, and the
-receiver samples it at the rising edge that ends that cycle.
+receiver samples it at the rising edge that ends that cycle. Until its
+transfer completes, a slice or the engine may lower valid or change the data.
 
 Clocks and resets
 -----------------
@@ -45,7 +46,8 @@ Clocks and resets
        domain and 22 to the ``pclk`` domain. ``scan_out`` is low in
        functional use.
 
-Both clocks must run while either reset is asserted. Each reset must stay
+``pclk`` may stop between accesses. Both clocks must run while either reset
+is asserted. Each reset must stay
 asserted for at least 40 ns (four ``pclk`` periods), which covers its own
 synchronizer, the synchronizer into the other domain and the reset pipeline of
 the partitions.
@@ -58,6 +60,9 @@ domain. The epoch number returns to 0 (parity 0). Reset is synchronous, so the
 block reacts only at ``clk`` edges:
 
 * Let edge 0 be the first rising edge of ``clk`` at which ``rst_n`` is low.
+  The edges below assume that the synchronizer's first stage takes the low
+  level at edge 0. When ``rst_n`` falls within the setup window of edge 0,
+  that stage may resolve high, and every ``clk`` edge below comes one later.
   From edge 6 on, until the reset has ended, ``slc<s>_ev_ready``,
   ``slc<s>_cr_valid``, ``qry_req_ready`` and ``qry_rsp_valid`` are low, so no
   transfer completes. A transfer that completes before edge 6 is accepted and
@@ -78,13 +83,16 @@ block reacts only at ``clk`` edges:
   ``pclk``. Let edge 0 be the first rising edge of ``pclk`` at which
   ``rst_n`` is low, and edge ``R`` the first at which it is high again. An
   access ends at the edge at which the master samples ``apb_pready`` high.
-  Every access that starts after the reset is seen and ends from edge 3 up to
-  edge ``R+2`` sees the core in reset: ``STATUS`` reads with only
+  Every access that starts after the reset is seen and ends from edge 3 (4
+  when ``rst_n`` falls within the setup window of edge 0) up to edge ``R+2``
+  (``R+3`` when ``rst_n`` rises within the setup window of edge ``R``) sees
+  the core in reset: ``STATUS`` reads with only
   ``CORE_RESET`` set, ``ID`` reads normally, and any other access ends with
   ``PSLVERR`` and executes nothing. An access that was already waiting for
-  the core ends at edge 3 at the latest; if the reset ends it, it ends with
+  the core ends at edge 3 at the latest, or at edge 4 when ``rst_n`` falls
+  within the setup window of edge 0. If the reset ends it, it ends with
   ``PSLVERR`` and read data zero, whichever register it addresses, ``STATUS``
-  included. One that ends at edge 2 or earlier keeps the core's response, and
+  included. One that ends before then keeps the core's response, and
   whatever its command did in the core is cleared by the reset.
 
 Reset of the APB interface alone
@@ -92,12 +100,13 @@ Reset of the APB interface alone
 
 ``presetn`` resets the APB slave and both halves of the command handshake.
 The core keeps running. The slave sees the reset from the second rising edge
-of ``pclk`` at which ``presetn`` is low, and the core half of the handshake
-from the second rising edge of ``clk``. A command that has not reached the
-core by then is cancelled and never executed. A command that reached the core
-before then, including one whose setup phase the slave sampled in those two
-``pclk`` cycles, executes once and its response is lost. A command is never
-executed twice and no command is executed that was not written. After an APB
+of ``pclk`` at which ``presetn`` is low, or the third when ``presetn`` falls
+within the setup window of the first, and the core half of the handshake from
+the second or third rising edge of ``clk`` in the same way. A command that
+the slave took before ``presetn`` fell, or takes at the first ``pclk`` edge
+after it, executes at most once and its response is lost. One taken later is
+cancelled. A command is never executed twice and no command is executed that
+was not written. After an APB
 reset, software must read ``EPOCH`` and ``STATUS`` before it repeats a
 command. The counters and the epoch state are in the core and are not reset.
 
@@ -192,7 +201,7 @@ epoch that is current then.
      - unchanged
      - None
 
-Every event is accepted and counted, including reserved ones.
+Every event is accepted, including reserved ones.
 
 Throughput and order
 ~~~~~~~~~~~~~~~~~~~~
@@ -208,7 +217,8 @@ Events of different banks are independent.
 A first-dirtying event needs a place in its partition's page queue. When the
 page queue is full the bank holds the event in its queue, so no page is ever
 dropped, and the event rate falls to the rate at which the top inserts pages
-(one a cycle over the whole block).
+(one a cycle over the whole block). How that rate is shared among the banks
+of a partition is free.
 
 During a walk a bank gives one slot in four to a waiting probe, so each bank
 port then accepts at least 0.375 events a cycle.
@@ -234,7 +244,9 @@ A walk ends when every clean request has been accepted by the slice and every
 page of the closing epoch has left the partition. ``slc<s>_cr_ready`` may be
 held low for any time. Events keep flowing while it is low, because a probe is
 started only when the clean-request queue (32 entries) has room for every line
-that it can clean.
+that it can clean. Once ``slc<s>_cr_valid`` is high, it and
+``slc<s>_cr_data`` hold until the slice takes the request, unless the core is
+reset.
 
 Query port
 ----------
@@ -250,7 +262,8 @@ Query port
      - Query valid
    * - ``qry_req_ready``
      - out
-     - Query ready. High whenever the core is out of reset and initialised.
+     - Query ready. High whenever the core is out of reset and both Bloom
+       filters have been cleared.
    * - ``qry_req_page[35:0]``
      - in
      - Page number
@@ -287,7 +300,8 @@ reads every bit of the row correctly, including the bit that is being set.
 A page that equals the page of the partition's previous first-dirtying event
 of the same parity is not inserted again, because it is already in the
 filter. This memory of the previous page is forgotten at every flip and at
-reset.
+reset. Of two first-dirtying events that commit in one cycle, bank 0's comes
+before bank 1's and bank 2's before bank 3's.
 
 While a clear of parity ``x`` runs, a query of parity ``x`` returns hit. A
 Bloom filter may report a hit for a page that was never inserted, but it never
@@ -345,7 +359,7 @@ few ``pclk`` cycles. ``apb_paddr[1:0]`` is ignored.
      - ``OVERFLOWS``
      - RO
      - Walks that ended with their partition's ``WALK_OVERFLOW`` set, summed
-       over the four partitions. Added in release 1.3, see below.
+       over the four partitions. Planned, see below.
 
 Counters are 32 bits, wrap, and are cleared by reset of the core and by the
 ``CLRCNT`` command. A counter read executes in one core cycle and returns the
@@ -373,7 +387,7 @@ change nothing. A read that ends with ``PSLVERR`` returns 0.
      - ``INIT_BUSY``, ``CLEAR_BUSY``, any ``WALK_BUSY``, or a page of the
        closing parity waits at the top
    * - 4
-     - ``CLRCNT``: clear the counters (five from release 1.3)
+     - ``CLRCNT``: clear the counters
      - never
 
 A ``FLIP`` that is accepted in core cycle ``T`` increments ``EPOCH``. Every
@@ -387,9 +401,9 @@ every accepted event in it, software stops the slices' traffic, waits until
 ``OVERFLOWS``
 ~~~~~~~~~~~~~
 
-Release 1.3 adds ``OVERFLOWS`` by a functional ECO on the routed top of
-release 1.2, so that software that sizes epochs can count the walks that
-overflowed between two reads. Release 1.2 and earlier answer offset 0x020
+``OVERFLOWS`` is planned as a functional ECO on a routed top, so that
+software that sizes epochs can count the walks that overflowed between two
+reads. No release has it yet: every release up to 1.3 answers offset 0x020
 like any other unused offset, with ``PSLVERR`` and read data 0.
 
 * A walk of partition ``s`` ends in the last core cycle in which bit ``s``
@@ -407,9 +421,10 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
 * From ``0xFFFFFFFF`` the count wraps to 0, or to 1, 2 or 3 when several
   walks end together.
 * A reset of the core clears ``OVERFLOWS`` and ``WALK_OVERFLOW`` and ends
-  every walk without counting it. A read that ends at edge 2 or earlier of
-  the reset keeps the core's response, the count before the reset. A read that ends from edge 3 up to edge ``R+2`` of the reset
-  (`Reset of the core alone`_) ends with ``PSLVERR``. The first read after
+  every walk without counting it. A read that ends before the reset reaches
+  the APB side (`Reset of the core alone`_) keeps the core's response, the
+  count before the reset. A read that ends from edge 3 (or 4) up to edge
+  ``R+2`` (or ``R+3``) of the reset ends with ``PSLVERR``. The first read after
   that returns 0, since no flip is accepted while ``INIT_BUSY`` is high.
 * A reset of the APB interface alone leaves ``OVERFLOWS`` as it is. Walks
   that end during it are counted, and a read after it returns the count.
@@ -434,7 +449,8 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
      - Current parity
    * - 1
      - ``CLEAR_BUSY``
-     - A clear runs
+     - A clear started by ``CLEAR`` runs. The clears after reset show only in
+       ``INIT_BUSY``.
    * - 2
      - ``INIT_BUSY``
      - Memories are being initialised after reset
@@ -451,10 +467,12 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
    * - 15:12
      - ``EVENTS_IDLE``
      - The partition holds no accepted event that has not committed and no
-       page that has not reached the top
+       page that has not reached the top. A read sees an event from the third
+       cycle after the cycle in which it was accepted.
    * - 16
      - ``FILTER_CLEAR[0]``
-     - The filter of parity 0 is clear and parity 0 is not current
+     - Set when a clear of parity 0 ends, and cleared when parity 0 becomes
+       current, even if its epoch inserts no page
    * - 17
      - ``FILTER_CLEAR[1]``
      - The same for parity 1
@@ -465,5 +483,6 @@ like any other unused offset, with ``PSLVERR`` and read data 0.
      - 0
      -
 
-After reset ``FILTER_CLEAR`` is 2'b10: parity 0 is current and parity 1 is
-clear, so the first flip is allowed once ``INIT_BUSY`` is low.
+``FILTER_CLEAR`` reads 2'b10 from the end of the reset: parity 0 is current
+and parity 1 is clear, so the first flip is allowed once ``INIT_BUSY`` is
+low.

@@ -507,44 +507,32 @@ area outside the macros and their halos, taps left out). The partition's
 height is two rows of bank SRAMs (42 um each), a routing band between them and
 two 1.08 um margins, and its width is the ingress column, two bank columns,
 the log column and the spine strip. The table derives the outline at the
-specified 53% from the placed cell area of run r05 and gives the outline that
-the flow uses.
+specified 53% from the placed cell area of run r05. The flow builds this
+outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - At 53%
-     - Used
+     - Value
    * - Standard cells, placed (run r05)
-     - 4,000.5 um\ :sup:`2`
      - 4,000.5 um\ :sup:`2`
    * - Rows needed at 53%
      - 7,548 um\ :sup:`2`
-     -
    * - Partition outline
      - 137.376 x 101.52 um
-     - 137.376 x 112.32 um
    * - Middle routing band
      - 14.16 um
-     - 24.96 um
    * - Rows
      - 7,682.6 um\ :sup:`2`
-     - 9,156.9 um\ :sup:`2`
-   * - Utilization
+   * - Utilization of run r05's cells
      - 52.1%
-     - 43.7%
-   * - Top outline: 2 x 137.376 + 2 x 10.8 + 54.2 wide, 2 partitions + 10.8 high
+   * - Top outline: 2 x (10.8 + 137.376) + 54.0 wide, 2 x (101.52 + 1.08) + 10.8 high
      - 350.352 x 216.0 um
-     - 350.352 x 237.6 um
 
-The 53% outline is the smallest on the 0.432 x 2.16 um grid that reaches 53%
-with two bank SRAM rows; one row band less would give 54.1%. With it, global
-routing of the partition on M2 to M5 after the clock tree overflowed: the
-SRAMs block M2 to M4 over their whole area, so every horizontal wire between
-the bank columns has to pass through the middle band (run r05). The flow
-therefore uses a partition 10.8 um taller, and the utilization target stays
-open.
+The outline is the smallest on the 0.432 x 2.16 um grid that reaches 53%
+with two bank SRAM rows; one row band less would give 54.1%. The utilization
+that each run reaches is given in the floorplan note.
 
 The static IR limit of 3% per rail is shared between the levels, because their
 drops add. The partition's M4 and M5 straps are fed from M8 and M9 by stacked
@@ -561,8 +549,8 @@ Logic and clock                        about 100
 Total                                  about 260
 =====================================  ==========
 
-Over the 350.352 x 237.6 um die (0.0832 mm\ :sup:`2`) this is 260 / 0.0832 =
-about 3,100 mW/mm\ :sup:`2` (3.1 W/mm\ :sup:`2`), about 0.37 A at the kit's
+Over the 350.352 x 216.0 um die (0.0757 mm\ :sup:`2`) this is 260 / 0.0757 =
+about 3,400 mW/mm\ :sup:`2` (3.4 W/mm\ :sup:`2`), about 0.37 A at the kit's
 nominal 0.7 V. The M8 and M9 straps must therefore be wide and the feed points dense.
 The SRAM figures are the specification's assumptions, and the logic figure is
 an estimate until the bench workload gives the activity.
