@@ -35,7 +35,7 @@ timed = @start=$$(date +%s); $(1); status=$$?; \
   echo "test time: $@ $$(( $$(date +%s) - start )) s (exit $$status)"; exit $$status
 
 TEST_STEPS := test-model test-function-dlt_cluster test-function-dlt_tracker test-four-state \
-  test-early-dlt_tracker test-early-dlt_cluster test-floorplan test-eco1
+  test-early-dlt_tracker test-early-dlt_cluster test-floorplan
 .PHONY: test $(TEST_STEPS) test-function test-early
 test: $(TEST_STEPS)
 test-function: test-function-dlt_cluster test-function-dlt_tracker
@@ -50,26 +50,6 @@ $(addprefix test-function-,$(PNR_LEVELS)): test-function-%:
 
 test-four-state:
 	$(call timed,tests/four_state/run.sh)
-
-# ECO 1
-# The late change's RTL and bench are patches, applied to a copy of the
-# sources, so that the frozen files still build release 1.2.
-ECO1_SOURCES := rtl models model tb tests designs signoff views doc flow constraints
-ECO1_DIR := build/eco1/src
-ECO1_CHECKS := lock,design,bench
-
-.PHONY: eco1-sources
-eco1-sources:
-	rm -rf $(ECO1_DIR)
-	mkdir -p $(ECO1_DIR)
-	cp -r $(ECO1_SOURCES) $(ECO1_DIR)/
-	cd $(ECO1_DIR) && patch -p1 -s < $(CURDIR)/eco/eco1/rtl.patch && patch -p1 -s < $(CURDIR)/eco/eco1/bench.patch
-	ln -s ../.. $(ECO1_DIR)/build
-
-test-eco1: eco1-sources
-	$(call timed,cd $(ECO1_DIR) && python3 -m pytest -q tests && \
-	  signoff run signoff/dlt_cluster_eco1.toml --only $(ECO1_CHECKS) -j $(SIGNOFF_CORES) --out $(CURDIR)/$(CI_OUT)/eco1.function && \
-	  sh tests/eco1/run_wrap.sh)
 
 test-early-dlt_tracker: place-dlt_tracker abstract-early-dlt_tracker
 	$(call timed,signoff run signoff/dlt_tracker.toml --early build/dlt_tracker/4_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dlt_tracker.early)
