@@ -230,7 +230,8 @@ line, because the slice takes one clean request a cycle for its 192 lines
 (run r27). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
 bank, in random bank order and interleaved, and walks them with its four event
 ports busy. The clean requests span 379, 386 and 379 cycles (run r27), against
-8 x 47 + 64 = 440. In ``logedge`` an overflow walk without events that
+8 x 47 + 64 = 440. A fourth trial fills the log of parity 1 with 128 lines a
+bank, bank after bank: 1,019 cycles against 8 x 127 + 64 = 1,080. In ``logedge`` an overflow walk without events that
 cleans 513 lines a partition ends 7,723 cycles after the FLIP, against the
 estimate of 4,096 + 513 = 4,609, so the row probes take about 7 cycles each,
 not 4. A slice that holds ``cr_ready`` low lengthens the walk by the time it

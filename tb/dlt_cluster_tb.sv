@@ -2351,9 +2351,10 @@ module dlt_cluster_tb;
   // Slice 0 logs 48 lines in each bank, one line at a time and in a chosen
   // bank order, and then walks them with its four event ports busy. Probes of
   // different banks overlap, so the walk must take about 8 cycles a line of
-  // its busiest bank whatever the order of the log.
+  // its busiest bank whatever the order of the log. A last trial fills the
+  // log with 128 lines in each bank.
   localparam int ORDER_LINES = 48;       // logged lines per bank
-  localparam int ORDER_LIMIT = 8 * (ORDER_LINES - 1) + 64;   // 8 cycles a probe of the busiest bank, plus 64
+  localparam int ORDER_FULL_LINES = 128; // a full log, bank after bank
   localparam int ORDER_BANKS = 0;
   localparam int ORDER_RANDOM = 1;
   localparam int ORDER_INTERLEAVED = 2;
@@ -2364,6 +2365,7 @@ module dlt_cluster_tb;
   localparam int ORDER_GAP = 8;
 
   bit order_busy = 0;
+  int order_busy_set = 100;              // lowest set of the busy events
 
   // Clean events of clean lines change nothing and need no page
   task automatic order_keep_busy();
@@ -2371,14 +2373,15 @@ module dlt_cluster_tb;
       @(posedge clk);
       for (int b = 0; b < 4; b++)
         while (file_events[b].size() < 2)
-          file_events[b].push_back(pack_event(b * 8192 + (100 + int'(below(400))) * 16 + int'(below(16)), OP_CLEAN,
-                                              random_page()));
+          file_events[b].push_back(pack_event(b * 8192 + (order_busy_set + int'(below(500 - order_busy_set))) * 16
+                                              + int'(below(16)), OP_CLEAN, random_page()));
     end
   endtask
 
-  task automatic walk_order_trial(int order);
+  task automatic walk_order_trial(int order, int lines);
     string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
-    int bank_order [4 * ORDER_LINES];
+    int limit = 8 * (lines - 1) + 64;    // 8 cycles a probe of the busiest bank, plus 64
+    int bank_order [] = new[4 * lines];
     int logged [4];
     int requests = 0;
     longint unsigned start;
@@ -2388,9 +2391,9 @@ module dlt_cluster_tb;
 
     // Bank order of the log
     foreach (bank_order[n])
-      bank_order[n] = order == ORDER_BANKS ? n / ORDER_LINES : n % 4;
+      bank_order[n] = order == ORDER_BANKS ? n / lines : n % 4;
     if (order == ORDER_RANDOM) begin
-      for (int n = 4 * ORDER_LINES - 1; n > 0; n--) begin
+      for (int n = 4 * lines - 1; n > 0; n--) begin
         int k = int'(below(n + 1));
         int bank = bank_order[n];
         bank_order[n] = bank_order[k];
@@ -2398,7 +2401,7 @@ module dlt_cluster_tb;
       end
     end
 
-    // One line at a time, sets 0 to 47
+    // One line at a time, sets 0 to lines - 1
     wait_walks();
     if (!cleared_since[!sb_parity])
       clear_filter();
@@ -2413,7 +2416,8 @@ module dlt_cluster_tb;
     end
     wait_idle();
 
-    // Walk with every event port of slice 0 busy
+    // Walk with every event port of slice 0 busy, clear of the logged sets
+    order_busy_set = lines > 100 ? lines : 100;
     order_busy = 1;
     fork
       order_keep_busy();
@@ -2431,13 +2435,14 @@ module dlt_cluster_tb;
     // Every logged line exactly once, and nothing else
     for (int b = 0; b < 4; b++) begin
       requests += share_requests[b];
-      for (int n = 0; n < ORDER_LINES; n++)
+      for (int n = 0; n < lines; n++)
         if (request_seen[b * 8192 + n * 16 + n % 16] != 1)
-          fail($sformatf("walk in %s order: bank %0d set %0d requested %0d times", name, b, n,
-                         request_seen[b * 8192 + n * 16 + n % 16]));
+          fail($sformatf("walk of %0d lines a bank in %s order: bank %0d set %0d requested %0d times", lines, name, b,
+                         n, request_seen[b * 8192 + n * 16 + n % 16]));
     end
-    if (requests != 4 * ORDER_LINES) begin
-      fail($sformatf("walk in %s order: %0d clean requests, expected %0d", name, requests, 4 * ORDER_LINES));
+    if (requests != 4 * lines) begin
+      fail($sformatf("walk of %0d lines a bank in %s order: %0d clean requests, expected %0d", lines, name, requests,
+                     4 * lines));
       return;
     end
 
@@ -2450,19 +2455,24 @@ module dlt_cluster_tb;
         last = share_last[b];
       banks = {banks, $sformatf(", bank %0d %0d to %0d", b, share_first[b] - start, share_last[b] - start)};
     end
-    $display("walk in %s order: clean requests %0d to %0d cycles after the FLIP, %0d from first to last%s", name,
-             first - start, last - start, last - first, banks);
-    if (last - first > ORDER_LIMIT)
-      fail($sformatf("walk in %s order took %0d cycles from its first clean request to its last, over %0d", name,
-                     last - first, ORDER_LIMIT));
+    $display("walk of %0d lines a bank in %s order: clean requests %0d to %0d cycles after the FLIP, %0d from first to last%s",
+             lines, name, first - start, last - start, last - first, banks);
+    if (last - first > limit)
+      fail($sformatf("walk of %0d lines a bank in %s order took %0d cycles from its first clean request to its last, over %0d",
+                     lines, name, last - first, limit));
   endtask
 
   task automatic walk_order();
     wait_init();
     clean_percent = 100;
-    walk_order_trial(ORDER_BANKS);
-    walk_order_trial(ORDER_RANDOM);
-    walk_order_trial(ORDER_INTERLEAVED);
+    walk_order_trial(ORDER_BANKS, ORDER_LINES);
+    walk_order_trial(ORDER_RANDOM, ORDER_LINES);
+    walk_order_trial(ORDER_INTERLEAVED, ORDER_LINES);
+
+    // A full log in parity 1 puts the first entries of banks 2 and 3 at
+    // words 128 and 192, where a bank must not start early. The trials
+    // above flip once each, so this one logs into parity 1.
+    walk_order_trial(ORDER_BANKS, ORDER_FULL_LINES);
     count_check();
   endtask
 
