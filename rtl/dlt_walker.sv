@@ -226,12 +226,8 @@ module dlt_walker (
   assign read_enable  = read_grant != '0;
   assign log_finished = pointer == {4{word_end}} & read_sent == '0 & read_back == '0 & entry_count == '0;
 
-  always_comb begin
-    read_address = '0;
-    for (int b = 0; b < 4; b++) begin
-      read_address |= pointer[b][7:0] & {8{read_grant[b]}};
-    end
-  end
+  assign read_address = (pointer[0][7:0] & {8{read_grant[0]}}) | (pointer[1][7:0] & {8{read_grant[1]}})
+                      | (pointer[2][7:0] & {8{read_grant[2]}}) | (pointer[3][7:0] & {8{read_grant[3]}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
