@@ -105,9 +105,10 @@ GRT_TARGETS := $(addprefix grt-,$(PNR_LEVELS))
 ROUTE_TARGETS := $(addprefix route-,$(PNR_LEVELS))
 ECO_TARGETS := $(addprefix eco-,$(PNR_LEVELS))
 ECO_TOUCH_TARGETS := $(addprefix eco-touch-,$(PNR_LEVELS))
+WINDOW_TARGETS := $(addprefix eco-window-,$(PNR_LEVELS))
 FINAL_TARGETS := $(addprefix final-,$(PNR_LEVELS))
 GDS_TARGETS := $(addprefix gds-,$(PNR_LEVELS))
-.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(ECO_TOUCH_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
+.PHONY: $(TREE_TARGETS) $(STITCH_TARGETS) $(CTS_TARGETS) $(GRT_TARGETS) $(ROUTE_TARGETS) $(ECO_TARGETS) $(ECO_TOUCH_TARGETS) $(WINDOW_TARGETS) $(FINAL_TARGETS) $(GDS_TARGETS)
 
 $(TREE_TARGETS): tree-%: place-% $(FAST_CELL_LIBS)
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_0_tree.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_TREE)) \
@@ -162,8 +163,17 @@ $(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
 	  -i $(PNR_BUILD)/$*/5_3_eco_extracted.spef -i flow/scripts/eco_touch.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/port_registers.tcl -i flow/scripts/partition_hold.tcl -i flow/scripts/hold_swap.tcl -o $(PNR_BUILD)/$*/5_4_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_4_eco.log flow/scripts/eco_touch.tcl
 
-$(FINAL_TARGETS): final-%: eco-touch-%
-	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_4_eco.odb \
+# SETUP AGAINST HOLD
+# The buffers before endpoints short of setup take the masters that balance
+# setup and hold best on the routed database. The stage's settings are a
+# file of their own, so that the ECO stages before it stay current.
+$(WINDOW_TARGETS): eco-window-%: eco-touch-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_5_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_4_eco.odb \
+	  -i flow/$*/window.mk -i flow/scripts/window_eco.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/hold_swap.tcl -o $(PNR_BUILD)/$*/5_5_eco.odb \
+	  -- flow/scripts/with_settings.sh flow/$*/window.mk $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_5_eco.log flow/scripts/window_eco.tcl
+
+$(FINAL_TARGETS): final-%: eco-window-%
+	flow/scripts/stage.sh $(PNR_BUILD)/$*/6_final.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_5_eco.odb \
 	  -i flow/scripts/final.tcl -o $(PNR_BUILD)/$*/6_final.odb -o $(PNR_BUILD)/$*/6_final.def \
 	  -o $(PNR_BUILD)/$*/6_final.v -o $(PNR_BUILD)/$*/6_final.spef \
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/6_final.log flow/scripts/final.tcl

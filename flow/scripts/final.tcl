@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/5_4_eco.odb
+read_db $::env(BUILD_DIR)/5_5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
