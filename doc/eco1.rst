@@ -1,11 +1,15 @@
 Functional ECO 1: the OVERFLOWS register
 ========================================
 
-Release 1.3 adds the read-only register ``OVERFLOWS`` at APB offset 0x020,
-defined in :doc:`interface` (APB registers, OVERFLOWS). The change is made
-on the routed top of release 1.2. The frozen RTL and scripts stay as they
-are, so that ``make`` still rebuilds release 1.2 exactly. This note is the
-plan of the change. The ECO stage itself has not been written yet.
+The read-only register ``OVERFLOWS`` at APB offset 0x020, defined in
+:doc:`interface` (APB registers, OVERFLOWS), was planned as a change on the
+routed top of release 1.2. This note is that plan. The ECO stage itself has
+not been written, and no release has the register. Release 1.3 changed the
+RTL of both levels and was laid out again, so the patches in ``eco/eco1/``
+apply to the sources of commit 1e8352a (``make -f Makefile -f
+eco/eco1/eco1.mk test-eco1`` there), and the figures below are those of
+release 1.2's database. The same change on a later release needs a new
+mismatch run on that release's netlist.
 
 Logic
 -----

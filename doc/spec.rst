@@ -48,15 +48,16 @@ half). We estimate 25,000 cells.
 * ``dlt_bank`` (four). The state pipeline. Every operation, event or walker
   probe, is a read-modify-write of one state row and one count row.
 * ``dlt_log``. Packs the first-dirtying events of the partition into the log
-  SRAM of their parity, two entries a word. A half-filled word is written at
-  the flip.
+  SRAM of their parity, two entries a word, and records the word of each
+  bank's first entry. A half-filled word is written at the flip.
 * ``dlt_pageq``. Queues the pages of first-dirtying events, with their
   parity, for the ``pg_`` stream. When it is full the banks stall before they
   commit a first-dirtying event, and no page is dropped. A page equal to the
   previous page of its parity is not queued again, and both previous-page
   registers are cleared at every flip and at reset.
-* ``dlt_walker``. Drains the closing log on ``wk_start`` and probes each
-  logged line. A probe that finds the line dirty in the closing parity cleans
+* ``dlt_walker``. Drains the closing log on ``wk_start``, with a log
+  pointer and a four-entry queue for each bank, and probes each logged
+  line. A probe that finds the line dirty in the closing parity cleans
   it and queues a clean request. Any other state is skipped. The clean-request
   queue holds 32 entries.
 * ``dlt_trk_ctrl``. Reset pipeline, zeroing of the state and count SRAMs
