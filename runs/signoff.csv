@@ -2,19 +2,19 @@ name,figure,value
 dlt_cluster,bench_cycles,27445
 dlt_cluster,bench_events_per_kcycle,8000
 dlt_cluster,bench_inserts_per_kcycle,1000
-dlt_cluster,cell_area_um2,1425.78
+dlt_cluster,cell_area_um2,1454.81
 dlt_cluster,core_area_um2,74734.5
 dlt_cluster,die_area_um2,75676
 dlt_cluster,excepted_endpoints,848
 dlt_cluster,exceptions,14
-dlt_cluster,hold_slack_ns,0.004961
+dlt_cluster,hold_slack_ns,0.011492
 dlt_cluster,max_delays_ns,5.909
 dlt_cluster,period_ns,0.909
-dlt_cluster,power_mw,331.18
-dlt_cluster,setup_slack_ns,0.031675
-dlt_cluster,synth_cells,7079
+dlt_cluster,power_mw,333.415
+dlt_cluster,setup_slack_ns,0.001482
+dlt_cluster,synth_cells,7103
 dlt_cluster,timed_endpoints,10441
-dlt_cluster,wire_length_um,126945
+dlt_cluster,wire_length_um,126215
 dlt_tracker,bench_cycles,27445
 dlt_tracker,bench_events_per_kcycle,8000
 dlt_tracker,bench_inserts_per_kcycle,1000
