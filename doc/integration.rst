@@ -57,9 +57,9 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's registers on
 the port paths, not from the ``clk`` pin. The block's insertion delay is at
-most 595 ps. In run r24 it spread from 262.9 to 387.5 ps at SS and from
-170.0 to 267.7 ps at FF over every flop and memory clock pin
-(``make check-clock``), for a skew of 78.3 ps at SS and 69.0 ps at FF
+most 595 ps. In run r27 it spread from 277.6 to 406.7 ps at SS and from
+182.3 to 269.0 ps at FF over every flop and memory clock pin
+(``make check-clock``), for a skew of 82.6 ps at SS and 57.0 ps at FF
 over the late arrivals. The slices' own clocks are matched to the block's,
 so a slice register and the block register at the other end of a port net
 see the same edge. The chip's clock tree must keep that match. The mean
@@ -177,17 +177,17 @@ power, as sign-off states it. The slow corner's timing rests on 0.63 V, so a
 chip that budgets its supply there reads every drop 1.11 times larger:
 
 =================================  ===================  ===================  ======
-Drop (runs r24, r26)               Share of 0.7 V       Share of 0.63 V      Limit
+Drop (run r27)                     Share of 0.7 V       Share of 0.63 V      Limit
 =================================  ===================  ===================  ======
-Partition, sign-off (VDD, VSS)     0.34%, 0.33%         0.38%, 0.37%         0.75%
-Partition, own check               0.59%, 0.55%         0.66%, 0.61%         0.75%
-Top, sign-off                      1.95%, 1.42%         2.16%, 1.58%         2.25%
-Top, own check                     1.97%, 1.69%         2.19%, 1.88%         2.25%
-Both levels, own check             2.56%, 2.24%         2.85%, 2.49%         3%
+Partition, sign-off (VDD, VSS)     0.32%, 0.31%         0.36%, 0.34%         0.75%
+Partition, own check               0.52%, 0.50%         0.58%, 0.55%         0.75%
+Top, sign-off                      1.96%, 1.43%         2.18%, 1.59%         2.25%
+Top, own check                     2.04%, 1.74%         2.26%, 1.94%         2.25%
+Both levels, own check             2.56%, 2.24%         2.84%, 2.49%         3%
 =================================  ===================  ===================  ======
 
 The limits are judged against 0.7 V. Against 0.63 V the top's own check
-leaves 0.06% of its 2.25% and both levels together 0.15% of 3%.
+reads 0.01% over its 2.25%, and both levels together leave 0.16% of 3%.
 
 Hand-off views
 --------------
@@ -254,18 +254,19 @@ Known limitations
 The README lists every open item with its figure. Those
 that a chip integrator must plan for are:
 
-* Release 1.2 (commit eb497d9, run r26) is the block to integrate. Both
-  levels pass ``signoff`` with the release bars, and so do flat timing and the
-  block's skew: 78.3 ps at SS and 69.0 ps at FF against 100 ps, tap spread
-  5.0 ps at SS. The block inputs into the partitions keep 37.5 ps of setup
-  at SS and 9.3 ps of hold at FF flat.
-* The partition meets its spine-input budget with little room: +5.4 ps of
-  setup at SS and +3.5 ps of hold at FF. Flat timing reads those paths
-  with 38.7 ps of hold, since the spine launches them from registers.
-* The top's port registers are clocked up to 32.8 ps from the mean arrival
-  (sign-off's port skew at SS, run r24, limit 45.5 ps): ``u_regs.clean_fire``
-  early. Chip-level budgets on the ports that such registers serve should
-  allow for it.
+* Release 1.3 (commit 939928f, run r27) is the block to integrate.
+  Both levels pass ``signoff`` with the release bars, and so do flat timing
+  and the block's skew: 82.6 ps at SS and 57.0 ps at FF against 100 ps, tap
+  spread 5.1 ps at SS. The block inputs into the partitions keep 56.9 ps of
+  setup at SS and 11.2 ps of hold at FF flat. Its partition misses the 53%
+  utilization target (55.7% placed), with the outline unchanged.
+* Timing closes with little room: the partition at +0.8 ps of setup at SS
+  and +1.7 ps of hold at FF (its spine inputs), the top at +1.5 ps of setup
+  (the Bloom memories' write data and masks), and flat timing at +1.5 ps
+  of setup and +3.7 ps of hold.
+* The top's port registers are clocked up to 30.7 ps from the mean
+  arrival (sign-off's port skew at SS, run r27, limit 45.5 ps). Chip-level
+  budgets on the ports that such registers serve should allow for it.
 * The IR figures of the project's own check assume the bump grid given in
   `Supply and IR`_.
 * Memory timing and power rest on typical-only views.

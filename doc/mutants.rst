@@ -27,8 +27,10 @@ reasons, are kept in ``runs/r26_mutant_reasons.rst``.
 Partition
 ---------
 
-The default draw caught 27 of 30 and 17 of 20 before the test below. We
-have not run the draw again since. One survivor is now caught:
+The default draw caught 27 of 30 and 17 of 20 before the test below. In
+the release run r27 it caught 28 of 30 and 17 of 20 by the block bench
+alone, which is what a release counts; the partition's own bench also
+catches control mutant 95. One survivor is now caught:
 
 * Partition 2 (bit 7 of bank 2's first word in the parity-1 log,
   ``u_log.g_write[1].words``, stuck at 0) by the last trial of ``walkorder``
@@ -65,6 +67,19 @@ have not run the draw again since. One survivor is now caught:
        only a line of code 3 selects. No line takes code 3: initialisation
        writes zero to every row, a merge writes codes 0, 1 and 2 or the old
        code, and a row probe writes 0 or the old code.
+   * - 95 (control)
+     - ``push_first`` stuck at 1 in ``first_here`` of page queue entry 7
+     - Not reachable from the block's ports, so it survives the block bench
+       at a release, when the partition's own bench does not count. Entry 7
+       then loads the staged page in every cycle in which the write pointer
+       is at 7 without a push, and it holds a queued page then only when the
+       queue holds all 16 entries. The top's round-robin merge returns a
+       credit to a waiting stream at least every 4 cycles, so the block's
+       ports cannot fill the queue. The partition's own bench, which holds
+       ``pg_credit`` low, catches it in ``pagefill``. The page queue and
+       the merge are unchanged since release 1.2, and this reason repeats
+       the one worked out there (``runs/r26_mutant_reasons.rst``); it was
+       not traced again on this draw's netlist.
    * - 103 (control)
      - ``line_changed`` stuck at 1 in ``changed`` of bank 2
      - Equivalent, as for 14. Every merge other than a row probe sets

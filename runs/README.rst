@@ -292,11 +292,24 @@ from a global route made by hand on the placed database.
        at the top
      - as r24
 
+   * - r27
+     - both, release run of release 1.3 from a clean clone of commit b2ea7b0,
+       brought to f3ace31 for the partition's window stage
+     - GDS, views, ``signoff --record`` and ``--release``, and own checks at
+       both levels
+     - partition +0.8, top +1.5 (``signoff``); flat +1.5
+     - 0
+     - partition +1.7 (FF), top +11.5 (FF) (``signoff``); flat +3.7
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,873.4, top 1,454.8 (``signoff``)
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
-Releases: 1.0 is commit 893d4d4 (run r18), 1.1 commit 8fd83fc (run r21)
-and 1.2 commit eb497d9 (run r26), the first signed off.
+Releases: 1.0 is commit 893d4d4 (run r18), 1.1 commit 8fd83fc (run r21),
+1.2 commit eb497d9 (run r26), the first signed off, and 1.3 commit
+939928f (run r27).
 
 Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 ``r03_cluster_place.rst``, ``r04_count_scan_place.rst``,
@@ -307,7 +320,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_tracker_place.rst``,
 r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20),
 ``r21_grid_eco.rst``, ``r22_channel_clock.rst``, ``r23_htree_spacing.rst``,
-``r24_view_derates.rst``, ``r25_make_signoff.rst`` and
-``r26_release.rst``. Each record's
+``r24_view_derates.rst``, ``r25_make_signoff.rst``,
+``r26_release.rst`` (with ``r26_mutant_reasons.rst``) and
+``r27_release.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.
