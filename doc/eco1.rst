@@ -168,5 +168,6 @@ registers already on it. The crossings check runs again, since the request
 code feeds the held command crossing, and the hand-off views are written
 again.
 
-``ID`` keeps its value, so software tells release 1.3 from 1.2 by reading
-0x020: release 1.2 answers with ``PSLVERR``.
+``ID`` keeps its value, so software tells a release with ``OVERFLOWS`` from
+one without it by reading 0x020, which a release without it answers with
+``PSLVERR``.
