@@ -655,7 +655,12 @@ module dlt_cluster_tb;
   // APB MASTER
   realtime apb_setup_time = 0;
   realtime apb_complete_time = 0;
+  longint unsigned apb_setup_cycle = 0;  // clk edges before the pclk edge that sampled the last setup phase
   int apb_waits = 0;
+
+  always @(posedge pclk)
+    if (apb_psel && !apb_penable)
+      apb_setup_cycle = cycle;
 
   // One process performs every access, so that the checks behind it are built once
   int apb_issued = 0;
@@ -1160,11 +1165,20 @@ module dlt_cluster_tb;
   // A slice with a clean limit takes that many more requests and then holds cr_ready low
   int clean_limit [4] = '{-1, -1, -1, -1};
 
+  // Accepted clean requests of each slice, by the cycle of their transfer
+  int slice_requests [4] = '{0, 0, 0, 0};
+  longint unsigned slice_request_first [4];
+  longint unsigned slice_request_last [4];
+
   task automatic drive_clean_requests();
     for (int s = 0; s < 4; s++) begin
       bit ready = !clean_hold[s] && clean_limit[s] != 0 && chance(clean_percent);
       cr_ready[s] = ready;
       if (ready && cr_valid[s] && reset_edge < 0) begin
+        if (slice_requests[s] == 0)
+          slice_request_first[s] = cycle;
+        slice_request_last[s] = cycle;
+        slice_requests[s]++;
         if (clean_limit[s] > 0)
           clean_limit[s]--;
         clean_request(s * 32768 + int'(cr_data[s]));
@@ -2366,15 +2380,23 @@ module dlt_cluster_tb;
 
   bit order_busy = 0;
   int order_busy_set = 100;              // lowest set of the busy events
+  int order_busy_ports = 4;              // ports 0 to 3 are slice 0's
+  bit order_busy_invalidate = 0;         // half of the busy events invalidate
 
   // Clean events of clean lines change nothing and need no page
   task automatic order_keep_busy();
+    int index;
+    logic [1:0] op;
     while (order_busy) begin
       @(posedge clk);
-      for (int b = 0; b < 4; b++)
-        while (file_events[b].size() < 2)
-          file_events[b].push_back(pack_event(b * 8192 + (order_busy_set + int'(below(500 - order_busy_set))) * 16
-                                              + int'(below(16)), OP_CLEAN, random_page()));
+      for (int port = 0; port < order_busy_ports; port++)
+        while (file_events[port].size() < 2) begin
+          index = port * 8192 + (order_busy_set + int'(below(500 - order_busy_set))) * 16 + int'(below(16));
+          op = OP_CLEAN;
+          if (order_busy_invalidate && chance(50))
+            op = OP_INVALIDATE;
+          file_events[port].push_back(pack_event(index, op, random_page()));
+        end
     end
   endtask
 
@@ -2473,6 +2495,182 @@ module dlt_cluster_tb;
     // words 128 and 192, where a bank must not start early. The trials
     // above flip once each, so this one logs into parity 1.
     walk_order_trial(ORDER_BANKS, ORDER_FULL_LINES);
+    count_check();
+  endtask
+
+  // FULL LOG WALK
+  // Every slice logs 128 lines in each bank, 512 in all, which fills its log
+  // without an overflow. The logs are written bank after bank, with the four
+  // bank ports of a slice interleaved, or with one line a slice to a random
+  // bank every 4 cycles. Each walk then runs with all 16 event ports busy.
+  // A slice's clean requests must span at most 8 x 127 + 64 cycles, and with
+  // no page left to leave, its walk must end within 32 cycles of its last
+  // request.
+  localparam int FULL_LOG_LINES = 128;   // sets 0 to 7 of each bank, every way
+  localparam int FULL_LOG_SPAN = 8 * (FULL_LOG_LINES - 1) + 64;
+  localparam int WALK_END_CYCLES = 32;
+  localparam int FULL_LOG_READS = 400;
+
+  // WALK_BUSY is read from the spine's capture flop at the partition's pin,
+  // one cycle behind wk_busy. A read executes in a core cycle after the pclk
+  // edge that samples its setup phase, because its request crosses to clk
+  // from that edge on. A read whose setup phase is sampled later than the
+  // last request + 32 + 1 cycles must therefore see the walk ended.
+  localparam int WALK_BUSY_LATENCY = 1;
+
+  task automatic full_log_fill(int order);
+    int bank_order [4][];
+    int logged [16];
+    for (int port = 0; port < 16; port++)
+      logged[port] = 0;
+
+    // Bank after bank, each bank's lines committed before the next bank's
+    if (order == ORDER_BANKS) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < 4; s++)
+          for (int n = 0; n < FULL_LOG_LINES; n++)
+            file_events[s * 4 + b].push_back(pack_event((s * 4 + b) * 8192 + n, OP_DIRTY, new_page()));
+        wait_idle();
+      end
+      return;
+    end
+
+    // Interleaved, the four ports of one slice at a time. The slices share
+    // one insert a cycle, so with all four at once each would be paced at a
+    // quarter of it, and its log would not take the order that its own page
+    // stream gives it.
+    if (order == ORDER_INTERLEAVED) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int port = s * 4; port < s * 4 + 4; port++)
+          for (int n = 0; n < FULL_LOG_LINES; n++)
+            file_events[port].push_back(pack_event(port * 8192 + n, OP_DIRTY, new_page()));
+        wait_idle();
+      end
+      return;
+    end
+
+    // Random bank order for each slice
+    for (int s = 0; s < 4; s++) begin
+      bank_order[s] = new[4 * FULL_LOG_LINES];
+      foreach (bank_order[s][n])
+        bank_order[s][n] = n % 4;
+      for (int n = 4 * FULL_LOG_LINES - 1; n > 0; n--) begin
+        int k = int'(below(n + 1));
+        int bank = bank_order[s][n];
+        bank_order[s][n] = bank_order[s][k];
+        bank_order[s][k] = bank;
+      end
+    end
+    for (int n = 0; n < 4 * FULL_LOG_LINES; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        int port = s * 4 + bank_order[s][n];
+        file_events[port].push_back(pack_event(port * 8192 + logged[port], OP_DIRTY, new_page()));
+        logged[port]++;
+      end
+      cycles(4);
+    end
+    wait_idle();
+  endtask
+
+  task automatic full_log_trial(int order);
+    string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
+    logic [31:0] status [$];
+    longint unsigned setup [$];
+    logic [31:0] data;
+    bit error;
+    longint unsigned start;
+    longint unsigned deadline;
+    longint unsigned busy_setup;
+    longint unsigned idle_setup;
+    int judged;
+    int span;
+
+    wait_walks();
+    if (!cleared_since[!sb_parity])
+      clear_filter();
+    full_log_fill(order);
+
+    // Every event port busy, clear of the logged sets
+    order_busy_set = 100;
+    order_busy_ports = 16;
+    order_busy_invalidate = 1;
+    order_busy = 1;
+    fork
+      order_keep_busy();
+    join_none
+    cycles(200);
+    for (int s = 0; s < 4; s++)
+      slice_requests[s] = 0;
+    foreach (request_seen[i])
+      request_seen[i] = 0;
+    start = cycle;
+    flip(1);
+
+    // STATUS back to back until every walk has ended
+    do begin
+      read_register(REG_STATUS, data, error);
+      status.push_back(error ? 32'hF0 : data);
+      setup.push_back(apb_setup_cycle);
+    end while (status[$][7:4] != 0 && status.size() < FULL_LOG_READS);
+    if (status[$][7:4] != 0)
+      fail($sformatf("full log in %s order: WALK_BUSY %b after %0d STATUS reads", name, status[$][7:4],
+                     FULL_LOG_READS));
+    order_busy = 0;
+    order_busy_ports = 4;
+    order_busy_invalidate = 0;
+    quiesce();
+
+    // Every logged line exactly once
+    for (int s = 0; s < 4; s++) begin
+      int missed = 0;
+      for (int port = s * 4; port < s * 4 + 4; port++)
+        for (int n = 0; n < FULL_LOG_LINES; n++)
+          if (request_seen[port * 8192 + n] != 1) begin
+            missed++;
+            if (missed <= 3)
+              fail($sformatf("full log in %s order: slice %0d bank %0d set %0d way %0d requested %0d times", name, s,
+                             port % 4, n / 16, n % 16, request_seen[port * 8192 + n]));
+          end
+      if (slice_requests[s] != 4 * FULL_LOG_LINES)
+        fail($sformatf("full log in %s order: slice %0d sent %0d clean requests, expected %0d", name, s,
+                       slice_requests[s], 4 * FULL_LOG_LINES));
+    end
+
+    // Span and walk end of each slice
+    for (int s = 0; s < 4; s++) begin
+      if (slice_requests[s] == 0)
+        continue;
+      span = int'(slice_request_last[s] - slice_request_first[s]);
+      deadline = slice_request_last[s] + WALK_END_CYCLES + WALK_BUSY_LATENCY;
+      busy_setup = start;
+      idle_setup = 0;
+      judged = -1;
+      foreach (status[i]) begin
+        if (status[i][4 + s])
+          busy_setup = setup[i];
+        else if (idle_setup == 0)
+          idle_setup = setup[i];
+        if (judged < 0 && setup[i] > deadline)
+          judged = i;
+      end
+      $display("full log in %s order, slice %0d: clean requests %0d to %0d cycles after the FLIP, span %0d (at most %0d), WALK_BUSY last read high %0d and first read low %0d cycles after the FLIP, last request + %0d",
+               name, s, slice_request_first[s] - start, slice_request_last[s] - start, span, FULL_LOG_SPAN,
+               busy_setup - start, idle_setup - start, idle_setup - slice_request_last[s]);
+      if (span > FULL_LOG_SPAN)
+        fail($sformatf("full log in %s order: slice %0d clean requests span %0d cycles, over %0d", name, s, span,
+                       FULL_LOG_SPAN));
+      if (judged >= 0 && status[judged][4 + s])
+        fail($sformatf("full log in %s order: slice %0d WALK_BUSY high in a read set up %0d cycles after its last clean request, over %0d + %0d",
+                       name, s, setup[judged] - slice_request_last[s], WALK_END_CYCLES, WALK_BUSY_LATENCY));
+    end
+  endtask
+
+  task automatic full_log();
+    wait_init();
+    clean_percent = 100;
+    full_log_trial(ORDER_BANKS);
+    full_log_trial(ORDER_INTERLEAVED);
+    full_log_trial(ORDER_RANDOM);
     count_check();
   endtask
 
@@ -2615,6 +2813,7 @@ module dlt_cluster_tb;
         "countscan": count_scan();
         "pagerate": page_rate();
         "walkorder": walk_order();
+        "fulllog": full_log();
         "queryreset": query_reset();
         default: fail({"unknown follow-on test ", name});
       endcase
@@ -2794,6 +2993,7 @@ module dlt_cluster_tb;
       "logedge": log_edge();
       "pageflood": page_flood();
       "walkorder": walk_order();
+      "fulllog": full_log();
       "queryreset": query_reset();
       "backtoback", "fullslots", "prevpage", "query", "apberr", "walkclose":
         run_program({"tests/cases/", test_name, ".mem"});
