@@ -28,12 +28,14 @@ reason = "scan flops are swapped in after the floorplan, and the chains are stit
 
 # PARTITION BENCH
 # The spine returns a page credit at least every fourth cycle, so the block's
-# bench never fills the page queue. This bench holds pg_credit itself.
+# bench never fills the page queue. This bench holds pg_credit itself. Its
+# full-log walks time wk_busy at the pin, which the block's bench sees only
+# through STATUS reads on pclk.
 [[extra_bench]]
 top = "dlt_tracker_tb"
 files = ["tb/dlt_tracker_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=pagefill"]
+plusargs = ["+test=pagefill", "+test=fulllog"]
 
 # PORT BUDGETS
 # Derived from the block's port delays and the spine's flop-to-flop budget

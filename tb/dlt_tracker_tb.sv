@@ -11,6 +11,8 @@ module dlt_tracker_tb;
   localparam longint unsigned WATCHDOG_CYCLES = 40000;
 
   localparam logic [1:0] OP_DIRTY = 0;
+  localparam logic [1:0] OP_CLEAN = 1;
+  localparam logic [1:0] OP_INVALIDATE = 2;
 
   localparam int CREDIT_HELD = 0;
   localparam int CREDIT_FREE = 1;
@@ -35,6 +37,9 @@ module dlt_tracker_tb;
   wire [35:0] pg_page;
   wire pg_parity;
   logic pg_credit = 0;
+  logic ep_flip = 0;
+  logic ep_parity = 0;
+  logic wk_start = 0;
   wire wk_busy;
   wire wk_overflow;
   wire ev_idle;
@@ -46,7 +51,7 @@ module dlt_tracker_tb;
     .ev_valid(ev_valid), .ev_ready(ev_ready), .ev_data(ev_data),
     .cr_valid(cr_valid), .cr_ready(1'b1), .cr_data(cr_data),
     .pg_valid(pg_valid), .pg_page(pg_page), .pg_parity(pg_parity), .pg_credit(pg_credit),
-    .ep_flip(1'b0), .ep_parity(1'b0), .wk_start(1'b0), .wk_busy(wk_busy), .wk_overflow(wk_overflow),
+    .ep_flip(ep_flip), .ep_parity(ep_parity), .wk_start(wk_start), .wk_busy(wk_busy), .wk_overflow(wk_overflow),
     .ev_idle(ev_idle), .init_busy(init_busy)
   );
 
@@ -96,8 +101,8 @@ module dlt_tracker_tb;
     pages_sent++;
     if (pages_sent > credits_returned + CREDITS)
       fail($sformatf("page %0d sent with %0d credits returned", pages_sent, credits_returned));
-    if (pg_parity !== 1'b0)
-      fail($sformatf("page %h sent with parity %b in epoch parity 0", pg_page, pg_parity));
+    if (pg_parity !== ep_parity)
+      fail($sformatf("page %h sent with parity %b in epoch parity %b", pg_page, pg_parity, ep_parity));
     if (waiting.exists(pg_page))
       waiting.delete(pg_page);
     else
@@ -113,8 +118,10 @@ module dlt_tracker_tb;
 
   // EVENT PORTS
   // Line n of a port is dirtied first by its n-th new event. A repeat dirties the port's last new
-  // line again, which commits after it and sends no page.
+  // line again, which commits after it and sends no page. Events queued for a port go first, and
+  // each dirty one among them is to a clean line.
   bit offer = 0;
+  logic [50:0] file_events [4][$];
   logic [3:0] port_mask = 4'hF;
   int repeat_percent = 0;
   int next_line [4];
@@ -124,12 +131,17 @@ module dlt_tracker_tb;
   longint unsigned last_accept = 0;
   int accepted [4];
 
-  function automatic logic [50:0] pack_event(int line, logic [35:0] page);
-    return {9'(line / 16), 4'(line % 16), OP_DIRTY, page};
+  function automatic logic [50:0] pack_event(int line, logic [35:0] page, logic [1:0] op = OP_DIRTY);
+    return {9'(line / 16), 4'(line % 16), op, page};
   endfunction
 
   task automatic drive_events();
     for (int b = 0; b < 4; b++) begin
+      if (!held[b] && file_events[b].size() > 0) begin
+        held_data[b] = file_events[b].pop_front();
+        held_new[b] = held_data[b][37:36] == OP_DIRTY;
+        held[b] = 1;
+      end
       if (!held[b] && offer && port_mask[b] && next_line[b] < LINES) begin
         held_new[b] = next_line[b] == 0 || below(100) >= repeat_percent;
         if (held_new[b]) begin
@@ -152,6 +164,67 @@ module dlt_tracker_tb;
     end
   endtask
 
+  // WALKS
+  // ep_flip and wk_start are driven as the spine launches them, wk_start four cycles after ep_flip.
+  // The slice takes every clean request at once.
+  bit walk_open = 0;                     // from ep_flip until wk_busy falls
+  bit walk_busy_seen = 0;
+  bit logged [4][LINES];                 // lines dirty in the closing epoch
+  byte unsigned requested [4][LINES];
+  int requests = 0;
+  longint unsigned flip_cycle = 0;
+  longint unsigned request_first = 0;
+  longint unsigned request_last = 0;
+  longint unsigned walk_end = 0;
+
+  task automatic watch_walk();
+    int b;
+    int line;
+    if (!walk_open)
+      return;
+    if (cr_valid) begin
+      b = int'(cr_data[14:13]);
+      line = int'(cr_data[12:4]) * 16 + int'(cr_data[3:0]);
+      if (requests == 0)
+        request_first = cycle;
+      request_last = cycle;
+      requests++;
+      if (walk_busy_seen && !wk_busy)
+        fail($sformatf("clean request %h with wk_busy low", cr_data));
+      if (!logged[b][line])
+        fail($sformatf("clean request %h for a line not dirty in the closing epoch", cr_data));
+      else if (requested[b][line] > 0)
+        fail($sformatf("clean request %h sent twice in one walk", cr_data));
+      if (requested[b][line] < 255)
+        requested[b][line]++;
+    end
+    if (wk_busy) begin
+      walk_busy_seen = 1;
+    end else if (walk_busy_seen) begin
+      walk_end = cycle;
+      walk_open = 0;
+    end
+  endtask
+
+  task automatic flip_epoch();
+    @(negedge clk);
+    ep_flip = 1;
+    ep_parity = !ep_parity;
+    walk_open = 1;
+    walk_busy_seen = 0;
+    requests = 0;
+    flip_cycle = cycle;
+    @(negedge clk);
+    ep_flip = 0;
+    repeat (3)
+      @(negedge clk);
+    wk_start = 1;
+    if (!wk_busy)
+      fail("wk_busy low four cycles after ep_flip");
+    @(negedge clk);
+    wk_start = 0;
+  endtask
+
   // MONITORS
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -167,16 +240,35 @@ module dlt_tracker_tb;
       watch_pages();
       drive_credit();
       drive_events();
-      if (cr_valid)
+      if (cr_valid && !walk_open)
         fail($sformatf("clean request %h without a walk", cr_data));
-      if (wk_busy)
+      if (wk_busy && !walk_open)
         fail("wk_busy high without a flip");
+      watch_walk();
       if (scan_out !== '0)
         fail($sformatf("scan_out %h in functional use", scan_out));
     end
   end
 
   // FLOW HELPERS
+  task automatic wait_init(output bit ready);
+    longint unsigned start = cycle;
+    ready = 0;
+    while (init_busy) begin
+      if (cycle - start > INIT_CYCLES) begin
+        fail("init_busy still high");
+        return;
+      end
+      @(negedge clk);
+    end
+    ready = 1;
+  endtask
+
+  task automatic drain_files();
+    while (file_events[0].size() + file_events[1].size() + file_events[2].size() + file_events[3].size() > 0)
+      @(negedge clk);
+  endtask
+
   // ev_idle may rise while the last page is still in the output register
   task automatic wait_drained();
     longint unsigned start = cycle;
@@ -242,18 +334,158 @@ module dlt_tracker_tb;
   endtask
 
   task automatic page_fill();
-    longint unsigned start = cycle;
-    while (init_busy) begin
-      if (cycle - start > INIT_CYCLES) begin
-        fail("init_busy still high");
-        return;
-      end
-      @(negedge clk);
-    end
+    bit ready;
+    wait_init(ready);
+    if (!ready)
+      return;
     for (int round = 0; round < ROUNDS; round++)
       fill_round(round);
     $display("pages sent %0d over %0d rounds in %0d cycles, events accepted by port %0d %0d %0d %0d", pages_sent,
              ROUNDS, cycle, accepted[0], accepted[1], accepted[2], accepted[3]);
+  endtask
+
+  // FULL LOG WALK
+  // The partition logs 128 lines in each bank, 512 in all, which fills its
+  // log without an overflow. The log is written bank after bank, with the
+  // four bank ports interleaved, or with one line to a random bank every 4
+  // cycles. Each walk then runs with every event port busy. The clean
+  // requests must span at most 8 x 127 + 64 cycles, and with no page left to
+  // leave, wk_busy must fall within 32 cycles of the last request.
+  localparam int FULL_LOG_LINES = 128;   // sets 0 to 7 of each bank, every way
+  localparam int FULL_LOG_SPAN = 8 * (FULL_LOG_LINES - 1) + 64;
+  localparam int WALK_END_CYCLES = 32;
+  localparam int BUSY_LEAD_CYCLES = 200;
+  localparam int WALK_CYCLES = 8000;
+  localparam int ORDER_BANKS = 0;
+  localparam int ORDER_INTERLEAVED = 1;
+  localparam int ORDER_RANDOM = 2;
+
+  bit busy = 0;
+
+  // Clean and invalidate events of clean lines change nothing and need no page
+  task automatic keep_busy();
+    int line;
+    while (busy) begin
+      @(posedge clk);
+      for (int b = 0; b < 4; b++)
+        while (file_events[b].size() < 2) begin
+          line = (100 + int'(below(400))) * 16 + int'(below(16));
+          file_events[b].push_back(pack_event(line, {random_word(), random_word()},
+                                              below(2) == 0 ? OP_CLEAN : OP_INVALIDATE));
+        end
+    end
+  endtask
+
+  task automatic full_log_fill(int order);
+    int bank_order [] = new[4 * FULL_LOG_LINES];
+    int placed [4] = '{0, 0, 0, 0};
+
+    // Bank after bank, each bank's lines committed before the next bank's
+    if (order == ORDER_BANKS) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int n = 0; n < FULL_LOG_LINES; n++)
+          file_events[b].push_back(pack_event(n, new_page()));
+        drain_files();
+        wait_drained();
+      end
+      return;
+    end
+
+    // Interleaved, the four ports at once
+    if (order == ORDER_INTERLEAVED) begin
+      for (int b = 0; b < 4; b++)
+        for (int n = 0; n < FULL_LOG_LINES; n++)
+          file_events[b].push_back(pack_event(n, new_page()));
+      drain_files();
+      wait_drained();
+      return;
+    end
+
+    // One line every 4 cycles in a random bank order
+    foreach (bank_order[n])
+      bank_order[n] = n % 4;
+    for (int n = 4 * FULL_LOG_LINES - 1; n > 0; n--) begin
+      int k = int'(below(n + 1));
+      int bank = bank_order[n];
+      bank_order[n] = bank_order[k];
+      bank_order[k] = bank;
+    end
+    foreach (bank_order[n]) begin
+      int b = bank_order[n];
+      file_events[b].push_back(pack_event(placed[b], new_page()));
+      placed[b]++;
+      repeat (4)
+        @(negedge clk);
+    end
+    drain_files();
+    wait_drained();
+  endtask
+
+  task automatic full_log_trial(int order);
+    string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
+    int missed = 0;
+    int span;
+    for (int b = 0; b < 4; b++)
+      for (int line = 0; line < LINES; line++) begin
+        logged[b][line] = line < FULL_LOG_LINES;
+        requested[b][line] = 0;
+      end
+    full_log_fill(order);
+
+    // Every event port busy, clear of the logged sets
+    busy = 1;
+    fork
+      keep_busy();
+    join_none
+    repeat (BUSY_LEAD_CYCLES)
+      @(negedge clk);
+    flip_epoch();
+    while (walk_open && cycle - flip_cycle < WALK_CYCLES)
+      @(negedge clk);
+    if (walk_open) begin
+      fail($sformatf("full log in %s order: walk not ended %0d cycles after ep_flip", name, WALK_CYCLES));
+      walk_open = 0;
+      walk_end = cycle;
+    end
+    busy = 0;
+    drain_files();
+    wait_drained();
+
+    // Every logged line exactly once
+    for (int b = 0; b < 4; b++)
+      for (int line = 0; line < FULL_LOG_LINES; line++)
+        if (requested[b][line] != 1) begin
+          missed++;
+          if (missed <= 3)
+            fail($sformatf("full log in %s order: bank %0d set %0d way %0d requested %0d times", name, b, line / 16,
+                           line % 16, requested[b][line]));
+        end
+    if (requests != 4 * FULL_LOG_LINES) begin
+      fail($sformatf("full log in %s order: %0d clean requests, expected %0d", name, requests, 4 * FULL_LOG_LINES));
+      if (requests == 0)
+        return;
+    end
+
+    // Span and walk end
+    span = int'(request_last - request_first);
+    $display("full log in %s order: clean requests %0d to %0d cycles after ep_flip, span %0d (at most %0d), wk_busy low %0d cycles after ep_flip, last request + %0d (at most %0d)",
+             name, request_first - flip_cycle, request_last - flip_cycle, span, FULL_LOG_SPAN, walk_end - flip_cycle,
+             walk_end - request_last, WALK_END_CYCLES);
+    if (span > FULL_LOG_SPAN)
+      fail($sformatf("full log in %s order: clean requests span %0d cycles, over %0d", name, span, FULL_LOG_SPAN));
+    if (walk_end - request_last > WALK_END_CYCLES)
+      fail($sformatf("full log in %s order: wk_busy fell %0d cycles after the last clean request, over %0d", name,
+                     walk_end - request_last, WALK_END_CYCLES));
+  endtask
+
+  task automatic full_log();
+    bit ready;
+    wait_init(ready);
+    if (!ready)
+      return;
+    full_log_trial(ORDER_BANKS);
+    full_log_trial(ORDER_INTERLEAVED);
+    full_log_trial(ORDER_RANDOM);
   endtask
 
   // MAIN
@@ -292,6 +524,7 @@ module dlt_tracker_tb;
     running = 1;
     case (test_name)
       "pagefill": page_fill();
+      "fulllog": full_log();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(negedge clk);
