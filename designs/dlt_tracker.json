@@ -58,7 +58,7 @@
       "+test=fliptraffic +seed=2 +then=walkorder",
       "+test=overflow +seed=3",
       "+test=walkskip",
-      "+test=prevpage +then=slotshare,ingressburst,fullsetscan",
+      "+test=prevpage +then=slotshare,ingressburst,fullsetscan,fulllog",
       "+test=query +then=logedge",
       "+test=apberr +then=filterlanes,resetfilter,countscan,pagerate",
       "+test=resetcore +seed=4",

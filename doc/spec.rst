@@ -48,8 +48,8 @@ half). We estimate 25,000 cells.
 * ``dlt_bank`` (four). The state pipeline. Every operation, event or walker
   probe, is a read-modify-write of one state row and one count row.
 * ``dlt_log``. Packs the first-dirtying events of the partition into the log
-  SRAM of their parity, two entries a word, and records the word of each
-  bank's first entry. A half-filled word is written at the flip.
+  SRAM of their parity, two entries a word, and records the words of each
+  bank's first and last entries. A half-filled word is written at the flip.
 * ``dlt_pageq``. Queues the pages of first-dirtying events, with their
   parity, for the ``pg_`` stream. When it is full the banks stall before they
   commit a first-dirtying event, and no page is dropped. A page equal to the
@@ -188,16 +188,19 @@ Walks
 
 A walk starts on ``wk_start`` and reads the closing log two entries a word.
 Each entry becomes a probe of one line, which needs one free entry in the
-clean-request queue, and probes to different banks overlap. Each bank follows
-the log with a pointer of its own, which starts at the word of its first
-entry (the log records it as it is written), and queues up to four of its
-entries. A bank reads only with room for two more entries, and the bank with
-the fewest entries waiting reads first, so a bank that waits for its slot
-holds back no other bank. With every event port busy a bank grants a probe
-every 8 cycles, so the clean requests of a log walk span at most
-8 x (N - 1) + 64 cycles, where N is the largest number of lines logged for
-one bank. 512 entries spread over four banks therefore take about 1,024
-cycles (4,096 if they all fall in one bank).
+clean-request queue, and probes to different banks overlap. Each bank reads
+the words from its first entry to its last (the log records both as it is
+written) with a pointer of its own, and queues up to four of its entries. A
+bank asks for a word while its queue has room for two entries beyond its reads
+in flight, and the bank with the fewest entries waiting reads first. One read
+serves every bank whose pointer is at that word, so banks that share a stretch
+of the log read it once, and a bank that waits for its slot holds back no
+other bank. With every event port busy a bank grants a probe every 8 cycles,
+so the clean requests of a log walk span at most 8 x (N - 1) + 64 cycles,
+where N is the largest number of lines logged for one bank. 512 entries spread
+over four banks therefore take about 1,024 cycles (4,096 if they all fall in
+one bank). When no page of the closing epoch is left to send, the walk ends at
+most 32 cycles after the slice accepts its last clean request.
 
 After an overflow the walker ignores the log and probes all 256 rows of each
 bank, 1,024 row probes a partition. A row probe reads the state and count rows

@@ -20,10 +20,10 @@ module dlt_log (
   input  logic            read_enable,
   input  logic [7:0]      read_address,
   output logic [31:0]     read_word,
-  output logic [9:0]      closing_count,
   output logic            closing_overflow,
   output logic [3:0]      closing_seen,
   output logic [3:0][7:0] closing_first,
+  output logic [3:0][7:0] closing_last,
   output logic            sealed
 );
 
@@ -52,6 +52,7 @@ module dlt_log (
   logic        overflow [2];
   logic [3:0]  seen [2];                  // banks with an entry in the log
   logic [3:0][7:0] first [2];             // word of each bank's first entry
+  logic [3:0][7:0] last [2];              // and of its last
   logic        write_valid [2];
   logic [7:0]  write_address [2];
   logic [31:0] write_data [2];
@@ -161,7 +162,8 @@ module dlt_log (
     logic [31:0] data;
     logic [3:0]  marks;
     logic [3:0]  banks_seen;
-    logic [3:0][7:0] words;
+    logic [3:0][7:0] first_words;
+    logic [3:0][7:0] last_words;
 
     assign word_here  = word_done & entry_parity == 1'(x);
     assign flush_here = flush & closing == 1'(x);
@@ -194,9 +196,8 @@ module dlt_log (
     assign write_address[x] = address;
     assign write_data[x]    = data;
 
-    // FIRST WORD OF EACH BANK
-    // The walker starts each bank at its first entry, so that a log written
-    // bank after bank overlaps its banks from the start.
+    // FIRST AND LAST WORD OF EACH BANK
+    // Each bank of the walker reads only the words between them.
     always_comb begin
       marks = '0;
       if (data[15]) begin
@@ -220,13 +221,17 @@ module dlt_log (
     always_ff @(posedge clk) begin
       for (int b = 0; b < 4; b++) begin
         if (write_valid[x] && marks[b] && !banks_seen[b]) begin
-          words[b] <= address;
+          first_words[b] <= address;
+        end
+        if (write_valid[x] && marks[b]) begin
+          last_words[b] <= address;
         end
       end
     end
 
     assign seen[x]  = banks_seen;
-    assign first[x] = words;
+    assign first[x] = first_words;
+    assign last[x]  = last_words;
 
     dlt_sram_256x32 u_ram (
       .clk   (clk),
@@ -260,9 +265,9 @@ module dlt_log (
 
   // WALKER VIEW
   assign read_word        = ram_word[closing];
-  assign closing_count    = count[closing];
   assign closing_overflow = overflow[closing];
   assign closing_seen     = seen[closing];
   assign closing_first    = first[closing];
+  assign closing_last     = last[closing];
 
 endmodule

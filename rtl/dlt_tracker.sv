@@ -78,10 +78,10 @@ module dlt_tracker #(
   logic             read_enable;
   logic [7:0]       read_address;
   logic [31:0]      read_word;
-  logic [9:0]       closing_count;
   logic             closing_overflow;
   logic [3:0]       closing_seen;
   logic [3:0][7:0]  closing_first;
+  logic [3:0][7:0]  closing_last;
   logic             sealed;
 
   logic [1:0]       pages_waiting;
@@ -188,10 +188,10 @@ module dlt_tracker #(
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_word        (read_word),
-    .closing_count    (closing_count),
     .closing_overflow (closing_overflow),
     .closing_seen     (closing_seen),
     .closing_first    (closing_first),
+    .closing_last     (closing_last),
     .sealed           (sealed)
   );
 
@@ -226,10 +226,10 @@ module dlt_tracker #(
     .start            (start),
     .close            (close),
     .sealed           (sealed),
-    .closing_count    (closing_count),
     .closing_overflow (closing_overflow),
     .closing_seen     (closing_seen),
     .closing_first    (closing_first),
+    .closing_last     (closing_last),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_word        (read_word),

@@ -11,10 +11,10 @@ module dlt_walker (
 
   // LOG
   input  logic             sealed,
-  input  logic [9:0]       closing_count,
   input  logic             closing_overflow,
   input  logic [3:0]       closing_seen,
   input  logic [3:0][7:0]  closing_first,
+  input  logic [3:0][7:0]  closing_last,
   output logic             read_enable,
   output logic [7:0]       read_address,
   input  logic [31:0]      read_word,
@@ -60,15 +60,21 @@ module dlt_walker (
   walk_state_t state;
   walk_state_t state_next;
 
-  logic [8:0]  word_end;
-  logic [8:0]  word_end_next;
-  logic [3:0][8:0] pointer;               // next word of each bank
+  logic [3:0][7:0] pointer;               // next word of each bank
+  logic [3:0][7:0] last_word;
+  logic [3:0]  reading;                   // banks with words left to read
   logic [3:0]  read_request;
+  logic [3:0]  read_winner;
   logic [3:0]  read_grant;
   logic [3:0]  beaten;
+  logic [3:0][3:0] same_word;
   logic [1:0]  read_turn;
-  logic [3:0]  read_sent;                 // bank of the word in the memory
-  logic [3:0]  read_back;                 // bank of the word in read_word
+  logic [3:0]  read_sent;                 // banks of the word in the memory
+  logic [3:0]  read_back;                 // banks of the word in read_word
+  logic [7:0]  sent_address;
+  logic [7:0]  back_address;
+  logic [3:0]  snoop;
+  logic [3:0]  advance;
   logic [3:0][2:0] entry_count;
   logic [3:0][2:0] level;
   logic [3:0][12:0] entry_head;
@@ -197,18 +203,21 @@ module dlt_walker (
   end
 
   // LOG READ
-  // Each bank follows the log with a pointer of its own from its first
-  // entry, and queues up to four of its entries, so that a bank that waits
-  // for its slot holds back no other bank. A bank reads only with room for
-  // two entries beyond its reads in flight. The bank with the fewest entries
-  // waiting reads first, ties in turn.
-  assign word_end_next = closing_count[9:1] + 9'(closing_count[0]);
-
+  // Each bank reads the words from its first entry to its last, and queues
+  // up to four of its entries. A bank asks for a word while its queue has
+  // room for two entries beyond its reads in flight, and the bank with the
+  // fewest entries waiting reads first, ties in turn. One read serves every
+  // bank whose pointer is at that word: the banks that asked with the winner
+  // are granted with it, and a bank with nothing in flight takes its entries
+  // from a returning word at its pointer if they fit.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       level[b]        = entry_count[b] + 3'(probe_valid[b]);
-      read_request[b] = state == LOG & pointer[b] != word_end & !read_sent[b]
-                      & (read_back[b] ? entry_count[b] == '0 : entry_count[b] <= 3'd2);
+      read_request[b] = state == LOG & reading[b]
+                      & 4'(entry_count[b]) + {2'(read_sent[b]) + 2'(read_back[b]), 1'b0} <= 4'd2;
+      for (int c = 0; c < 4; c++) begin
+        same_word[b][c] = pointer[b] == pointer[c];
+      end
     end
     for (int b = 0; b < 4; b++) begin
       beaten[b] = 1'b0;
@@ -222,41 +231,59 @@ module dlt_walker (
     end
   end
 
-  assign read_grant   = read_request & ~beaten;
-  assign read_enable  = read_grant != '0;
-  assign log_finished = pointer == {4{word_end}} & read_sent == '0 & read_back == '0 & entry_count == '0;
+  assign read_winner  = read_request & ~beaten;
+  assign read_enable  = read_winner != '0;
+  assign log_finished = reading == '0 & read_sent == '0 & read_back == '0 & entry_count == '0;
 
-  assign read_address = (pointer[0][7:0] & {8{read_grant[0]}}) | (pointer[1][7:0] & {8{read_grant[1]}})
-                      | (pointer[2][7:0] & {8{read_grant[2]}}) | (pointer[3][7:0] & {8{read_grant[3]}});
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_grant[b] = read_request[b] & (same_word[b] & read_winner) != '0;
+    end
+  end
+
+  assign read_address = (pointer[0] & {8{read_winner[0]}}) | (pointer[1] & {8{read_winner[1]}})
+                      | (pointer[2] & {8{read_winner[2]}}) | (pointer[3] & {8{read_winner[3]}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      word_end  <= '0;
       pointer   <= '0;
+      last_word <= '0;
+      reading   <= '0;
       read_turn <= '0;
       read_sent <= '0;
       read_back <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (state == SEAL) begin
-          pointer[b] <= closing_seen[b] ? {1'b0, closing_first[b]} : word_end_next;
-        end else if (read_grant[b]) begin
-          pointer[b] <= pointer[b] + 9'd1;
+          pointer[b]   <= closing_first[b];
+          last_word[b] <= closing_last[b];
+          reading[b]   <= closing_seen[b];
+        end else if (advance[b]) begin
+          pointer[b] <= pointer[b] + 8'd1;
+          if (pointer[b] == last_word[b]) begin
+            reading[b] <= 1'b0;
+          end
         end
-        if (read_grant[b]) begin
+        if (read_winner[b]) begin
           read_turn <= 2'(b + 1);
         end
-      end
-      if (state == SEAL) begin
-        word_end <= word_end_next;
       end
       read_sent <= read_grant;
       read_back <= read_sent;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      sent_address <= read_address;
+    end
+    back_address <= sent_address;
+  end
+
   // ENTRY QUEUES
   for (genvar b = 0; b < 4; b++) begin : g_entries
+    logic             low_here;
+    logic             high_here;
     logic             push_low;
     logic             push_high;
     logic [1:0]       write_slot;
@@ -265,8 +292,14 @@ module dlt_walker (
     logic [3:0][12:0] slots;
     logic             entry_clk;
 
-    assign push_low  = read_back[b] & read_word[15] & read_word[14:13] == 2'(b);
-    assign push_high = read_back[b] & read_word[31] & read_word[30:29] == 2'(b);
+    assign low_here  = read_word[15] & read_word[14:13] == 2'(b);
+    assign high_here = read_word[31] & read_word[30:29] == 2'(b);
+    assign snoop[b]  = state == LOG & reading[b] & !read_sent[b] & !read_back[b] & !read_grant[b]
+                     & read_back != '0 & back_address == pointer[b]
+                     & count + 3'(low_here) + 3'(high_here) <= 3'd4;
+    assign advance[b] = read_grant[b] | snoop[b];
+    assign push_low  = (read_back[b] | snoop[b]) & low_here;
+    assign push_high = (read_back[b] | snoop[b]) & high_here;
     assign entry_pop[b]   = state == LOG & count != '0 & !probe_valid[b];
     assign entry_count[b] = count;
     assign entry_head[b] = slots[read_slot];
