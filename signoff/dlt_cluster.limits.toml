@@ -60,4 +60,4 @@ min = 980                         # one page insert a cycle
 
 [[goal]]
 figure = "die_area_um2"
-max = 76000                       # four partitions at 53%, 12 um channels, spine: about 350 x 216 um, 1.6:1
+max = 79000                       # four partitions at 53%, 12 um channels, spine: about 350 x 216 um, or 350 x 225 um with 105.8 um partitions; about 1.6:1

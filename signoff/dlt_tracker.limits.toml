@@ -29,4 +29,4 @@ macro_mw.fakeram7_256x32 = 3.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 14000                       # outline at 53% standard-cell utilization (137.4 x 101.5 um)
+max = 14600                       # outline at 53% standard-cell utilization: 137.4 x 101.5 um, or up to two more 2.16 um row bands (137.4 x 105.8 um)

@@ -23,17 +23,17 @@ PDN_STRAP_OFFSET = 1.2
 PDN_M4_PITCH = 10.8
 PDN_M4_OFFSET = 1.35
 PDN_TOP_WIDTH = 1.6
-# The M8 pairs (VSS, then VDD 2.0 um above) are centred within 0.12 um of
-# each partition's centre line, 51.84 um in the south and 163.08 um in the
-# north, which lie 111.24 um apart, close to 24 pitches. Sign-off draws a
+# The M8 pairs (VSS, then VDD 2.0 um above) are centred within 0.1 um of
+# each partition's centre line, 54.0 um in the south and 169.56 um in the
+# north, which lie 115.56 um apart, close to 25 pitches. Sign-off draws a
 # partition's current at the M5 nodes on that line, which the M5-to-M8 via
 # stacks nearest the line feed, one column of cuts on each 0.12 um M5 strap.
-# Halving the pitch from 9.28 um doubles those stacks: on the grid of
+# Halving the pitch from 9.28 um doubled those stacks: on the grid of
 # run r16 with the partitions' r16 currents, VDD went from 2.30% to 1.96% and
 # VSS from 2.26% to 1.44%, where straps of 2.0 um at 9.28 um read 2.29% and
 # 2.38% (run r17).
-PDN_TOP_PITCH = 4.64
-PDN_TOP_OFFSET = 3.36
+PDN_TOP_PITCH = 4.62
+PDN_TOP_OFFSET = 1.07
 # The partitions' grid halo (pdn.tcl): half the row keep-out.
 PDN_PARTITION_HALO = 0.54
 MAX_SUPPLY_LAYER = M9
