@@ -40,7 +40,7 @@ west to east it holds:
 
 Banks 0 and 1 are in the north row and banks 2 and 3 in the south row. Memory
 backs face each other across one shared halo, since they have no pins. The
-14.16 um band between the rows is open to placement, and the placer fills it
+18.48 um band between the rows is open to placement, and the placer fills it
 mostly with the page queue and the walker, which take pages and log entries
 from all four banks.
 
@@ -74,7 +74,7 @@ Size
 The utilization target is 53% of the row area outside the memories and their
 keep-outs, counted on the placed design (scan flops, port buffers and
 electrical repair included, taps and end caps left out). The figures are from
-run r14.
+run r28.
 
 .. list-table::
    :header-rows: 1
@@ -84,18 +84,18 @@ run r14.
    * - Memory area (4 of 16.72 x 42, 6 of 8.36 x 42)
      - 4,915.7 um2
    * - Standard cells after placement
-     - 3,991.0 um2
-   * - Rows at 101.52 um high
-     - 7,682.6 um2 (52.0%)
+     - 4,375.3 um2
+   * - Rows at 105.84 um high
+     - 8,272.3 um2 (52.9%)
    * - Height: core margin and south halo 2.16, south memory 42, band
-       14.16, north memory 42, north halo and 0.12 to the die edge 1.20
-     - 101.52 um
+       18.48, north memory 42, north halo and 0.12 to the die edge 1.20
+     - 105.84 um
    * - Width: core margin 0.432, ingress strip 28.026, then twice count
        8.36, channel 15.994, state 16.72 and a shared gap of 1.10, then log
        8.36, spine strip 15.778, core margin 0.432
      - 137.376 um
    * - Die area
-     - 13,946.4 um2
+     - 14,539.9 um2
 
 The width is a multiple of 0.432 um and the height of 2.16 um, so that sites,
 rows and the M4 and M5 tracks line up, including in the mirrored copies. The
@@ -103,7 +103,7 @@ bank channels and the spine strip share the width that the ingress strip and
 the memories leave, and each memory is rounded up to a site, which is why
 the two differ by 0.2 um.
 
-Six arrangements were judged at this outline, each at global route after
+Six arrangements were judged at the earlier height of 101.52 um, each at global route after
 the clock tree (``runs/``):
 
 .. list-table::
@@ -252,9 +252,9 @@ Partitions and channels
 
 The top takes its size from the partition's abstract:
 
-* height 2 x (101.52 + 1.08) + 10.8 = 216.0 um,
-* width 2 x (10.8 + 137.376) + 54.0 = 350.352 um, an outline of 1.62:1 and
-  75,676 um2.
+* height 2 x (105.84 + 1.08) + 10.8 = 224.64 um,
+* width 2 x (10.8 + 137.376) + 54.0 = 350.352 um, an outline of 1.56:1 and
+  78,703 um2.
 
 .. list-table::
    :header-rows: 1
@@ -335,15 +335,15 @@ Power grid
 
 The top uses the partition's rails and M4 and M5 straps wherever it has rows,
 so the channel and spine cells have a supply. M8 (horizontal) and M9
-(vertical) straps, 1.6 um wide at a 9.28 um pitch, cover the whole die and
+(vertical) straps, 1.6 um wide at a 4.62 um pitch, cover the whole die and
 carry the top's supply pins. A pair of M8 straps (VSS, then VDD 2.0 um above)
-is centred within 0.12 um of each partition's centre line, 51.84 um in the
-south and 163.08 um in the north, so that the current drawn there has a
+is centred within 0.1 um of each partition's centre line, 54.0 um in the
+south and 169.56 um in the north, so that the current drawn there has a
 short way up to both nets. Stacked vias join the M8 straps to the channel
 M5 straps and to every partition's M5 pins. The M5 to M8 stacks are given a
 cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, wider than
 pdngen's own, because the kit's DRC deck rejects the default V6 and V8
-spacing. DRC has not been run on them yet. No signal may use M8 or M9.
+spacing. No signal may use M8 or M9.
 
 Scan flops
 ----------

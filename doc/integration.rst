@@ -5,7 +5,7 @@ Integration of the dirty-line tracker cluster
 its slices. Slices 0 and 1 connect on the west edge, slice 0 in the north half
 and slice 1 in the south half. Slices 2 and 3 connect on the east edge in the
 same order. The clocks, the APB port and the query port are at the north
-centre. The die is 350.352 x 216.0 um, and the floorplan is described in
+centre. The die is 350.352 x 224.64 um, and the floorplan is described in
 :doc:`floorplan`. Port behaviour and registers are specified in
 :doc:`interface`.
 

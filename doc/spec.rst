@@ -227,15 +227,41 @@ We estimate the length of an overflow walk as follows.
   port busy ``w`` is about 4 on average (7,168 + ``D`` cycles). For ``D`` =
   1,000 that is about 5,100 to 8,200 cycles.
 
-These figures are estimates. The bench measures three cases. In ``slotshare``
+These figures are estimates. The bench measures four cases. In ``slotshare``
 a log walk of 48 lines in each bank takes 8 cycles a probe with every event
 port busy. Without events each bank's requests span 190 cycles, about 4 a
 line, because the slice takes one clean request a cycle for its 192 lines
-(run r27). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
+(run r28). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
 bank, in random bank order and interleaved, and walks them with its four event
-ports busy. The clean requests span 379, 386 and 379 cycles (run r27), against
+ports busy. The clean requests span 385, 385 and 379 cycles (run r28), against
 8 x 47 + 64 = 440. A fourth trial fills the log of parity 1 with 128 lines a
-bank, bank after bank: 1,019 cycles against 8 x 127 + 64 = 1,080. In ``logedge`` an overflow walk without events that
+bank, bank after bank: 1,019 cycles against 8 x 127 + 64 = 1,080. In
+``fulllog`` every slice fills its log with 128 lines a bank, bank after bank,
+interleaved and in random order, and walks it with all 16 event ports busy.
+The table gives run r28's figures, with the walk's end counted from the
+slice's last clean request (at the top only to within one ``STATUS`` read).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Log order
+     - Span, partition bench
+     - Walk end, partition bench
+     - Span, block bench
+   * - Bank after bank
+     - 1,026
+     - 2
+     - 1,019
+   * - Interleaved
+     - 1,019
+     - 2
+     - 1,019
+   * - Random
+     - 1,025
+     - 2
+     - 1,025 to 1,040
+
+In ``logedge`` an overflow walk without events that
 cleans 513 lines a partition ends 7,723 cycles after the FLIP, against the
 estimate of 4,096 + 513 = 4,609, so the row probes take about 7 cycles each,
 not 4. A slice that holds ``cr_ready`` low lengthens the walk by the time it
@@ -512,7 +538,7 @@ area outside the macros and their halos, taps left out). The partition's
 height is two rows of bank SRAMs (42 um each), a routing band between them and
 two 1.08 um margins, and its width is the ingress column, two bank columns,
 the log column and the spine strip. The table derives the outline at the
-specified 53% from the placed cell area of run r05. The flow builds this
+specified 53% from the placed cell area of run r28. The flow builds this
 outline.
 
 .. list-table::
@@ -520,23 +546,23 @@ outline.
 
    * - Item
      - Value
-   * - Standard cells, placed (run r05)
-     - 4,000.5 um\ :sup:`2`
+   * - Standard cells, placed (run r28)
+     - 4,375.3 um\ :sup:`2`
    * - Rows needed at 53%
-     - 7,548 um\ :sup:`2`
+     - 8,255.2 um\ :sup:`2`
    * - Partition outline
-     - 137.376 x 101.52 um
+     - 137.376 x 105.84 um
    * - Middle routing band
-     - 14.16 um
+     - 18.48 um
    * - Rows
-     - 7,682.6 um\ :sup:`2`
-   * - Utilization of run r05's cells
-     - 52.1%
-   * - Top outline: 2 x (10.8 + 137.376) + 54.0 wide, 2 x (101.52 + 1.08) + 10.8 high
-     - 350.352 x 216.0 um
+     - 8,272.3 um\ :sup:`2`
+   * - Utilization of run r28's cells
+     - 52.9%
+   * - Top outline: 2 x (10.8 + 137.376) + 54.0 wide, 2 x (105.84 + 1.08) + 10.8 high
+     - 350.352 x 224.64 um (1.56:1)
 
 The outline is the smallest on the 0.432 x 2.16 um grid that reaches 53%
-with two bank SRAM rows; one row band less would give 54.1%. The utilization
+with two bank SRAM rows; one row band less would give 54.8%. The utilization
 that each run reaches is given in the floorplan note.
 
 The static IR limit of 3% per rail is shared between the levels, because their
@@ -554,8 +580,8 @@ Logic and clock                        about 100
 Total                                  about 260
 =====================================  ==========
 
-Over the 350.352 x 216.0 um die (0.0757 mm\ :sup:`2`) this is 260 / 0.0757 =
-about 3,400 mW/mm\ :sup:`2` (3.4 W/mm\ :sup:`2`), about 0.37 A at the kit's
+Over the 350.352 x 224.64 um die (0.0787 mm\ :sup:`2`) this is 260 / 0.0787 =
+about 3,300 mW/mm\ :sup:`2` (3.3 W/mm\ :sup:`2`), about 0.37 A at the kit's
 nominal 0.7 V. The M8 and M9 straps must therefore be wide and the feed points dense.
 The SRAM figures are the specification's assumptions, and the logic figure is
 an estimate until the bench workload gives the activity.
