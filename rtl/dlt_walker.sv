@@ -215,9 +215,6 @@ module dlt_walker (
       level[b]        = entry_count[b] + 3'(probe_valid[b]);
       read_request[b] = state == LOG & reading[b]
                       & 4'(entry_count[b]) + {2'(read_sent[b]) + 2'(read_back[b]), 1'b0} <= 4'd2;
-      for (int c = 0; c < 4; c++) begin
-        same_word[b][c] = pointer[b] == pointer[c];
-      end
     end
     for (int b = 0; b < 4; b++) begin
       beaten[b] = 1'b0;
@@ -228,6 +225,12 @@ module dlt_walker (
           beaten[b] = 1'b1;
         end
       end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_same
+    for (genvar c = 0; c < 4; c++) begin : g_word
+      assign same_word[b][c] = pointer[b] == pointer[c];
     end
   end
 
