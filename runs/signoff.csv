@@ -18,15 +18,15 @@ dlt_cluster,wire_length_um,126215
 dlt_tracker,bench_cycles,27445
 dlt_tracker,bench_events_per_kcycle,8000
 dlt_tracker,bench_inserts_per_kcycle,1000
-dlt_tracker,cell_area_um2,4873.44
-dlt_tracker,core_area_um2,13563.8
-dlt_tracker,die_area_um2,13946.4
+dlt_tracker,cell_area_um2,4953.15
+dlt_tracker,core_area_um2,14153.6
+dlt_tracker,die_area_um2,14539.9
 dlt_tracker,excepted_endpoints,0
 dlt_tracker,exceptions,2
-dlt_tracker,hold_slack_ns,0.001665
+dlt_tracker,hold_slack_ns,0.000704
 dlt_tracker,period_ns,0.909
-dlt_tracker,power_mw,70.3032
-dlt_tracker,setup_slack_ns,0.000848
-dlt_tracker,synth_cells,25364
-dlt_tracker,timed_endpoints,29569
-dlt_tracker,wire_length_um,196454
+dlt_tracker,power_mw,70.4733
+dlt_tracker,setup_slack_ns,0.002235
+dlt_tracker,synth_cells,25763
+dlt_tracker,timed_endpoints,29977
+dlt_tracker,wire_length_um,197575
