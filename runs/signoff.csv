@@ -2,19 +2,19 @@ name,figure,value
 dlt_cluster,bench_cycles,27445
 dlt_cluster,bench_events_per_kcycle,8000
 dlt_cluster,bench_inserts_per_kcycle,1000
-dlt_cluster,cell_area_um2,1454.81
-dlt_cluster,core_area_um2,74734.5
-dlt_cluster,die_area_um2,75676
+dlt_cluster,cell_area_um2,1434.35
+dlt_cluster,core_area_um2,77754.1
+dlt_cluster,die_area_um2,78703.1
 dlt_cluster,excepted_endpoints,848
 dlt_cluster,exceptions,14
-dlt_cluster,hold_slack_ns,0.011492
+dlt_cluster,hold_slack_ns,0.01019
 dlt_cluster,max_delays_ns,5.909
 dlt_cluster,period_ns,0.909
-dlt_cluster,power_mw,333.415
-dlt_cluster,setup_slack_ns,0.001482
+dlt_cluster,power_mw,334.072
+dlt_cluster,setup_slack_ns,0.013821
 dlt_cluster,synth_cells,7103
 dlt_cluster,timed_endpoints,10441
-dlt_cluster,wire_length_um,126215
+dlt_cluster,wire_length_um,128328
 dlt_tracker,bench_cycles,27445
 dlt_tracker,bench_events_per_kcycle,8000
 dlt_tracker,bench_inserts_per_kcycle,1000
