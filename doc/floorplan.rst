@@ -84,9 +84,9 @@ run r28.
    * - Memory area (4 of 16.72 x 42, 6 of 8.36 x 42)
      - 4,915.7 um2
    * - Standard cells after placement
-     - 4,375.3 um2
+     - 4,355.8 um2
    * - Rows at 105.84 um high
-     - 8,272.3 um2 (52.9%)
+     - 8,272.3 um2 (52.7%)
    * - Height: core margin and south halo 2.16, south memory 42, band
        18.48, north memory 42, north halo and 0.12 to the die edge 1.20
      - 105.84 um

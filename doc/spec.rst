@@ -547,9 +547,9 @@ outline.
    * - Item
      - Value
    * - Standard cells, placed (run r28)
-     - 4,375.3 um\ :sup:`2`
+     - 4,355.8 um\ :sup:`2`
    * - Rows needed at 53%
-     - 8,255.2 um\ :sup:`2`
+     - 8,218.5 um\ :sup:`2`
    * - Partition outline
      - 137.376 x 105.84 um
    * - Middle routing band
@@ -557,12 +557,12 @@ outline.
    * - Rows
      - 8,272.3 um\ :sup:`2`
    * - Utilization of run r28's cells
-     - 52.9%
+     - 52.7%
    * - Top outline: 2 x (10.8 + 137.376) + 54.0 wide, 2 x (105.84 + 1.08) + 10.8 high
      - 350.352 x 224.64 um (1.56:1)
 
 The outline is the smallest on the 0.432 x 2.16 um grid that reaches 53%
-with two bank SRAM rows; one row band less would give 54.8%. The utilization
+with two bank SRAM rows; one row band less would give 54.6%. The utilization
 that each run reaches is given in the floorplan note.
 
 The static IR limit of 3% per rail is shared between the levels, because their
