@@ -26,7 +26,8 @@ Partition
 ---------
 
 The default draw caught 27 of 30 and 18 of 20 by the block bench alone
-(run r28), which is what a release counts.
+(run r28), which is what a release counts. The partition's own bench also
+catches control mutant 94.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,18 @@ The default draw caught 27 of 30 and 18 of 20 by the block bench alone
        ``scan_mask`` and the new row are the same in both designs. The
        mutant only sets ``changed`` for a row whose closing counts are both
        zero, and that row is written back with its own contents, as for 13.
+   * - 94 (control)
+     - ``push_first`` stuck at 1 in ``first_here`` of page queue entry 7
+     - Not reachable from the block's ports, so it survives the block bench
+       at a release, when the partition's own bench does not count. Entry 7
+       then loads the staged page in every cycle in which the write pointer
+       is at 7 without a push, and it holds a queued page then only when the
+       queue holds all 16 entries. The top's round-robin merge returns a
+       credit to a waiting stream at least every 4 cycles, so the block's
+       ports cannot fill the queue. The partition's own bench, which holds
+       ``pg_credit`` low, catches it in ``pagefill``. The page queue and
+       the merge are unchanged since release 1.2, and this reason repeats
+       the one worked out there (``runs/r26_mutant_reasons.rst``).
    * - 105 (control)
      - ``line_changed`` stuck at 1 in ``changed`` of bank 2
      - Equivalent, as for 13. Every merge other than a row probe sets

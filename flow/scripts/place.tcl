@@ -6,8 +6,10 @@ read_db $::env(BUILD_DIR)/3_pdn.odb
 read_sdc $::env(SDC_FILE)
 
 # The scan enable reaches every flop and needs its buffer tree, which repair
-# leaves out while the constraints hold it constant.
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
+# leaves out while the constraints hold it constant. test_mode crosses the
+# whole top to the four partitions and the test enables, so it is released
+# too: unbuffered, it reached 351 ps of slew at SS against 320 (run r28).
+set scan_enable [get_ports [list $::env(SCAN_ENABLE) test_mode]]
 unset_case_analysis $scan_enable
 
 source $::env(SET_RC_TCL)
