@@ -304,6 +304,18 @@ from a global route made by hand on the placed database.
      - 0 at both levels
      - partition 4,873.4, top 1,454.8 (``signoff``)
 
+   * - r28
+     - both, repaired walker in the 137.376 x 105.84 um partition, main
+       checkout at ecb6c55
+     - GDS, views, ``signoff --record`` and full ``signoff``, own checks in
+       part
+     - partition +2.2, top +13.8 (``signoff``); flat +9.9
+     - 0
+     - partition +0.7 (FF), top +10.2 (FF) (``signoff``); flat +3.2
+     - 0 (both)
+     - 0 at both levels
+     - partition 4,953.1, top 1,434.4 (``signoff``)
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -321,7 +333,7 @@ r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r18_release.rst``, ``r19_cross_corner_hold.rst`` (r19, r20),
 ``r21_grid_eco.rst``, ``r22_channel_clock.rst``, ``r23_htree_spacing.rst``,
 ``r24_view_derates.rst``, ``r25_make_signoff.rst``,
-``r26_release.rst`` (with ``r26_mutant_reasons.rst``) and
-``r27_release.rst``. Each record's
+``r26_release.rst`` (with ``r26_mutant_reasons.rst``),
+``r27_release.rst`` and ``r28_outline_walk.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.

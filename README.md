@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top with its four partitions, from the merged GDS (run r27)](runs/p27_cluster_gds.png)
+![Routed top with its four partitions, from the merged GDS (run r28)](runs/p28_cluster_gds.png)
 
 The picture shows the top's merged GDS with the partitions' layouts in it:
 cells in grey, M2 to M7 in colour, the M1 rails and the M8 and M9 supply
@@ -17,14 +17,35 @@ straps left out. The specification starts at `doc/spec.rst`; the ports and
 registers are in `doc/interface.rst`, chip integration in
 `doc/integration.rst` and the flow in `doc/flow.rst`.
 
-## Open items and weaknesses
+## Status
 
-- The partition's utilization misses 53% +/- 2%: 55.7% of its rows at
-  placement and 56.8% of placed cells on the final partition (run
-  r27). Release 1.3's walk fix gives each bank an entry queue and a log
-  pointer, and the log the word of each bank's first entry (about 310 flops,
-  synthesis area 3,809 against 3,543 um2), while the outline stays the
-  locked 137.376 x 101.52 um. The item is pending (`signoff/pending`).
+The design is not signed off. The figures below are those of run r28
+(`runs/r28_outline_walk.rst`), which laid out the flow inputs of commit
+ecb6c55. It repairs the walker, so that full logs in any order walk within
+8 x (N - 1) + 64 cycles and a walk ends just after its last clean request,
+and it gives the partition the 53% outline (52.7% at placement, 53.6% on the
+final partition). `signoff` gave SIGNOFF PASS on the partition (28 passed,
+without the release bars) and failed one check on the top, and one own
+check failed. No release has been made of this RTL.
+
+Open items, each in `signoff/pending`:
+
+- Top, `signoff` `electrical`: 351 ps of slew at SS on `test_mode`
+  against 320 ps. The net runs unbuffered across the die to the four
+  partitions, because repair skips a net that the constraints hold
+  constant, and the taller die made it longer.
+- Own IR check on the partition, fed where the top's via stacks land on its
+  M5 straps: 0.83% (VDD) and 0.81% (VSS) of 0.7 V against its 0.75% share,
+  at the page queue's clock buffers in rows that begin at the east log
+  memory's keep-out, 3.5 um from the next M5 strap. `signoff`'s own IR
+  check reads 0.41% and 0.38%, and both levels together 2.62% of 3%.
+
+Commit b9542ac is the next attempt at both: the partition's M5 straps at
+half the pitch, and placement releasing `test_mode` for repair like the scan
+enable. Its layout has not finished, and no figure here comes from it.
+
+Other open items:
+
 - The `OVERFLOWS` register (`doc/interface.rst`) is planned as a
   functional ECO and reviewed (`doc/eco1.rst`, `doc/design_review.rst`), on
   release 1.2's routed top. No release has it. Its RTL and bench patches in
@@ -35,96 +56,85 @@ registers are in `doc/interface.rst`, chip integration in
   release 1.2's RTL, and their reasons are kept in
   `runs/r26_mutant_reasons.rst`. They have not been drawn again on the
   current RTL.
-- Partition control mutant 95 of the default draw is caught only by the
+- Partition control mutant 94 of the default draw is caught only by the
   partition's own bench, which a release does not count; no block-bench
   test can reach it (`doc/mutants.rst`).
+- `check-floorplan`, `test-four-state` and `scan-sim` were not completed
+  on run r28's databases (the record says why). CI ran the first two on
+  commit ecb6c55 and passed.
 
 Known weaknesses, none of them a missed target:
 
-- The partition closes with +0.8 ps of setup at SS and +1.7 ps of hold at
-  FF (run r27). Its spine inputs `pg_credit`, `ep_flip` and `ep_parity`
-  stand on the ungated clock branch, which grows less from FF to SS than
-  the port budget's reference, so their setup and hold window is a few ps
-  wide. A flow stage (`flow/scripts/window_eco.tcl`) balances it on the
-  routed database.
-- The top closes with +1.5 ps of setup at SS (+31.7 ps in release 1.2):
-  its first ECO stage puts 625 hold buffers in, after which the Bloom
-  memories' write data and masks read -40.5 ps, and the touch-up's resizing
-  leaves them at +1.5 ps. Its hold buffers are 7.28% of its cell area
-  (1,452), and flat timing reads +1.5 ps of setup and +3.7 ps of hold.
-- Against the slow corner's 0.63 V, the top's IR drop in the own check is
-  2.26% of VDD, over its 2.25% share of 0.7 V, and both levels together
-  2.84% of 3% (see `doc/integration.rst`).
+- The partition closes with +2.2 ps of setup at SS and +0.7 ps of hold at
+  FF (run r28). Its spine inputs `pg_credit`, `ep_flip` and `ep_parity`
+  stand on the ungated clock branch, which grows less from FF to SS than the
+  port budget's reference, so their setup and hold window is a few ps wide.
+  A flow stage (`flow/scripts/window_eco.tcl`) balances it on the routed
+  database; in run r28 it had nothing to change.
+- The block's clock skew is 97.3 ps at SS against 100 ps (run r28).
 - The views' derate differences are read at each input's loads as a whole,
   and the view script's stop FLW-0033 has not been seen to fail.
 - Two clock-gate copies in the partition clock one register each, and the
   top's chain ends behind late gated branches cannot move to another leaf.
-- The bench's twelve runs take 30 to 37 s together on a loaded machine, of
-  the 40 s that `signoff` allows, and `signoff` allows no more runs.
-  Further tests run after another test in the same run (`+then=`).
-- Without events each bank's clean requests now span 190 cycles for 48
-  lines (140 in release 1.2), since the banks share the slice's one request
-  a cycle; the walk as a whole is no longer.
+- The bench's twelve runs take about 34 s together, of the 40 s that
+  `signoff` allows, and `signoff` allows no more runs. Further tests run
+  after another test in the same run (`+then=`).
+- Without events each bank's clean requests span 190 cycles for 48 lines,
+  since the banks share the slice's one request a cycle; the walk as a whole
+  is no longer.
 
 The closure work's history and earlier attempts are in `runs/history.rst`,
 and each run's record is in `runs/`.
 
-## Release
+## Releases
 
-Release 1.3 is commit 939928f, run r27 (`runs/r27_release.rst`). Its
-RTL repairs two faults of release 1.2: walk probes of different banks now
-overlap whatever the log's order, and the query port takes no request at
-the edge at which a core reset clears its logic. Both levels were laid out
-again in a clean clone, and `signoff --release` gave SIGNOFF PASS at both
-levels (partition 29 passed, top 30 passed, `lock` and `levels` among them).
-The record says how the run was restarted and in which commits.
-Every own check passed, with the partition's utilization pending (55.7%
-of its rows at placement against 53% +/- 2%), so the release misses that
-one target. The figures below are run r27's. Releases are named by their
-commit and run.
+Releases are named by their commit and run. Release 1.3 missed the
+partition's 53% utilization, so it is not signed off.
 
 | Release | Commit | Run | Signed off | What it lacked |
 |---|---|---|---|---|
 | 1.0 | 893d4d4 | r18 (`runs/r18_release.rst`) | no | partition hold at its spine inputs -3.9 ps at FF, the top's levels check, flat hold -0.6 ps, clock skew 143.8 ps |
 | 1.1 | 8fd83fc | r21 (`runs/r21_grid_eco.rst`) | no | the block's clock skew, 145.5 ps at SS against 100 ps in the project's own check (its `signoff run --release` passed at both levels) |
 | 1.2 | eb497d9 | r26 (`runs/r26_release.rst`) | yes | nothing that the targets ask; it has the two RTL faults that release 1.3 repairs |
-| 1.3 | 939928f | r27 (`runs/r27_release.rst`) | yes, by `signoff`; one target missed | the partition's 53% utilization (55.7% at placement, pending) |
+| 1.3 | 939928f | r27 (`runs/r27_release.rst`) | no | the partition's 53% utilization (55.7% at placement); `signoff --release` passed at both levels; its walks of full logs overrun in some orders |
 
-The RTL last changed at commit b2ea7b0. Layout figures rest on the memories'
-typical-only views and are estimates.
+The RTL last changed at commit ecb6c55. Layout figures rest on the
+memories' typical-only views and are estimates.
 
 ## Targets
 
-| Target | Limit | Measured (run r27) | Source |
+| Target | Limit | Measured (run r28) | Source |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
+| Full-log walk, every event port busy | 8 x 127 + 64 = 1,080 cycles; walk end within 32 cycles of the last request | partition 1,026, 1,019 and 1,025 cycles, end +2 in each order; top 1,019 to 1,040 | benches `fulllog` |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, one walker branch excluded with its reason | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 17 of 20 by the block bench alone, top 26 of 30 and 18 of 20; survivors in `doc/mutants.rst` | `signoff` |
-| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles | `test-four-state` |
-| Partition cells (synthesis) | estimate 25,000 | 25,364 | `signoff` |
-| Partition utilization | 53% | 55.7% at placement, 56.8% of placed cells on the final partition (pending) | `check-floorplan`, `check-utilization` |
-| Outline | about 1.6:1; die 14,000 um2 partition, 76,000 um2 top | 350.352 x 216.0 um, 1.62:1; 13,946 um2 and 75,676 um2 | `signoff` goals |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20 by the block bench alone, top 26 of 30 and 18 of 20; survivors in `doc/mutants.rst` | `signoff` |
+| Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles (CI on commit ecb6c55) | `test-four-state` |
+| Partition cells (synthesis) | estimate 25,000 | 25,763 | `signoff` |
+| Partition utilization | 53% | 52.7% at placement (CI), 53.6% of placed cells on the final partition | `check-floorplan`, `check-utilization` |
+| Outline | about 1.6:1; die 14,600 um2 partition, 79,000 um2 top | 350.352 x 224.64 um, 1.56:1; 14,540 um2 and 78,703 um2 | `signoff` goals |
 | Plain channels | 12 um | 10.80 and 10.58 um at the edges, 9.72 um in the middle | `check-utilization` |
-| Scan chains | 1,500 flops, one domain each | partition 5 chains, at most 1,406; top 23 chains, at most 1,406 | `check-chains` |
-| Scan shift through every chain | pass | partition 5 of 5, top 23 of 23 | `scan-sim-LEVEL` |
-| Partition setup, SS, both modes | met | +0.8 ps | `signoff` |
-| Partition hold, SS and FF, both modes | met | +1.7 ps at FF | `signoff` |
+| Scan chains | 1,500 flops, one domain each | partition 5 chains, at most 1,426; top 23 chains, at most 1,426 | `check-chains` |
+| Scan shift through every chain | pass | not run on run r28 | `scan-sim-LEVEL` |
+| Partition setup, SS, both modes | met | +2.2 ps | `signoff` |
+| Partition hold, SS and FF, both modes | met | +0.7 ps at FF | `signoff` |
 | Partition routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Partition, `signoff --release` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | `signoff` |
-| Top setup, SS, both modes | met | +1.5 ps | `signoff` |
-| Top hold, SS and FF, both modes | met | +11.5 ps at FF | `signoff` |
+| Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release bars not run) | `signoff` |
+| Top setup, SS, both modes | met | +13.8 ps | `signoff` |
+| Top hold, SS and FF, both modes | met | +10.2 ps at FF | `signoff` |
+| Top slew, capacitance, fanout | within the kit's limits | 351 ps of slew on `test_mode` against 320 ps (pending) | `signoff` |
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
-| Top, `signoff --release` | SIGNOFF PASS | SIGNOFF PASS, 30 passed, lock and levels among them | `signoff` |
-| Flat timing over both levels | met | setup +1.5 ps at SS, hold +3.7 ps at FF; block inputs into the partitions +56.9 and +11.2 ps | `check-flat-timing` |
-| Insertion delay | 595 ps | 406.7 ps at SS, 269.0 ps at FF | `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | 82.6 ps at SS, 57.0 ps at FF | `check-clock` |
-| Port skew (`signoff`) | 45.5 ps | partition 30.9 ps, top 30.7 ps | `signoff` |
-| H-tree tap spread | 15 ps | 5.1 ps at SS, 2.2 ps at FF | `check-clock`, `htree_taps.rpt` |
-| Hold buffers | under 10% of cell area | partition 3.58%, top 7.28%, block 3.84% | `check-area` |
-| SLVT share | 25% of cells | 0% of 124,338 cells | `check-area` |
-| Static IR drop, `signoff`, share of 0.7 V | 0.75% partition, 2.25% top | partition 0.32% and 0.31%, top 1.96% and 1.43% (VDD, VSS); against 0.63 V 0.36%, 0.34%, 2.18% and 1.59% | `signoff` |
-| Static IR drop, own check with assumed bumps, share of 0.7 V | 0.75% partition, 2.25% top, 3% together | partition 0.52% and 0.50%; top 2.04% and 1.74%; together 2.56% and 2.24%; against 0.63 V 0.58%, 0.55%, 2.26%, 1.94%, 2.84% and 2.49% | `check-ir` |
+| Top, `signoff` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, `electrical` failed (pending) | `signoff` |
+| Flat timing over both levels | met | setup +9.9 ps at SS, hold +3.2 ps at FF; block inputs into the partitions +38.2 and +13.2 ps | `check-flat-timing` |
+| Insertion delay | 595 ps | 412.4 ps at SS, 284.4 ps at FF | `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | 97.3 ps at SS, 75.6 ps at FF | `check-clock` |
+| Port skew (`signoff`) | 45.5 ps | partition 28.1 ps, top 33.6 ps | `signoff` |
+| H-tree tap spread | 15 ps | 5.2 ps at SS, 2.1 ps at FF | `check-clock`, `htree_taps.rpt` |
+| Hold buffers | under 10% of cell area | partition 3.69%, top 5.51%, block 3.81% | `check-area` |
+| SLVT share | 25% of cells | 0% of 126,435 cells | `check-area` |
+| Static IR drop, `signoff`, share of 0.7 V | 0.75% partition, 2.25% top | partition 0.41% and 0.38%, top 1.51% and 1.51% (VDD, VSS) | `signoff` |
+| Static IR drop, own check with assumed bumps, share of 0.7 V | 0.75% partition, 2.25% top, 3% together | partition 0.83% and 0.81% (pending); top 1.80% and 1.82%; together 2.62% and 2.63%; against 0.63 V 0.92%, 0.90%, 2.00%, 2.03%, 2.91% and 2.92% | `check-ir` |
 
 
 ## Tools
@@ -145,8 +155,8 @@ It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, and the floorplan check on
-both placed levels. In a clean clone with an empty HOME, commit b2ea7b0
-took 18.7 minutes beside run r27's flow (`runs/r27/ci_times.txt`).
+both placed levels. In a clean clone with an empty HOME, commit ecb6c55
+took 18.5 minutes beside run r28's flow (`runs/r28/ci_times.txt`).
 
     make signoff
 
@@ -156,7 +166,8 @@ partition and then on the top, and then the project's own checks:
 `check-floorplan`, `test-four-state`, `check-flat-timing`, `check-clock`,
 `check-area`, `check-chains`, `check-ir`, `check-utilization` and
 `scan-sim-LEVEL`. Every step runs, and the target fails at the end if any
-failed. It takes about two hours on eight threads. A release run passes
+failed. On eight threads the flow takes about two hours and the two
+`signoff` runs about one more. A release run passes
 `SIGNOFF_FLAGS=--release`. `signoff` refuses `--release` together with
 `--record`, so after a change that moves the recorded figures
 (`runs/signoff.csv`), `signoff run signoff/LEVEL.toml --record` runs first
