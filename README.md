@@ -155,8 +155,9 @@ It runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, and the floorplan check on
-both placed levels. In a clean clone with an empty HOME, commit ecb6c55
-took 18.5 minutes beside run r28's flow (`runs/r28/ci_times.txt`).
+both placed levels. In a clean clone with an empty HOME, commit 98db1da
+took 23.1 minutes beside the flow of the next attempt (`runs/r29/ci_times.txt`),
+and commit ecb6c55 18.5 minutes beside run r28's (`runs/r28/ci_times.txt`).
 
     make signoff
 
