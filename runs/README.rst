@@ -316,6 +316,17 @@ from a global route made by hand on the placed database.
      - 0 at both levels
      - partition 4,953.1, top 1,434.4 (``signoff``)
 
+   * - r29
+     - ``dlt_tracker``, M5 straps at 2.7 um, clone of b9542ac with r28's
+       build copied
+     - first ECO stage; stopped in the touch-up's routing
+     - -29.8 at global route; +5.6 after the first ECO stage
+     - -516.6 at global route
+     - -6.8 after the first ECO stage
+     - 0
+     - not run
+     - not read
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -334,6 +345,7 @@ r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r21_grid_eco.rst``, ``r22_channel_clock.rst``, ``r23_htree_spacing.rst``,
 ``r24_view_derates.rst``, ``r25_make_signoff.rst``,
 ``r26_release.rst`` (with ``r26_mutant_reasons.rst``),
-``r27_release.rst`` and ``r28_outline_walk.rst``. Each record's
+``r27_release.rst``, ``r28_outline_walk.rst`` and
+``r29_strap_pitch.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.

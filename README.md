@@ -40,9 +40,12 @@ Open items, each in `signoff/pending`:
   memory's keep-out, 3.5 um from the next M5 strap. `signoff`'s own IR
   check reads 0.41% and 0.38%, and both levels together 2.62% of 3%.
 
-Commit b9542ac is the next attempt at both: the partition's M5 straps at
+Commit b9542ac is the first attempt at both: the partition's M5 straps at
 half the pitch, and placement releasing `test_mode` for repair like the scan
-enable. Its layout has not finished, and no figure here comes from it.
+enable. Its run r29 (`runs/r29_strap_pitch.rst`) was stopped in the
+partition's second ECO stage. There the own IR check read 0.43% and 0.41%,
+but both ECO stages had to route every net again after a pin-access failure,
+and the top was not laid out. No other figure here comes from it.
 
 Other open items:
 
