@@ -59,6 +59,7 @@
       "+test=overflow +seed=3",
       "+test=walkskip",
       "+test=prevpage +then=slotshare,ingressburst,fullsetscan,fulllog",
+      "+test=logorders",
       "+test=query +then=logedge",
       "+test=apberr +then=filterlanes,resetfilter,countscan,pagerate",
       "+test=resetcore +seed=4",

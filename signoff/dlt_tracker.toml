@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan, and the chains are stit
 top = "dlt_tracker_tb"
 files = ["tb/dlt_tracker_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=pagefill", "+test=fulllog"]
+plusargs = ["+test=pagefill", "+test=fulllog", "+test=logorders"]
 
 # PORT BUDGETS
 # Derived from the block's port delays and the spine's flop-to-flop budget

@@ -2506,10 +2506,18 @@ module dlt_cluster_tb;
   // A slice's clean requests must span at most 8 x 127 + 64 cycles, and with
   // no page left to leave, its walk must end within 32 cycles of its last
   // request.
+  //
+  // The split orders hold back the last line of a bank until the other banks
+  // are logged, so that bank's first and last entries lie at opposite ends of
+  // the log. Bank 0 is split, every bank is split in turn, or bank 0 is split
+  // with 48 lines a bank, 192 in all, where the bound is 8 x 47 + 64.
   localparam int FULL_LOG_LINES = 128;   // sets 0 to 7 of each bank, every way
-  localparam int FULL_LOG_SPAN = 8 * (FULL_LOG_LINES - 1) + 64;
+  localparam int SHORT_LOG_LINES = 48;   // sets 0 to 2 of each bank, every way
   localparam int WALK_END_CYCLES = 32;
   localparam int FULL_LOG_READS = 400;
+  localparam int ORDER_SPLIT_ONE = 3;
+  localparam int ORDER_SPLIT_ALL = 4;
+  localparam int ORDER_SPLIT_SHORT = 5;
 
   // WALK_BUSY is read from the spine's capture flop at the partition's pin,
   // one cycle behind wk_busy. A read executes in a core cycle after the pclk
@@ -2518,11 +2526,46 @@ module dlt_cluster_tb;
   // last request + 32 + 1 cycles must therefore see the walk ended.
   localparam int WALK_BUSY_LATENCY = 1;
 
+  function automatic int log_lines(int order);
+    return order == ORDER_SPLIT_SHORT ? SHORT_LOG_LINES : FULL_LOG_LINES;
+  endfunction
+
+  function automatic string log_name(int order);
+    case (order)
+      ORDER_BANKS: return "full log in bank after bank order";
+      ORDER_INTERLEAVED: return "full log in interleaved order";
+      ORDER_RANDOM: return "full log in random order";
+      ORDER_SPLIT_ONE: return "full log in bank 0 split order";
+      ORDER_SPLIT_ALL: return "full log in every bank split order";
+      default: return $sformatf("log of %0d lines a bank in bank 0 split order", log_lines(order));
+    endcase
+  endfunction
+
+  // Lines first to first + count - 1 of one bank in every slice, committed
+  // before the next step
+  task automatic full_log_step(int bank, int first, int count);
+    for (int s = 0; s < 4; s++)
+      for (int n = first; n < first + count; n++)
+        file_events[s * 4 + bank].push_back(pack_event((s * 4 + bank) * 8192 + n, OP_DIRTY, new_page()));
+    wait_idle();
+  endtask
+
   task automatic full_log_fill(int order);
     int bank_order [4][];
     int logged [16];
+    int lines = log_lines(order);
+    bit split_all = order == ORDER_SPLIT_ALL;
     for (int port = 0; port < 16; port++)
       logged[port] = 0;
+
+    // Split banks, the last line of each held back
+    if (order == ORDER_SPLIT_ONE || order == ORDER_SPLIT_ALL || order == ORDER_SPLIT_SHORT) begin
+      for (int b = 0; b < 4; b++)
+        full_log_step(b, 0, b == 0 || split_all ? lines - 1 : lines);
+      for (int b = 0; b < (split_all ? 4 : 1); b++)
+        full_log_step(b, lines - 1, 1);
+      return;
+    end
 
     // Bank after bank, each bank's lines committed before the next bank's
     if (order == ORDER_BANKS) begin
@@ -2573,7 +2616,9 @@ module dlt_cluster_tb;
   endtask
 
   task automatic full_log_trial(int order);
-    string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
+    string name = log_name(order);
+    int lines = log_lines(order);
+    int span_limit = 8 * (lines - 1) + 64;
     logic [31:0] status [$];
     longint unsigned setup [$];
     logic [31:0] data;
@@ -2613,8 +2658,7 @@ module dlt_cluster_tb;
       setup.push_back(apb_setup_cycle);
     end while (status[$][7:4] != 0 && status.size() < FULL_LOG_READS);
     if (status[$][7:4] != 0)
-      fail($sformatf("full log in %s order: WALK_BUSY %b after %0d STATUS reads", name, status[$][7:4],
-                     FULL_LOG_READS));
+      fail($sformatf("%s: WALK_BUSY %b after %0d STATUS reads", name, status[$][7:4], FULL_LOG_READS));
     order_busy = 0;
     order_busy_ports = 4;
     order_busy_invalidate = 0;
@@ -2624,16 +2668,15 @@ module dlt_cluster_tb;
     for (int s = 0; s < 4; s++) begin
       int missed = 0;
       for (int port = s * 4; port < s * 4 + 4; port++)
-        for (int n = 0; n < FULL_LOG_LINES; n++)
+        for (int n = 0; n < lines; n++)
           if (request_seen[port * 8192 + n] != 1) begin
             missed++;
             if (missed <= 3)
-              fail($sformatf("full log in %s order: slice %0d bank %0d set %0d way %0d requested %0d times", name, s,
-                             port % 4, n / 16, n % 16, request_seen[port * 8192 + n]));
+              fail($sformatf("%s: slice %0d bank %0d set %0d way %0d requested %0d times", name, s, port % 4, n / 16,
+                             n % 16, request_seen[port * 8192 + n]));
           end
-      if (slice_requests[s] != 4 * FULL_LOG_LINES)
-        fail($sformatf("full log in %s order: slice %0d sent %0d clean requests, expected %0d", name, s,
-                       slice_requests[s], 4 * FULL_LOG_LINES));
+      if (slice_requests[s] != 4 * lines)
+        fail($sformatf("%s: slice %0d sent %0d clean requests, expected %0d", name, s, slice_requests[s], 4 * lines));
     end
 
     // Span and walk end of each slice
@@ -2653,14 +2696,13 @@ module dlt_cluster_tb;
         if (judged < 0 && setup[i] > deadline)
           judged = i;
       end
-      $display("full log in %s order, slice %0d: clean requests %0d to %0d cycles after the FLIP, span %0d (at most %0d), WALK_BUSY last read high %0d and first read low %0d cycles after the FLIP, last request + %0d",
-               name, s, slice_request_first[s] - start, slice_request_last[s] - start, span, FULL_LOG_SPAN,
+      $display("%s, slice %0d: clean requests %0d to %0d cycles after the FLIP, span %0d (at most %0d), WALK_BUSY last read high %0d and first read low %0d cycles after the FLIP, last request + %0d",
+               name, s, slice_request_first[s] - start, slice_request_last[s] - start, span, span_limit,
                busy_setup - start, idle_setup - start, idle_setup - slice_request_last[s]);
-      if (span > FULL_LOG_SPAN)
-        fail($sformatf("full log in %s order: slice %0d clean requests span %0d cycles, over %0d", name, s, span,
-                       FULL_LOG_SPAN));
+      if (span > span_limit)
+        fail($sformatf("%s: slice %0d clean requests span %0d cycles, over %0d", name, s, span, span_limit));
       if (judged >= 0 && status[judged][4 + s])
-        fail($sformatf("full log in %s order: slice %0d WALK_BUSY high in a read set up %0d cycles after its last clean request, over %0d + %0d",
+        fail($sformatf("%s: slice %0d WALK_BUSY high in a read set up %0d cycles after its last clean request, over %0d + %0d",
                        name, s, setup[judged] - slice_request_last[s], WALK_END_CYCLES, WALK_BUSY_LATENCY));
     end
   endtask
@@ -2671,6 +2713,15 @@ module dlt_cluster_tb;
     full_log_trial(ORDER_BANKS);
     full_log_trial(ORDER_INTERLEAVED);
     full_log_trial(ORDER_RANDOM);
+    count_check();
+  endtask
+
+  task automatic log_orders();
+    wait_init();
+    clean_percent = 100;
+    full_log_trial(ORDER_SPLIT_ONE);
+    full_log_trial(ORDER_SPLIT_ALL);
+    full_log_trial(ORDER_SPLIT_SHORT);
     count_check();
   endtask
 
@@ -2814,6 +2865,7 @@ module dlt_cluster_tb;
         "pagerate": page_rate();
         "walkorder": walk_order();
         "fulllog": full_log();
+        "logorders": log_orders();
         "queryreset": query_reset();
         default: fail({"unknown follow-on test ", name});
       endcase
@@ -2994,6 +3046,7 @@ module dlt_cluster_tb;
       "pageflood": page_flood();
       "walkorder": walk_order();
       "fulllog": full_log();
+      "logorders": log_orders();
       "queryreset": query_reset();
       "backtoback", "fullslots", "prevpage", "query", "apberr", "walkclose":
         run_program({"tests/cases/", test_name, ".mem"});

@@ -351,14 +351,22 @@ module dlt_tracker_tb;
   // cycles. Each walk then runs with every event port busy. The clean
   // requests must span at most 8 x 127 + 64 cycles, and with no page left to
   // leave, wk_busy must fall within 32 cycles of the last request.
+  //
+  // The split orders hold back the last line of a bank until the other banks
+  // are logged, so that bank's first and last entries lie at opposite ends of
+  // the log. Bank 0 is split, every bank is split in turn, or bank 0 is split
+  // with 48 lines a bank, 192 in all, where the bound is 8 x 47 + 64.
   localparam int FULL_LOG_LINES = 128;   // sets 0 to 7 of each bank, every way
-  localparam int FULL_LOG_SPAN = 8 * (FULL_LOG_LINES - 1) + 64;
+  localparam int SHORT_LOG_LINES = 48;   // sets 0 to 2 of each bank, every way
   localparam int WALK_END_CYCLES = 32;
   localparam int BUSY_LEAD_CYCLES = 200;
   localparam int WALK_CYCLES = 8000;
   localparam int ORDER_BANKS = 0;
   localparam int ORDER_INTERLEAVED = 1;
   localparam int ORDER_RANDOM = 2;
+  localparam int ORDER_SPLIT_ONE = 3;
+  localparam int ORDER_SPLIT_ALL = 4;
+  localparam int ORDER_SPLIT_SHORT = 5;
 
   bit busy = 0;
 
@@ -376,9 +384,43 @@ module dlt_tracker_tb;
     end
   endtask
 
+  function automatic int log_lines(int order);
+    return order == ORDER_SPLIT_SHORT ? SHORT_LOG_LINES : FULL_LOG_LINES;
+  endfunction
+
+  function automatic string log_name(int order);
+    case (order)
+      ORDER_BANKS: return "full log in bank after bank order";
+      ORDER_INTERLEAVED: return "full log in interleaved order";
+      ORDER_RANDOM: return "full log in random order";
+      ORDER_SPLIT_ONE: return "full log in bank 0 split order";
+      ORDER_SPLIT_ALL: return "full log in every bank split order";
+      default: return $sformatf("log of %0d lines a bank in bank 0 split order", log_lines(order));
+    endcase
+  endfunction
+
+  // Lines first to first + count - 1 of one bank, committed before the next step
+  task automatic full_log_step(int bank, int first, int count);
+    for (int n = first; n < first + count; n++)
+      file_events[bank].push_back(pack_event(n, new_page()));
+    drain_files();
+    wait_drained();
+  endtask
+
   task automatic full_log_fill(int order);
     int bank_order [] = new[4 * FULL_LOG_LINES];
     int placed [4] = '{0, 0, 0, 0};
+    int lines = log_lines(order);
+    bit split_all = order == ORDER_SPLIT_ALL;
+
+    // Split banks, the last line of each held back
+    if (order == ORDER_SPLIT_ONE || order == ORDER_SPLIT_ALL || order == ORDER_SPLIT_SHORT) begin
+      for (int b = 0; b < 4; b++)
+        full_log_step(b, 0, b == 0 || split_all ? lines - 1 : lines);
+      for (int b = 0; b < (split_all ? 4 : 1); b++)
+        full_log_step(b, lines - 1, 1);
+      return;
+    end
 
     // Bank after bank, each bank's lines committed before the next bank's
     if (order == ORDER_BANKS) begin
@@ -422,12 +464,14 @@ module dlt_tracker_tb;
   endtask
 
   task automatic full_log_trial(int order);
-    string name = order == ORDER_BANKS ? "bank after bank" : order == ORDER_RANDOM ? "random" : "interleaved";
+    string name = log_name(order);
+    int lines = log_lines(order);
+    int span_limit = 8 * (lines - 1) + 64;
     int missed = 0;
     int span;
     for (int b = 0; b < 4; b++)
       for (int line = 0; line < LINES; line++) begin
-        logged[b][line] = line < FULL_LOG_LINES;
+        logged[b][line] = line < lines;
         requested[b][line] = 0;
       end
     full_log_fill(order);
@@ -443,38 +487,40 @@ module dlt_tracker_tb;
     while (walk_open && cycle - flip_cycle < WALK_CYCLES)
       @(negedge clk);
     if (walk_open) begin
-      fail($sformatf("full log in %s order: walk not ended %0d cycles after ep_flip", name, WALK_CYCLES));
+      fail($sformatf("%s: walk not ended %0d cycles after ep_flip", name, WALK_CYCLES));
       walk_open = 0;
       walk_end = cycle;
     end
+    if (wk_overflow)
+      fail($sformatf("%s: wk_overflow high after a walk of %0d lines", name, 4 * lines));
     busy = 0;
     drain_files();
     wait_drained();
 
     // Every logged line exactly once
     for (int b = 0; b < 4; b++)
-      for (int line = 0; line < FULL_LOG_LINES; line++)
+      for (int line = 0; line < lines; line++)
         if (requested[b][line] != 1) begin
           missed++;
           if (missed <= 3)
-            fail($sformatf("full log in %s order: bank %0d set %0d way %0d requested %0d times", name, b, line / 16,
-                           line % 16, requested[b][line]));
+            fail($sformatf("%s: bank %0d set %0d way %0d requested %0d times", name, b, line / 16, line % 16,
+                           requested[b][line]));
         end
-    if (requests != 4 * FULL_LOG_LINES) begin
-      fail($sformatf("full log in %s order: %0d clean requests, expected %0d", name, requests, 4 * FULL_LOG_LINES));
+    if (requests != 4 * lines) begin
+      fail($sformatf("%s: %0d clean requests, expected %0d", name, requests, 4 * lines));
       if (requests == 0)
         return;
     end
 
     // Span and walk end
     span = int'(request_last - request_first);
-    $display("full log in %s order: clean requests %0d to %0d cycles after ep_flip, span %0d (at most %0d), wk_busy low %0d cycles after ep_flip, last request + %0d (at most %0d)",
-             name, request_first - flip_cycle, request_last - flip_cycle, span, FULL_LOG_SPAN, walk_end - flip_cycle,
+    $display("%s: clean requests %0d to %0d cycles after ep_flip, span %0d (at most %0d), wk_busy low %0d cycles after ep_flip, last request + %0d (at most %0d)",
+             name, request_first - flip_cycle, request_last - flip_cycle, span, span_limit, walk_end - flip_cycle,
              walk_end - request_last, WALK_END_CYCLES);
-    if (span > FULL_LOG_SPAN)
-      fail($sformatf("full log in %s order: clean requests span %0d cycles, over %0d", name, span, FULL_LOG_SPAN));
+    if (span > span_limit)
+      fail($sformatf("%s: clean requests span %0d cycles, over %0d", name, span, span_limit));
     if (walk_end - request_last > WALK_END_CYCLES)
-      fail($sformatf("full log in %s order: wk_busy fell %0d cycles after the last clean request, over %0d", name,
+      fail($sformatf("%s: wk_busy fell %0d cycles after the last clean request, over %0d", name,
                      walk_end - request_last, WALK_END_CYCLES));
   endtask
 
@@ -486,6 +532,16 @@ module dlt_tracker_tb;
     full_log_trial(ORDER_BANKS);
     full_log_trial(ORDER_INTERLEAVED);
     full_log_trial(ORDER_RANDOM);
+  endtask
+
+  task automatic log_orders();
+    bit ready;
+    wait_init(ready);
+    if (!ready)
+      return;
+    full_log_trial(ORDER_SPLIT_ONE);
+    full_log_trial(ORDER_SPLIT_ALL);
+    full_log_trial(ORDER_SPLIT_SHORT);
   endtask
 
   // MAIN
@@ -525,6 +581,7 @@ module dlt_tracker_tb;
     case (test_name)
       "pagefill": page_fill();
       "fulllog": full_log();
+      "logorders": log_orders();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(negedge clk);
