@@ -57,9 +57,8 @@
       "+test=fullslots",
       "+test=fliptraffic +seed=2 +then=walkorder",
       "+test=overflow +seed=3",
-      "+test=walkskip",
+      "+test=walkskip +then=logorders",
       "+test=prevpage +then=slotshare,ingressburst,fullsetscan,fulllog",
-      "+test=logorders",
       "+test=query +then=logedge",
       "+test=apberr +then=filterlanes,resetfilter,countscan,pagerate",
       "+test=resetcore +seed=4",
