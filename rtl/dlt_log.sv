@@ -24,6 +24,7 @@ module dlt_log (
   output logic [3:0]      closing_seen,
   output logic [3:0][7:0] closing_first,
   output logic [3:0][7:0] closing_last,
+  output logic [3:0][15:0] closing_groups,
   output logic            sealed
 );
 
@@ -53,6 +54,7 @@ module dlt_log (
   logic [3:0]  seen [2];                  // banks with an entry in the log
   logic [3:0][7:0] first [2];             // word of each bank's first entry
   logic [3:0][7:0] last [2];              // and of its last
+  logic [3:0][15:0] groups [2];           // 16-word groups holding each bank's entries
   logic        write_valid [2];
   logic [7:0]  write_address [2];
   logic [31:0] write_data [2];
@@ -164,6 +166,10 @@ module dlt_log (
     logic [3:0]  banks_seen;
     logic [3:0][7:0] first_words;
     logic [3:0][7:0] last_words;
+    logic            group_clear;
+    logic            group_clk;
+    logic [15:0]     group_here;
+    logic [3:0][15:0] bank_groups;
 
     assign word_here  = word_done & entry_parity == 1'(x);
     assign flush_here = flush & closing == 1'(x);
@@ -197,7 +203,6 @@ module dlt_log (
     assign write_data[x]    = data;
 
     // FIRST AND LAST WORD OF EACH BANK
-    // Each bank of the walker reads only the words between them.
     always_comb begin
       marks = '0;
       if (data[15]) begin
@@ -229,9 +234,28 @@ module dlt_log (
       end
     end
 
-    assign seen[x]  = banks_seen;
-    assign first[x] = first_words;
-    assign last[x]  = last_words;
+    // GROUPS OF EACH BANK
+    // A walker bank skips every 16-word group that holds none of its entries.
+    assign group_clear = !reset_n | (flip & flip_parity == 1'(x));
+    assign group_here  = 16'd1 << address[7:4];
+
+    dlt_clock_gate u_group_gate (
+      .clk     (clk),
+      .en      (group_clear | write_valid[x]),
+      .test_en (test_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_groups[b] <= {16{!group_clear}} & (bank_groups[b] | ({16{marks[b]}} & group_here));
+      end
+    end
+
+    assign seen[x]   = banks_seen;
+    assign first[x]  = first_words;
+    assign last[x]   = last_words;
+    assign groups[x] = bank_groups;
 
     dlt_sram_256x32 u_ram (
       .clk   (clk),
@@ -269,5 +293,6 @@ module dlt_log (
   assign closing_seen     = seen[closing];
   assign closing_first    = first[closing];
   assign closing_last     = last[closing];
+  assign closing_groups   = groups[closing];
 
 endmodule

@@ -82,6 +82,7 @@ module dlt_tracker #(
   logic [3:0]       closing_seen;
   logic [3:0][7:0]  closing_first;
   logic [3:0][7:0]  closing_last;
+  logic [3:0][15:0] closing_groups;
   logic             sealed;
 
   logic [1:0]       pages_waiting;
@@ -192,6 +193,7 @@ module dlt_tracker #(
     .closing_seen     (closing_seen),
     .closing_first    (closing_first),
     .closing_last     (closing_last),
+    .closing_groups   (closing_groups),
     .sealed           (sealed)
   );
 
@@ -230,6 +232,7 @@ module dlt_tracker #(
     .closing_seen     (closing_seen),
     .closing_first    (closing_first),
     .closing_last     (closing_last),
+    .closing_groups   (closing_groups),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_word        (read_word),

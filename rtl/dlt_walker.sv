@@ -15,6 +15,7 @@ module dlt_walker (
   input  logic [3:0]       closing_seen,
   input  logic [3:0][7:0]  closing_first,
   input  logic [3:0][7:0]  closing_last,
+  input  logic [3:0][15:0] closing_groups,
   output logic             read_enable,
   output logic [7:0]       read_address,
   input  logic [31:0]      read_word,
@@ -62,6 +63,8 @@ module dlt_walker (
 
   logic [3:0][7:0] pointer;               // next word of each bank
   logic [3:0][7:0] last_word;
+  logic [3:0]  own_group;                 // pointer's group holds an entry of the bank
+  logic [3:0]  skip;
   logic [3:0]  reading;                   // banks with words left to read
   logic [3:0]  read_request;
   logic [3:0]  read_winner;
@@ -74,6 +77,7 @@ module dlt_walker (
   logic [7:0]  sent_address;
   logic [7:0]  back_address;
   logic [3:0]  snoop;
+  logic [3:0][1:0] back_entries;          // own entries of the returning word
   logic [3:0]  advance;
   logic [3:0][2:0] entry_count;
   logic [3:0][2:0] level;
@@ -203,18 +207,21 @@ module dlt_walker (
   end
 
   // LOG READ
-  // Each bank reads the words from its first entry to its last, and queues
-  // up to four of its entries. A bank asks for a word while its queue has
-  // room for two entries beyond its reads in flight, and the bank with the
-  // fewest entries waiting reads first, ties in turn. One read serves every
-  // bank whose pointer is at that word: the banks that asked with the winner
-  // are granted with it, and a bank with nothing in flight takes its entries
-  // from a returning word at its pointer if they fit.
+  // Each bank reads the words from its first entry to its last, skipping
+  // every 16-word group that holds none of its entries, and queues up to four
+  // of its entries. A bank asks for a word while its queue has room for two
+  // entries beyond its words in flight. A word still in the memory counts as
+  // two entries, and the word returning now as its own entries only, so a
+  // bank reads a stretch of other banks' words at one word a cycle. The bank
+  // with the fewest entries waiting reads first, ties in turn. One read serves
+  // every bank whose pointer is at that word: the banks that asked with the
+  // winner are granted with it, and a bank with nothing in flight takes its
+  // entries from a returning word at its pointer if they fit.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       level[b]        = entry_count[b] + 3'(probe_valid[b]);
-      read_request[b] = state == LOG & reading[b]
-                      & 4'(entry_count[b]) + {2'(read_sent[b]) + 2'(read_back[b]), 1'b0} <= 4'd2;
+      read_request[b] = state == LOG & reading[b] & own_group[b]
+                      & 4'(entry_count[b]) + 4'(back_entries[b]) + {2'(read_sent[b]), 1'b0} <= 4'd2;
     end
     for (int b = 0; b < 4; b++) begin
       beaten[b] = 1'b0;
@@ -247,6 +254,15 @@ module dlt_walker (
   assign read_address = (pointer[0] & {8{read_winner[0]}}) | (pointer[1] & {8{read_winner[1]}})
                       | (pointer[2] & {8{read_winner[2]}}) | (pointer[3] & {8{read_winner[3]}});
 
+  // GROUP SKIP
+  // A bank whose pointer stands in a group without any of its entries moves
+  // to the next group in one cycle, without a read. The last word's group
+  // holds an entry, so a bank with words left never runs past it.
+  for (genvar b = 0; b < 4; b++) begin : g_group
+    assign own_group[b] = closing_groups[b][pointer[b][7:4]];
+    assign skip[b]      = state == LOG & reading[b] & !own_group[b];
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pointer   <= '0;
@@ -261,6 +277,8 @@ module dlt_walker (
           pointer[b]   <= closing_first[b];
           last_word[b] <= closing_last[b];
           reading[b]   <= closing_seen[b];
+        end else if (skip[b]) begin
+          pointer[b] <= {pointer[b][7:4] + 4'd1, 4'd0};
         end else if (advance[b]) begin
           pointer[b] <= pointer[b] + 8'd1;
           if (pointer[b] == last_word[b]) begin
@@ -297,10 +315,11 @@ module dlt_walker (
 
     assign low_here  = read_word[15] & read_word[14:13] == 2'(b);
     assign high_here = read_word[31] & read_word[30:29] == 2'(b);
-    assign snoop[b]  = state == LOG & reading[b] & !read_sent[b] & !read_back[b] & !read_grant[b]
+    assign snoop[b]  = state == LOG & reading[b] & own_group[b] & !read_sent[b] & !read_back[b] & !read_grant[b]
                      & read_back != '0 & back_address == pointer[b]
                      & count + 3'(low_here) + 3'(high_here) <= 3'd4;
     assign advance[b] = read_grant[b] | snoop[b];
+    assign back_entries[b] = read_back[b] ? 2'(low_here) + 2'(high_here) : 2'd0;
     assign push_low  = (read_back[b] | snoop[b]) & low_here;
     assign push_high = (read_back[b] | snoop[b]) & high_here;
     assign entry_pop[b]   = state == LOG & count != '0 & !probe_valid[b];
