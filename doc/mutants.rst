@@ -11,8 +11,9 @@ changes. Further draws (``--seed``) pick other mutants from the same RTL.
 
 The survivors below are those of the default draw on the current RTL, in
 which each bank of the walker reads the log from the word of its first entry
-to that of its last, and one read serves every bank whose pointer is at the
-word. The reasons of this draw were worked out on the RTL. Where a survivor
+to that of its last and skips the 16-word groups without its entries, and
+one read serves every bank whose pointer is at the word. The reasons of this
+draw were worked out on the RTL. Where a survivor
 is the same mutation as one of the previous draw at another number, its
 reason is the one that was also checked there on the mutated netlist that
 ``signoff`` writes (``mutants/mutated.v``) and by comparing every port with
@@ -26,8 +27,10 @@ Partition
 ---------
 
 The default draw caught 27 of 30 and 18 of 20 by the block bench alone
-(run r28), which is what a release counts. The partition's own bench also
-catches control mutant 94.
+(run r33), which is what a release counts. The partition's own bench also
+catches control mutant 94. The five survivors are the mutations of the
+previous draw (run r28), where 29 was numbered 28 and 104 was numbered 105,
+and the bank's RTL, where all of them lie, is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +56,7 @@ catches control mutant 94.
        which only a line of code 3 selects. No line takes code 3:
        initialisation writes zero to every row, a merge writes codes 0, 1
        and 2 or the old code, and a row probe writes 0 or the old code.
-   * - 28
+   * - 29
      - ``old_count[19:15] != '0`` stuck at 1 in ``closing_set`` of bank 3
      - Equivalent. The term is the parity-1 count of set half 1, which a
        row probe reads while parity 1 closes. A zero count means that no
@@ -74,7 +77,7 @@ catches control mutant 94.
        ``pg_credit`` low, catches it in ``pagefill``. The page queue and
        the merge are unchanged since release 1.2, and this reason repeats
        the one worked out there (``runs/r26_mutant_reasons.rst``).
-   * - 105 (control)
+   * - 104 (control)
      - ``line_changed`` stuck at 1 in ``changed`` of bank 2
      - Equivalent, as for 13. Every merge other than a row probe sets
        ``write_enable``, and an unchanged row is written back.
@@ -82,7 +85,9 @@ catches control mutant 94.
 Top
 ---
 
-The default draw caught 26 of 30 and 18 of 20 (run r28). No survivor has a new test.
+The default draw caught 26 of 30 and 18 of 20 (run r33). No survivor has a
+new test. The six survivors are the mutations of the previous draw (run
+r28), where 102 was numbered 99 and 105 was numbered 102.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +129,7 @@ The default draw caught 26 of 30 and 18 of 20 (run r28). No survivor has a new t
        is the data of a disabled lane of the write port for
        ``bit_value[0][0]``, and the flop takes the unmutated net. A lane
        that really sticks is caught by ``filterlanes``.
-   * - 99 (control)
+   * - 102 (control)
      - ``state == LOG`` stuck at 1 in ``entry_pop`` of ``u_trk1``'s walker,
        bank 0
      - Equivalent. Entries are pushed only from ``read_back``, two cycles
@@ -135,7 +140,7 @@ The default draw caught 26 of 30 and 18 of 20 (run r28). No survivor has a new t
        LOG the queue is therefore empty, and ``entry_pop``, which also needs
        a non-zero count, is low in both designs. In the mutated netlist the
        stuck term is ANDed with exactly that count and ``!probe_valid[0]``.
-   * - 102 (control)
+   * - 105 (control)
      - ``changed`` stuck at 1 in ``merge_active & changed`` of bank 1 in
        ``u_trk1``
      - Equivalent, as for partition mutant 13. A row probe with no closing

@@ -49,7 +49,8 @@ half). We estimate 25,000 cells.
   probe, is a read-modify-write of one state row and one count row.
 * ``dlt_log``. Packs the first-dirtying events of the partition into the log
   SRAM of their parity, two entries a word, and records the words of each
-  bank's first and last entries. A half-filled word is written at the flip.
+  bank's first and last entries and the 16-word groups that hold entries of
+  each bank. A half-filled word is written at the flip.
 * ``dlt_pageq``. Queues the pages of first-dirtying events, with their
   parity, for the ``pg_`` stream. When it is full the banks stall before they
   commit a first-dirtying event, and no page is dropped. A page equal to the
@@ -189,13 +190,19 @@ Walks
 A walk starts on ``wk_start`` and reads the closing log two entries a word.
 Each entry becomes a probe of one line, which needs one free entry in the
 clean-request queue, and probes to different banks overlap. Each bank reads
-the words from its first entry to its last (the log records both as it is
-written) with a pointer of its own, and queues up to four of its entries. A
-bank asks for a word while its queue has room for two entries beyond its reads
-in flight, and the bank with the fewest entries waiting reads first. One read
-serves every bank whose pointer is at that word, so banks that share a stretch
-of the log read it once, and a bank that waits for its slot holds back no
-other bank. With every event port busy a bank grants a probe every 8 cycles,
+the words from its first entry to its last with a pointer of its own, and
+queues up to four of its entries. As the log is written it records, for each
+bank, the first and last words and the 16-word groups that hold the bank's
+entries (64 bits a parity). A bank's pointer crosses a group without its
+entries in one cycle and reads nothing there, so a long stretch of other
+banks' words costs a bank one cycle per 16 words. A bank asks for a word
+while its queue has room for two entries beyond its words in flight, where
+a word still in the memory counts as two entries and the word returning in
+that cycle as its own entries, so the other banks' words inside its groups
+are read at one a cycle. The bank with the fewest entries waiting reads
+first. One read serves every bank whose pointer is at that word, so banks
+that share a stretch of the log read it once, and a bank that waits for its
+slot holds back no other bank. With every event port busy a bank grants a probe every 8 cycles,
 so the clean requests of a log walk span at most 8 x (N - 1) + 64 cycles,
 where N is the largest number of lines logged for one bank. 512 entries spread
 over four banks therefore take about 1,024 cycles (4,096 if they all fall in
@@ -227,19 +234,25 @@ We estimate the length of an overflow walk as follows.
   port busy ``w`` is about 4 on average (7,168 + ``D`` cycles). For ``D`` =
   1,000 that is about 5,100 to 8,200 cycles.
 
-These figures are estimates. The bench measures four cases. In ``slotshare``
+These figures are estimates. The bench measures five cases. In ``slotshare``
 a log walk of 48 lines in each bank takes 8 cycles a probe with every event
 port busy. Without events each bank's requests span 190 cycles, about 4 a
 line, because the slice takes one clean request a cycle for its 192 lines
-(run r28). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
+(run r33). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
 bank, in random bank order and interleaved, and walks them with its four event
-ports busy. The clean requests span 385, 385 and 379 cycles (run r28), against
+ports busy. The clean requests span 385, 385 and 379 cycles (run r33), against
 8 x 47 + 64 = 440. A fourth trial fills the log of parity 1 with 128 lines a
 bank, bank after bank: 1,019 cycles against 8 x 127 + 64 = 1,080. In
 ``fulllog`` every slice fills its log with 128 lines a bank, bank after bank,
 interleaved and in random order, and walks it with all 16 event ports busy.
-The table gives run r28's figures, with the walk's end counted from the
-slice's last clean request (at the top only to within one ``STATUS`` read).
+In ``logorders`` the log is written in steps, each committed before the next,
+so that one bank's entries lie on both sides of the other banks' entries:
+127 lines of bank 0, 128 of each other bank, then bank 0's last line (split
+one); 127 lines of each bank, then the last line of each bank (split all);
+and split one with 48 lines a bank, whose bound is 8 x 47 + 64 = 440. The
+table gives the benches' figures on the RTL of run r33, with the walk's end
+counted from the slice's last clean request (at the top only to within one
+``STATUS`` read).
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +272,27 @@ slice's last clean request (at the top only to within one ``STATUS`` read).
    * - Random
      - 1,025
      - 2
-     - 1,025 to 1,040
+     - 1,019 to 1,025
+   * - Split one
+     - 1,025
+     - 2
+     - 1,019
+   * - Split all
+     - 1,032
+     - 2
+     - 1,048
+   * - Split one, 48 lines a bank
+     - 391
+     - 2
+     - 392
+
+The bound is not met in every order. A bank whose entries stand one or two
+to a group among other banks' words still reads the rest of each group, up
+to 15 words for one entry. A partition log written as 103 lines of bank 0,
+then 25 times 5 lines of each other bank and one line of bank 0, then 3
+lines of each other bank, spans 1,088 cycles against 1,080 with every event
+port busy (a probe of the partition bench on the RTL of run r33, not part of
+the bench).
 
 In ``logedge`` an overflow walk without events that
 cleans 513 lines a partition ends 7,723 cycles after the FLIP, against the
