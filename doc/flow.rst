@@ -30,6 +30,14 @@ the centre of its registers.
   (``CLOCK_GATE_LIFT``). The first ECO then sizes each spine trunk buffer on
   the extracted wires (``flow/scripts/spine_trim.tcl``).
 
+The top's global route stage (``flow/scripts/grt_htree.tcl``) runs the
+partition's stage and then routes the H-tree's trunk, arms and legs alone
+with the detailed router and makes their wires FIXED, so that the detailed
+route stage keeps them where they are. If an ECO route stops with
+DRT-1231, ``eco_route.tcl`` deletes every wire and routes again from the
+guides, and the H-tree's wires are then routed again without that
+protection (not seen so far).
+
 ``make clock-arrivals-LEVEL DB=... PARASITICS=...`` reports the clock
 arrival at every register and memory of a database.
 

@@ -372,10 +372,17 @@ partition centre. The trunk, arms and legs keep twice the minimum spacing
 from other nets on M4 and four times on M5 to M7 (a non-default rule), so
 that no net runs on the next track: in run r22, without it, the north spine
 tap's net ran beside the west arm and its taps saw their input 8.2 ps after
-the east arm's. The router chooses the layers: in run r24 the trunk ran on
-M5, the arms on M4 and the legs on M5 to M7. Buffers sit only in the spine
-and the channels: a root buffer under the port, a centre buffer, and six
-taps of one cell. The four
+the east arm's. The router chooses the layers: in run r24 the trunk ran on M5,
+the arms on M4 and the legs on M5 to M7. The global route stage then routes
+the trunk, arms and legs alone with the detailed router and makes their wires
+FIXED, so that the detailed route stage routes every other net round them and
+never moves them (``grt_htree.tcl``). Routed together with the rest in run r30, the
+arms lost their M4 track to three other nets over 59 um west of the centre
+buffer and jogged across five tracks, and the west partition taps saw the
+clock 7.8 ps after the east ones at SS. Routed first from the same clock tree,
+each arm kept one M4 track and the difference fell to 1.7 ps. Buffers sit only
+in the spine and the channels: a root buffer under the port, a centre buffer,
+and six taps of one cell. The four
 partition taps stand in the channel under the partitions' clock pins. The two
 spine taps stand beside them at the ends of the arms, so that all six see the
 same wire from the centre at every corner, and their nets run back along the

@@ -130,10 +130,13 @@ $(CTS_TARGETS): cts-%: stitch-%
 	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_cts.log flow/scripts/cts.tcl
 
 # GLOBAL ROUTE
+# The top routes its H-tree in this stage too (grt_htree.tcl).
+GRT_SCRIPT_dlt_tracker := flow/scripts/grt.tcl
+GRT_SCRIPT_dlt_cluster := flow/scripts/grt_htree.tcl
 $(GRT_TARGETS): grt-%: cts-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_1_grt.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ROUTE)) -i $(PNR_BUILD)/$*/5_cts.odb \
-	  -i flow/scripts/grt.tcl -o $(PNR_BUILD)/$*/5_1_grt.odb \
-	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_1_grt.log flow/scripts/grt.tcl
+	  $(foreach file,$(sort flow/scripts/grt.tcl $(GRT_SCRIPT_$*)),-i $(file)) -o $(PNR_BUILD)/$*/5_1_grt.odb \
+	  -- $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_1_grt.log $(GRT_SCRIPT_$*)
 
 # DETAILED ROUTE
 $(ROUTE_TARGETS): route-%: grt-%
