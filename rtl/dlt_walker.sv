@@ -278,7 +278,7 @@ module dlt_walker (
           last_word[b] <= closing_last[b];
           reading[b]   <= closing_seen[b];
         end else if (skip[b]) begin
-          pointer[b] <= {pointer[b][7:4] + 4'd1, 4'd0};
+          pointer[b] <= next_group(pointer[b]);
         end else if (advance[b]) begin
           pointer[b] <= pointer[b] + 8'd1;
           if (pointer[b] == last_word[b]) begin
@@ -597,5 +597,9 @@ module dlt_walker (
   end
 
   assign cr_valid = output_valid & reset_n;
+
+  function automatic logic [7:0] next_group(logic [7:0] word);
+    return {word[7:4] + 4'd1, 4'd0};
+  endfunction
 
 endmodule

@@ -3,7 +3,7 @@ DESIGN = dlt_tracker
 # FLOORPLAN
 # floorplan.tcl rounds the die up to 0.432 um in width and 2.16 um in height,
 # so that memories and pins meet the sites, rows and tracks.
-DIE_WIDTH = 137.376
+DIE_WIDTH = 137.808
 DIE_HEIGHT = 105.84
 # The margins keep the rails and their vias inside the die and off its edges.
 CORE_MARGIN_X = 0.432
