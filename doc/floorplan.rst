@@ -32,11 +32,11 @@ west to east it holds:
 
 * the ingress strip, 28 um wide, where each bank's queue sits beside its own
   group of slice pins,
-* two bank columns, each with a count memory (``MY``, pins east), a 15.99 um
+* two bank columns, each with a count memory (``MY``, pins east), a 16.10 um
   channel for the bank logic and a state memory (``R0``, pins west), so that
   both pin edges face the pipeline between them,
 * the two log memories (``MY``, pins east),
-* the spine strip (15.78 um) with the spine pins.
+* the spine strip (15.99 um) with the spine pins.
 
 Banks 0 and 1 are in the north row and banks 2 and 3 in the south row. Memory
 backs face each other across one shared halo, since they have no pins. The
@@ -74,7 +74,10 @@ Size
 The utilization target is 53% of the row area outside the memories and their
 keep-outs, counted on the placed design (scan flops, port buffers and
 electrical repair included, taps and end caps left out). The figures are from
-run r28.
+run r34. At 53% its placed cells would need 8,415 um2 of rows, a partition
+139.104 um wide and 14,723 um2, over the 14,600 um2 that the outline may take.
+The outline is therefore the widest on the grid within that limit, and the
+partition stands within the target's 2 points at 53.6%.
 
 .. list-table::
    :header-rows: 1
@@ -84,24 +87,24 @@ run r28.
    * - Memory area (4 of 16.72 x 42, 6 of 8.36 x 42)
      - 4,915.7 um2
    * - Standard cells after placement
-     - 4,355.8 um2
+     - 4,460.1 um2
    * - Rows at 105.84 um high
-     - 8,272.3 um2 (52.7%)
+     - 8,317.1 um2 (53.6%)
    * - Height: core margin and south halo 2.16, south memory 42, band
        18.48, north memory 42, north halo and 0.12 to the die edge 1.20
      - 105.84 um
    * - Width: core margin 0.432, ingress strip 28.026, then twice count
-       8.36, channel 15.994, state 16.72 and a shared gap of 1.10, then log
-       8.36, spine strip 15.778, core margin 0.432
-     - 137.376 um
+       8.36, channel 16.102, state 16.72 and a shared gap of 1.10, then log
+       8.36, spine strip 15.994, core margin 0.432
+     - 137.808 um
    * - Die area
-     - 14,539.9 um2
+     - 14,585.5 um2
 
 The width is a multiple of 0.432 um and the height of 2.16 um, so that sites,
 rows and the M4 and M5 tracks line up, including in the mirrored copies. The
 bank channels and the spine strip share the width that the ingress strip and
 the memories leave, and each memory is rounded up to a site, which is why
-the two differ by 0.2 um.
+the two differ by 0.108 um.
 
 Six arrangements were judged at the earlier height of 101.52 um, each at global route after
 the clock tree (``runs/``):
@@ -163,19 +166,19 @@ Memories and keep-outs
      - Lower left (um)
    * - count, bank 0 / 2
      - ``MY``
-     - 28.458, 58.32 / 28.458, 2.16
+     - 28.458, 62.64 / 28.458, 2.16
    * - state, bank 0 / 2
      - ``R0``
-     - 52.812, 58.32 / 52.812, 2.16
+     - 52.92, 62.64 / 52.92, 2.16
    * - count, bank 1 / 3
      - ``MY``
-     - 70.632, 58.32 / 70.632, 2.16
+     - 70.74, 62.64 / 70.74, 2.16
    * - state, bank 1 / 3
      - ``R0``
-     - 94.986, 58.32 / 94.986, 2.16
+     - 95.202, 62.64 / 95.202, 2.16
    * - log, parity 0 / 1
      - ``MY``
-     - 112.806, 58.32 / 112.806, 2.16
+     - 113.022, 62.64 / 113.022, 2.16
 
 Every memory is on a site and on a row boundary that is also a multiple of
 0.048 um, so its M4 pins lie on the M4 tracks. Each has a 1.08 um halo (four
@@ -263,8 +266,8 @@ Partitions and channels
 The top takes its size from the partition's abstract:
 
 * height 2 x (105.84 + 1.08) + 10.8 = 224.64 um,
-* width 2 x (10.8 + 137.376) + 54.0 = 350.352 um, an outline of 1.56:1 and
-  78,703 um2.
+* width 2 x (10.8 + 137.808) + 54.0 = 351.216 um, an outline of 1.56:1 and
+  78,897 um2.
 
 .. list-table::
    :header-rows: 1

@@ -577,33 +577,35 @@ The die follows from the partitions' utilization (standard cells over the row
 area outside the macros and their halos, taps left out). The partition's
 height is two rows of bank SRAMs (42 um each), a routing band between them and
 two 1.08 um margins, and its width is the ingress column, two bank columns,
-the log column and the spine strip. The table derives the outline at the
-specified 53% from the placed cell area of run r28. The flow builds this
-outline.
+the log column and the spine strip. The table derives the outline from the
+placed cell area of run r34. At 53% those cells would need a partition 139.104
+um wide, whose 14,723 um\ :sup:`2` exceed the 14,600 um\ :sup:`2` allowed,
+so the partition takes the widest outline on the grid within that area. The
+flow builds this outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells, placed (run r28)
-     - 4,355.8 um\ :sup:`2`
+   * - Standard cells, placed (run r34)
+     - 4,460.1 um\ :sup:`2`
    * - Rows needed at 53%
-     - 8,218.5 um\ :sup:`2`
+     - 8,415.2 um\ :sup:`2`
    * - Partition outline
-     - 137.376 x 105.84 um
+     - 137.808 x 105.84 um (14,585.5 um\ :sup:`2`)
    * - Middle routing band
      - 18.48 um
    * - Rows
-     - 8,272.3 um\ :sup:`2`
-   * - Utilization of run r28's cells
-     - 52.7%
-   * - Top outline: 2 x (10.8 + 137.376) + 54.0 wide, 2 x (105.84 + 1.08) + 10.8 high
-     - 350.352 x 224.64 um (1.56:1)
+     - 8,317.1 um\ :sup:`2`
+   * - Utilization of run r34's cells
+     - 53.6%
+   * - Top outline: 2 x (10.8 + 137.808) + 54.0 wide, 2 x (105.84 + 1.08) + 10.8 high
+     - 351.216 x 224.64 um (1.56:1)
 
-The outline is the smallest on the 0.432 x 2.16 um grid that reaches 53%
-with two bank SRAM rows; one row band less would give 54.6%. The utilization
-that each run reaches is given in the floorplan note.
+The outline is two bank SRAM rows high. One row band more would exceed the
+area limit, and the utilization that each run reaches is given in the
+floorplan note.
 
 The static IR limit of 3% per rail is shared between the levels, because their
 drops add. The partition's M4 and M5 straps are fed from M8 and M9 by stacked
@@ -620,7 +622,7 @@ Logic and clock                        about 100
 Total                                  about 260
 =====================================  ==========
 
-Over the 350.352 x 224.64 um die (0.0787 mm\ :sup:`2`) this is 260 / 0.0787 =
+Over the 351.216 x 224.64 um die (0.0789 mm\ :sup:`2`) this is 260 / 0.0789 =
 about 3,300 mW/mm\ :sup:`2` (3.3 W/mm\ :sup:`2`), about 0.37 A at the kit's
 nominal 0.7 V. The M8 and M9 straps must therefore be wide and the feed points dense.
 The SRAM figures are the specification's assumptions, and the logic figure is

@@ -360,6 +360,17 @@ from a global route made by hand on the placed database.
      - not run
      - not read
 
+   * - r33
+     - ``dlt_tracker``, walker group map, clone of 5137a48 at 137.376 um
+       and a copy at 137.808 um
+     - detailed routing of both; stopped
+     - -1.6 and -4.0 at global route
+     - -2.6 and -13.8 at global route
+     - not judged
+     - 0 (both)
+     - not reached
+     - 4,462.0 and 4,460.1 placed
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -380,6 +391,6 @@ r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r26_release.rst`` (with ``r26_mutant_reasons.rst``),
 ``r27_release.rst``, ``r28_outline_walk.rst``,
 ``r29_strap_pitch.rst``, ``r30_edge_straps.rst`` and
-``r31_hold_window.rst`` (r31, r32). Each record's
+``r31_hold_window.rst`` (r31, r32), ``r33_group_skip.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.
