@@ -27,7 +27,7 @@ Partition
 ---------
 
 The default draw caught 27 of 30 and 18 of 20 by the block bench alone
-(run r33), which is what a release counts. The partition's own bench also
+(commit 2eda303), which is what a release counts. The partition's own bench also
 catches control mutant 94. The five survivors are the mutations of the
 previous draw (run r28), where 29 was numbered 28 and 104 was numbered 105,
 and the bank's RTL, where all of them lie, is unchanged.
@@ -85,7 +85,7 @@ and the bank's RTL, where all of them lie, is unchanged.
 Top
 ---
 
-The default draw caught 26 of 30 and 18 of 20 (run r33). No survivor has a
+The default draw caught 26 of 30 and 18 of 20 (commit 2eda303). No survivor has a
 new test. The six survivors are the mutations of the previous draw (run
 r28), where 102 was numbered 99 and 105 was numbered 102.
 

@@ -238,9 +238,9 @@ These figures are estimates. The bench measures five cases. In ``slotshare``
 a log walk of 48 lines in each bank takes 8 cycles a probe with every event
 port busy. Without events each bank's requests span 190 cycles, about 4 a
 line, because the slice takes one clean request a cycle for its 192 lines
-(run r33). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
+(commit 2eda303). In ``walkorder`` slice 0 logs 48 lines in each bank, bank after
 bank, in random bank order and interleaved, and walks them with its four event
-ports busy. The clean requests span 385, 385 and 379 cycles (run r33), against
+ports busy. The clean requests span 385, 385 and 379 cycles (commit 2eda303), against
 8 x 47 + 64 = 440. A fourth trial fills the log of parity 1 with 128 lines a
 bank, bank after bank: 1,019 cycles against 8 x 127 + 64 = 1,080. In
 ``fulllog`` every slice fills its log with 128 lines a bank, bank after bank,
@@ -250,7 +250,7 @@ so that one bank's entries lie on both sides of the other banks' entries:
 127 lines of bank 0, 128 of each other bank, then bank 0's last line (split
 one); 127 lines of each bank, then the last line of each bank (split all);
 and split one with 48 lines a bank, whose bound is 8 x 47 + 64 = 440. The
-table gives the benches' figures on the RTL of run r33, with the walk's end
+table gives the benches' figures on the RTL of commit 2eda303, with the walk's end
 counted from the slice's last clean request (at the top only to within one
 ``STATUS`` read).
 
@@ -291,7 +291,7 @@ to a group among other banks' words still reads the rest of each group, up
 to 15 words for one entry. A partition log written as 103 lines of bank 0,
 then 25 times 5 lines of each other bank and one line of bank 0, then 3
 lines of each other bank, spans 1,088 cycles against 1,080 with every event
-port busy (a probe of the partition bench on the RTL of run r33, not part of
+port busy (a probe of the partition bench on the RTL of commit 2eda303, not part of
 the bench).
 
 In ``logedge`` an overflow walk without events that

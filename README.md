@@ -19,45 +19,32 @@ registers are in `doc/interface.rst`, chip integration in
 
 ## Status
 
-The design is not signed off: the block's clock skew misses its 100 ps
-target by 3.4 ps. The figures below are those of run r31
-(`runs/r31_hold_window.rst`), which laid out the flow inputs of commit
-cc89618. It carries the repaired walker of commit ecb6c55 in the 53%
-outline. The two items that run r28 left open now pass, and so does the
-partition's hold, which run r30 missed:
+The design is not signed off. Since the last layout (run r31) the RTL and
+the outline have changed, and the layout of the current commit (run r34) is
+under way, so no layout figure below is yet true of the current design:
 
-- the top's slew at SS, with `test_mode` buffered at placement like the scan
-  enable;
-- the partition's own IR check fed from the top, 0.68% (VDD) and 0.55%
-  (VSS) against 0.75% (run r28: 0.83% and 0.81%), with one more pair of M5
-  straps at each memory keep-out edge whose rows would otherwise end more
-  than half a strap pitch from a strap (`doc/floorplan.rst`);
-- the partition's hold at its spine inputs, which in run r30 ended at
-  -0.9 ps: the touch-up ECO now adds one buffer where the buffer swaps
-  leave an input register under the hold margin with setup to spare.
+- The walker's banks skip the 16-word groups of the log that hold none of
+  their entries, and read other banks' words inside their own groups at one
+  a cycle (commit 5137a48, with commit 2eda303). Walks of full logs whose
+  bank entries lie on both sides of other banks' entries now meet their
+  bound: 1,025, 1,032 and 391 cycles in the partition bench against 1,080,
+  1,080 and 440 (before: 1,288, 1,408 and 472), and 1,019, 1,048 and 392 in
+  the block bench. The benches' `logorders` test holds these orders. One
+  probe order still overruns, by 8 cycles (specification, section Walks).
+- The map costs 95.6 um2 of synthesized cells, which the 137.376 um outline
+  could not hold within the 53% +/- 2 points target (about 55.0% after the
+  clock tree). The partition is now 137.808 um wide, the widest outline
+  within 14,600 um2, and placed at 53.6% (run r33, `runs/r33_group_skip.rst`;
+  run r34 gives the same placement).
+- The top's global route stage routes the H-tree's trunk, arms and legs
+  alone and fixes their wires (commit c75c567). On run r30's top clock tree
+  this brought the tap spread from 12.6 to 6.7 ps at SS and the block's skew
+  from 103.4 to 97.3 ps; that layout was not signed off.
 
-`signoff` gave SIGNOFF PASS on the partition (28 passed) and on the top
-(29 passed), both without the release bars, and every own check but
-`check-clock` passed (`check-floorplan` by its script, as said below). Run r31 started from the build of run r30, a clean
-clone of commit 693f158, at the partition's touch-up; the release run from
-a clean clone of commit cc89618 (run r32) was stopped in the partition's
-touch-up once `check-clock` had failed, after it had printed the same
-figures as runs r30 and r31 up to there. No release has been made of this
-RTL.
-
-The open item, in `signoff/pending`:
-
-- Own `check-clock`: 103.4 ps of skew at SS (71.9 ps at FF) against
-  100 ps. The partitions west of the spine see the clock 7.8 ps after
-  those east of it, from their H-tree taps on: the H-tree's arms net jogs
-  between M4 tracks west of its centre buffer, where three other nets hold
-  pieces of the track that it took straight in run r28 (tap spread 12.6 ps,
-  run r28 5.2 ps). Keeping the arms on their own track, for example by
-  routing the H-tree before the other nets, has not been tried.
-
-Runs since run r28: run r29 (M5 straps at half the pitch: the IR drop met,
-setup and pin access lost, stopped), run r30 (edge straps: the IR drop met,
-partition hold -0.9 ps, stopped) and run r31 (the skew miss above).
+The figures in the targets table are those of run r31
+(`runs/r31_hold_window.rst`), on the RTL before commit 5137a48 and the
+137.376 um outline, where the block's clock skew missed its 100 ps target by
+3.4 ps (`signoff/pending`).
 
 Other open items:
 
@@ -119,18 +106,18 @@ Status).
 | 1.2 | eb497d9 | r26 (`runs/r26_release.rst`) | yes | nothing that the targets ask; it has the two RTL faults that release 1.3 repairs |
 | 1.3 | 939928f | r27 (`runs/r27_release.rst`) | no | the partition's 53% utilization (55.7% at placement); `signoff --release` passed at both levels; its walks of full logs overrun in some orders |
 
-The RTL last changed at commit ecb6c55. Layout figures rest on the
+The RTL last changed at commit 2eda303. Layout figures rest on the
 memories' typical-only views and are estimates.
 
 ## Targets
 
-| Target | Limit | Measured (run r31) | Source |
+| Target | Limit | Measured (run r31 unless named) | Source |
 |---|---|---|---|
 | Events accepted, all 16 bank ports offering | 7,900 per 1,000 cycles | 8,000 | bench `workload` |
 | Page inserts, one stream alone | 980 per 1,000 cycles | 1,000 | bench `workload` |
-| Full-log walk, every event port busy | 8 x 127 + 64 = 1,080 cycles; walk end within 32 cycles of the last request | partition 1,026, 1,019 and 1,025 cycles, end +2 in each order; top 1,019 to 1,040 (run r28; the RTL is unchanged since) | benches `fulllog` |
+| Full-log walk, every event port busy | 8 x (N - 1) + 64 cycles (1,080 for 128 lines a bank, 440 for 48); walk end within 32 cycles of the last request | partition 1,026, 1,019 and 1,025 cycles in three orders, and 1,025, 1,032 and 391 in the three split orders, end +2 in each; top 1,019 to 1,025 and 1,019, 1,048 and 392 (benches on commit 2eda303); one probe order 1,088 against 1,080 | benches `fulllog`, `logorders` |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, one walker branch excluded with its reason | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20 by the block bench alone, top 26 of 30 and 18 of 20; survivors in `doc/mutants.rst` | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20 by the block bench alone, top 26 of 30 and 18 of 20 (commit 2eda303); survivors in `doc/mutants.rst` | `signoff` |
 | Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles (CI on commit 693f158) | `test-four-state` |
 | Partition cells (synthesis) | estimate 25,000 | 25,763 | `signoff` |
 | Partition utilization | 53% | 52.7% at placement (CI on commit 693f158), 53.7% of placed cells on the final partition | `check-floorplan`, `check-utilization` |
