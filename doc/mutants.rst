@@ -87,7 +87,7 @@ Top
 
 The default draw caught 26 of 30 and 18 of 20 (commit 2eda303). No survivor has a
 new test. The six survivors are the mutations of the previous draw (run
-r28), where 102 was numbered 99 and 105 was numbered 102.
+r28), where 101 was numbered 99 and 104 was numbered 102.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ r28), where 102 was numbered 99 and 105 was numbered 102.
        is the data of a disabled lane of the write port for
        ``bit_value[0][0]``, and the flop takes the unmutated net. A lane
        that really sticks is caught by ``filterlanes``.
-   * - 102 (control)
+   * - 101 (control)
      - ``state == LOG`` stuck at 1 in ``entry_pop`` of ``u_trk1``'s walker,
        bank 0
      - Equivalent. Entries are pushed only from ``read_back``, two cycles
@@ -140,7 +140,7 @@ r28), where 102 was numbered 99 and 105 was numbered 102.
        LOG the queue is therefore empty, and ``entry_pop``, which also needs
        a non-zero count, is low in both designs. In the mutated netlist the
        stuck term is ANDed with exactly that count and ``!probe_valid[0]``.
-   * - 105 (control)
+   * - 104 (control)
      - ``changed`` stuck at 1 in ``merge_active & changed`` of bank 1 in
        ``u_trk1``
      - Equivalent, as for partition mutant 13. A row probe with no closing
