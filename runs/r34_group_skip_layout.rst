@@ -1,0 +1,80 @@
+Run r34: the walker's group map laid out in the 137.808 um partition
+===================================================================
+
+Run r34 is ``make handoff-dlt_tracker THREADS=8`` in a clean clone of
+commit 2eda303, the first layout of the walker's group skip (run r33) and
+of the wider partition outline, followed by the top's flow and the
+partition's ``signoff`` run. Its placement and clock tree equal those of
+run r33's wide copy. Excerpts: ``r34/partition.txt``,
+``r34/partition_window.txt`` and ``r34/ci_times.txt``.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - Placement
+     - +0.7
+     - not judged
+     - 53.6% of the rows
+   * - Global route
+     - -5.2
+     - not judged
+     - run r30: +9.3
+   * - First ECO
+     - -0.5 before, +6.2 after
+     - -26.8 before, -15.8 after
+     - 430 hold buffers (run r30: 31)
+   * - Touch-up
+     - -1.3
+     - -1.9
+     - 21 hold buffers and the spine-input chains
+   * - Window stage, final
+     - -1.1
+     - -2.6
+     - the flow's own report
+
+Utilization: 54.7% of the rows by the final partition's placed cells, with
+329.0 um2 of clock tree and 212.4 um2 of hold buffers left out (own
+``check-utilization``, target 53% +/- 2 points). The narrower outline would
+have ended at about 55.0%.
+
+The partition misses timing at two spine inputs. The touch-up left them
+with a window that no buffer chain can fit, and the window stage on the
+routed parasitics could not open it:
+
+.. code-block:: text
+
+   cross-corner hold: start$_DFF_P_/D from -15.44 to -2.50 ps (setup -0.13, hold -2.50) over 5 buffers, one of them added
+   cross-corner hold: u_ctrl.reset_stage$_DFF_P_/D from -15.82 to -2.47 ps (setup -0.23, hold -2.47) over 5 buffers, one of them added
+   eco window: start$_DFF_P_/D from setup -1.34, hold -1.75 to setup -0.87, hold -2.57 ps over 5 buffers
+   eco window: u_ctrl.reset_stage$_DFF_P_/D from setup -1.12, hold -1.89 to setup -1.12, hold -1.89 ps over 5 buffers
+
+In run r31 the same two registers kept windows (setup plus hold) of 10.1 and 6.6 ps. The
+clock paths on the touch-up's database (``r34/partition_window.txt``) show
+the cause for ``start$_DFF_P_``, which captures ``wk_start``. Its clock
+comes through ``clkbuf_chan_13``, the copy that the clock tree stage puts
+at the south end of the spine strip for the leaf's pins in that channel
+(``CLOCK_CHANNEL_SPLIT``). That buffer drives 11 pins within 13 x 5 um, but
+its stage reads 66.7 ps at SS and 57.8 ps at FF: the long wire from its
+parent leaf sets its delay, which grows only 15% from FF to SS. The port
+budget's reference register (``g_bank[0].u_ingress.count[0]``) sits on a
+leaf whose last stage reads 38.6 and 21.7 ps. The capture register is
+therefore clocked 18 ps before the reference at SS and 38 ps after it at
+FF, so that the hold repair at FF costs about twice as much setup at SS as
+it gains. No fix was made in this run. Moving these spine-input registers
+to a leaf that follows the reference at both corners, for example by
+keeping them off the channel copies or by judging the port-register
+tolerance at FF as well as at SS, is the next change.
+
+Top and sign-off
+----------------
+
+The top's flow and the partition's ``signoff`` run (its own ``--out``,
+without ``--record``, since the partition misses timing) were started on
+these views at the end of the session.

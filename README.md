@@ -19,9 +19,11 @@ registers are in `doc/interface.rst`, chip integration in
 
 ## Status
 
-The design is not signed off. Since the last layout (run r31) the RTL and
-the outline have changed, and the layout of the current commit (run r34) is
-under way, so no layout figure below is yet true of the current design:
+The design is not signed off. The current commit's layout, run r34
+(`runs/r34_group_skip_layout.rst`), has reached the partition's final
+database and views, and the partition misses timing at two spine inputs.
+The top of run r34 was not laid out in time for this record. What changed
+since the last full layout (run r31):
 
 - The walker's banks skip the 16-word groups of the log that hold none of
   their entries, and read other banks' words inside their own groups at one
@@ -31,20 +33,32 @@ under way, so no layout figure below is yet true of the current design:
   1,080 and 440 (before: 1,288, 1,408 and 472), and 1,019, 1,048 and 392 in
   the block bench. The benches' `logorders` test holds these orders. One
   probe order still overruns, by 8 cycles (specification, section Walks).
-- The map costs 95.6 um2 of synthesized cells, which the 137.376 um outline
-  could not hold within the 53% +/- 2 points target (about 55.0% after the
-  clock tree). The partition is now 137.808 um wide, the widest outline
-  within 14,600 um2, and placed at 53.6% (run r33, `runs/r33_group_skip.rst`;
-  run r34 gives the same placement).
+- The group map costs 95.6 um2 of synthesized cells, which the 137.376 um
+  outline could not hold within the 53% +/- 2 points target (about 55.0% at
+  the end, run r33, `runs/r33_group_skip.rst`). The partition is now
+  137.808 um wide, the widest outline within 14,600 um2. Run r34's final
+  partition reads 54.7% by its placed cells (own `check-utilization`).
 - The top's global route stage routes the H-tree's trunk, arms and legs
   alone and fixes their wires (commit c75c567). On run r30's top clock tree
   this brought the tap spread from 12.6 to 6.7 ps at SS and the block's skew
-  from 103.4 to 97.3 ps; that layout was not signed off.
+  from 103.4 to 97.3 ps (own `check-clock`); that layout was not signed off.
+
+Open in run r34, the next work:
+
+- Partition timing: -1.1 ps of setup at SS and -2.6 ps of hold at FF (the
+  flow's final report), on the registers that capture `wk_start` and
+  `rst_n`. Their clock comes through a channel copy of a leaf buffer whose
+  delay a long wire from its parent sets, so it grows only 15% from FF to
+  SS, and the registers are clocked 18 ps before the port budget's
+  reference at SS and 38 ps after it at FF. No buffer chain fits the
+  window that leaves. The record gives the paths and the change to try.
+- The top of run r34, both `signoff` runs with their records
+  (`runs/signoff.csv` holds run r31's figures) and the own checks but
+  `check-utilization` on the partition and CI have not been run on it.
 
 The figures in the targets table are those of run r31
 (`runs/r31_hold_window.rst`), on the RTL before commit 5137a48 and the
-137.376 um outline, where the block's clock skew missed its 100 ps target by
-3.4 ps (`signoff/pending`).
+137.376 um outline, unless a row names another run or commit.
 
 Other open items:
 
@@ -64,6 +78,10 @@ Other open items:
 - `check-floorplan` ran as its script on run r31's placed databases, not
   through `make`: a `make` run at another thread count laid out the
   partition's placement again, and was stopped (the record says how).
+  CI's floorplan check passed on commit 4a32154 (`runs/r34/ci_times.txt`).
+- `doc/integration.rst` still gives release 1.3's figures beside the
+  current die. It is to describe run r34's block once that block is laid
+  out at both levels.
 
 Known weaknesses, none of them a missed target:
 
@@ -119,14 +137,14 @@ memories' typical-only views and are estimates.
 | Coverage, lines and branches | 90% | 100% and 100% at both levels, one walker branch excluded with its reason | `signoff` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20 by the block bench alone, top 26 of 30 and 18 of 20 (commit 2eda303); survivors in `doc/mutants.rst` | `signoff` |
 | Control outputs known after reset, four-state | all | 48 of 48 over 600 cycles (CI on commit 693f158) | `test-four-state` |
-| Partition cells (synthesis) | estimate 25,000 | 25,763 | `signoff` |
-| Partition utilization | 53% | 52.7% at placement (CI on commit 693f158), 53.7% of placed cells on the final partition | `check-floorplan`, `check-utilization` |
-| Outline | about 1.6:1; die 14,600 um2 partition, 79,000 um2 top | 350.352 x 224.64 um, 1.56:1; 14,540 um2 and 78,703 um2 | `signoff` goals |
+| Partition cells (synthesis) | estimate 25,000 | 26,526 (run r34) | `signoff` |
+| Partition utilization | 53% | 53.6% at placement, 54.7% of placed cells on the final partition (run r34, 137.808 um outline) | `check-floorplan`, `check-utilization` |
+| Outline | about 1.6:1; die 14,600 um2 partition, 79,000 um2 top | 351.216 x 224.64 um, 1.56:1; 14,585.5 um2 and 78,897 um2 (run r34's floorplan) | `signoff` goals |
 | Plain channels | 12 um | 10.80 and 10.58 um at the edges, 9.72 um in the middle | `check-utilization` |
 | Scan chains | 1,500 flops, one domain each | partition 5 chains, at most 1,426; top 23 chains, at most 1,426 | `check-chains` |
 | Scan shift through every chain | pass | partition 5 of 5 chains, top 23 of 23 | `scan-sim-LEVEL` |
-| Partition setup, SS, both modes | met | +3.3 ps | `signoff` |
-| Partition hold, SS and FF, both modes | met | +1.8 ps at FF | `signoff` |
+| Partition setup, SS, both modes | met | +3.3 ps; run r34 -1.1 ps (flow's final report, missed) | `signoff` |
+| Partition hold, SS and FF, both modes | met | +1.8 ps at FF; run r34 -2.6 ps (flow's final report, missed) | `signoff` |
 | Partition routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
 | Partition, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release bars not run) | `signoff` |
 | Top setup, SS, both modes | met | +15.2 ps | `signoff` |
