@@ -371,6 +371,17 @@ from a global route made by hand on the placed database.
      - not reached
      - 4,462.0 and 4,460.1 placed
 
+   * - r34
+     - ``dlt_tracker``, group map and 137.808 um outline, clean clone of
+       2eda303
+     - final database and views; the top started
+     - -1.1 (flow's final report)
+     - -1.9
+     - -2.6 at FF (flow's final report)
+     - 0
+     - 0 after detailed routing
+     - 5,088.2 final
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -391,6 +402,7 @@ r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r26_release.rst`` (with ``r26_mutant_reasons.rst``),
 ``r27_release.rst``, ``r28_outline_walk.rst``,
 ``r29_strap_pitch.rst``, ``r30_edge_straps.rst`` and
-``r31_hold_window.rst`` (r31, r32), ``r33_group_skip.rst``. Each record's
+``r31_hold_window.rst`` (r31, r32), ``r33_group_skip.rst`` and
+``r34_group_skip_layout.rst``. Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.
