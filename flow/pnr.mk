@@ -172,7 +172,7 @@ $(ECO_TOUCH_TARGETS): eco-touch-%: eco-%
 # file of their own, so that the ECO stages before it stay current.
 $(WINDOW_TARGETS): eco-window-%: eco-touch-%
 	flow/scripts/stage.sh $(PNR_BUILD)/$*/5_5_eco.stamp $(call corner_inputs,$*) $(call sections,$*,$(SECTIONS_ECO)) -i $(PNR_BUILD)/$*/5_4_eco.odb \
-	  -i flow/$*/window.mk -i flow/scripts/window_eco.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/hold_swap.tcl -i flow/scripts/port_registers.tcl -o $(PNR_BUILD)/$*/5_5_eco.odb \
+	  -i flow/$*/window.mk -i flow/scripts/window_eco.tcl -i flow/scripts/eco_route.tcl -i flow/scripts/hold_swap.tcl -o $(PNR_BUILD)/$*/5_5_eco.odb \
 	  -- flow/scripts/with_settings.sh flow/$*/window.mk $(call stage_env,$*) $(OPENROAD) -log $(PNR_BUILD)/$*/5_5_eco.log flow/scripts/window_eco.tcl
 
 $(FINAL_TARGETS): final-%: eco-window-%

@@ -105,103 +105,6 @@ proc balance_window {candidates setup_target hold_target} {
   return $changed
 }
 
-# CLOCK LEAVES OF NARROW WINDOWS
-# Where setup and hold at a register's D pin together fall short of both
-# targets, no choice of its buffers' masters meets them. With
-# ECO_WINDOW_LEAF_REACH (um) set, such a register moves to the leaf within
-# that reach, behind the same clock gate, whose registers arrive closest to
-# the port registers' mean at SS and at FF, if that leaf is at least 2 ps
-# closer to it than its own (the measure of port_registers.tcl). In run r34
-# the registers of wk_start and rst_n hung on a channel copy of a leaf
-# buffer that a long wire from its parent feeds, 18.7 ps after the mean at
-# SS and 17.3 ps at FF, and their windows were 3.4 and 3.0 ps short.
-proc narrow_windows {setup_target hold_target} {
-  set registers {}
-  foreach end [get_pins -hierarchical */D] {
-    set setup [get_property $end slack_max]
-    set hold [get_property $end slack_min]
-    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-      continue
-    }
-    if {$setup < $setup_target && $setup + $hold < $setup_target + $hold_target} {
-      lappend registers [get_full_name [get_cells -of_objects $end]]
-    }
-  }
-  return $registers
-}
-
-proc move_to_mean_leaf {registers reach_um} {
-  set block [ord::get_db_block]
-  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-  set sum 0.0
-  set sum_early 0.0
-  set count 0
-  foreach name [port_register_cells] {
-    set pin [get_pins $name/CLK]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    set sum_early [expr {$sum_early + [get_property $pin arrival_min_rise]}]
-    incr count
-  }
-  set mean [expr {$sum / $count}]
-  set mean_early [expr {$sum_early / $count}]
-
-  set moved 0
-  foreach name $registers {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set clock_pin [$inst findITerm CLK]
-    set own [$clock_pin getNet]
-    set gate [port_register_gate $own]
-    set pin [get_pins $name/CLK]
-    set distance [expr {max(abs([get_property $pin arrival_max_rise] - $mean),
-                            abs([get_property $pin arrival_min_rise] - $mean_early))}]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_error [expr {$distance - 2.0}]
-    foreach net [$block getNets] {
-      if {$net eq $own || [$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-        continue
-      }
-      set driver ""
-      set total 0.0
-      set total_early 0.0
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          set sink_pin [get_pins [[$iterm getInst] getName]/CLK]
-          set total [expr {$total + [get_property $sink_pin arrival_max_rise]}]
-          set total_early [expr {$total_early + [get_property $sink_pin arrival_min_rise]}]
-          incr sinks
-        }
-      }
-      if {$driver eq "" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]
-          || [port_register_gate $net] ne $gate} {
-        continue
-      }
-      lassign [$driver getLocation] dx dy
-      if {abs($dx - $x) + abs($dy - $y) > $reach} {
-        continue
-      }
-      set error [expr {max(abs($total / $sinks - $mean), abs($total_early / $sinks - $mean_early))}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      utl::report [format "eco window: %s %.1f ps from the mean, no leaf within reach is closer" $name $distance]
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr moved
-    utl::report [format "eco window: %s from %s (%.1f ps from the mean) to %s (%.1f ps)" \
-      $name [$own getName] $distance [$best getName] $best_error]
-  }
-  return $moved
-}
-
 if {![info exists ::env(ECO_WINDOW_CELLS)]} {
   utl::report "eco window: no ECO_WINDOW_CELLS for this level, the database is unchanged"
   write_db $::env(BUILD_DIR)/5_5_eco.odb
@@ -225,17 +128,6 @@ if {![info exists ::env(ECO_WINDOW_CELLS)]} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       set pins([$net getName]) [net_pins $net]
-    }
-  }
-
-  # LEAVES
-  if {[info exists ::env(ECO_WINDOW_LEAF_REACH)]} {
-    source $::env(SCRIPTS_DIR)/port_registers.tcl
-    set narrow [narrow_windows $::env(ECO_WINDOW_SETUP) $::env(ECO_WINDOW_HOLD)]
-    # A moved clock pin has no wire until the routing below, so the swaps
-    # see it at its new leaf's extracted net without its own branch.
-    if {[move_to_mean_leaf $narrow $::env(ECO_WINDOW_LEAF_REACH)] > 0} {
-      slack_report "after the leaf moves"
     }
   }
 
