@@ -382,6 +382,17 @@ from a global route made by hand on the placed database.
      - 0 after detailed routing
      - 5,088.2 final
 
+   * - r35
+     - ``dlt_tracker``, window stage leaf move (commit 6a5b95e), copy of
+       r34's build
+     - window stage; stopped, no leaf found, taken back
+     - as r34
+     - as r34
+     - as r34
+     - 0
+     - not run
+     - not read
+
 From r05 on, the columns for r05 and r06 hold the flow's own reports after
 the clock tree with propagated clocks, at SS for setup and FF for hold.
 
@@ -403,6 +414,6 @@ r15), ``r16_outline_full_pass.rst``, ``r17_top_grid_spine_hold.rst``,
 ``r27_release.rst``, ``r28_outline_walk.rst``,
 ``r29_strap_pitch.rst``, ``r30_edge_straps.rst`` and
 ``r31_hold_window.rst`` (r31, r32), ``r33_group_skip.rst`` and
-``r34_group_skip_layout.rst``. Each record's
+``r34_group_skip_layout.rst`` (r34, r35). Each record's
 figures come from the commit that adds it. ``history.rst`` lists what the
 closure work closed and the attempts that it kept for the record.

@@ -72,6 +72,25 @@ to a leaf that follows the reference at both corners, for example by
 keeping them off the channel copies or by judging the port-register
 tolerance at FF as well as at SS, is the next change.
 
+Run r35: a leaf move in the window stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 6a5b95e let the window stage move a register whose setup and hold
+together fall short of both targets to the leaf within 20 um, behind the
+same clock gate, whose registers arrive closest to the port registers'
+mean at SS and FF. On a copy of run r34's build it found the two registers
+and no such leaf:
+
+.. code-block:: text
+
+   eco window: start$_DFF_P_ 18.7 ps from the mean, no leaf within reach is closer
+   eco window: u_ctrl.reset_stage$_DFF_P_ 18.7 ps from the mean, no leaf within reach is closer
+
+It was stopped there and taken back (commit f447fba). A leaf further away
+would bring its own long wire. The change belongs to the clock tree stage,
+which should keep the spine-input registers off a channel copy fed over a
+long wire.
+
 Top and sign-off
 ----------------
 
