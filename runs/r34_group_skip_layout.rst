@@ -91,9 +91,28 @@ would bring its own long wire. The change belongs to the clock tree stage,
 which should keep the spine-input registers off a channel copy fed over a
 long wire.
 
-Top and sign-off
-----------------
+Partition sign-off
+------------------
 
-The top's flow and the partition's ``signoff`` run (its own ``--out``,
-without ``--record``, since the partition misses timing) were started on
-these views at the end of the session.
+``signoff run signoff/dlt_tracker.toml`` on the final partition (its own
+``--out``, without ``--record``, since the partition misses timing;
+``r34/signoff_partition.txt``): SIGNOFF FAIL, 27 passed, failed slack and
+record.
+
+- slack: setup -4.0 ps at SS (``rst_n`` to ``u_ctrl.reset_stage``, 3
+  endpoints) and hold -3.0 ps at FF (``wk_start`` to ``start``, 2
+  endpoints, both modes), the cause above. Listed in ``signoff/pending``.
+- record: cell area 5,088.2 um2, synthesized cells 26,526 and wire length
+  201,700 um against run r31's recorded 4,912.3, 25,763 and 196,740, as
+  the group map and the outline move them. The figures are recorded once
+  the partition meets timing.
+- Every other check passed, among them DRC, LVS, equivalence, gate-level
+  simulation, coverage and mutants, IR 0.39% (VDD) and 0.35% (VSS) with
+  ideal supplies at its pins, and port skew 39.5 ps at SS against 45.5 ps
+  (run r31: 28.0 ps; the latest is ``u_walker.u_queue.read_pointer[1]``).
+
+Top
+---
+
+The top's flow was started on these views. Its figures are given below as
+far as they were reached.

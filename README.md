@@ -45,16 +45,21 @@ since the last full layout (run r31):
 
 Open in run r34, the next work:
 
-- Partition timing: -1.1 ps of setup at SS and -2.6 ps of hold at FF (the
-  flow's final report), on the registers that capture `wk_start` and
-  `rst_n`. Their clock comes through a channel copy of a leaf buffer whose
+- Partition timing: `signoff` on the final partition gave SIGNOFF FAIL
+  with 27 checks passed, setup -4.0 ps at SS and hold -3.0 ps at FF
+  (`signoff/pending`), on the registers that capture `rst_n` and
+  `wk_start`; its record check also failed, since the recorded figures
+  are run r31's. DRC, LVS, equivalence, IR (0.39%) and port skew (39.5 ps
+  against 45.5 ps) passed. Their clock comes through a channel copy of a leaf buffer whose
   delay a long wire from its parent sets, so it grows only 15% from FF to
   SS, and the registers are clocked 18 ps before the port budget's
   reference at SS and 38 ps after it at FF. No buffer chain fits the
   window that leaves. The record gives the paths and the change to try.
-- The top of run r34, both `signoff` runs with their records
-  (`runs/signoff.csv` holds run r31's figures) and the own checks but
-  `check-utilization` on the partition and CI have not been run on it.
+- The top of run r34 was laid out after the partition's views; the top's
+  `signoff` run, the records (`runs/signoff.csv` holds run r31's figures)
+  and the own checks but `check-utilization` on the partition have not
+  been run on it. CI passed on commit 4a32154, whose flow inputs are those
+  of run r34, in 24.8 minutes (`runs/r34/ci_times.txt`).
 
 The figures in the targets table are those of run r31
 (`runs/r31_hold_window.rst`), on the RTL before commit 5137a48 and the
