@@ -6,7 +6,11 @@ commit 2eda303, the first layout of the walker's group skip (run r33) and
 of the wider partition outline, followed by the top's flow and the
 partition's ``signoff`` run. Its placement and clock tree equal those of
 run r33's wide copy. Excerpts: ``r34/partition.txt``,
-``r34/partition_window.txt`` and ``r34/ci_times.txt``.
+``r34/partition_window.txt``, ``r34/signoff_partition.txt`` and
+``r34/ci_times.txt``. The picture ``p34_tracker_place.png`` is the placed
+partition (memories grey with their pin edges red, cells blue, pins
+purple); the spine pins are on the south half of the east edge, and the
+``wk_start`` and ``rst_n`` registers stand beside them.
 
 Partition
 ---------
