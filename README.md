@@ -58,8 +58,9 @@ Open in run r34, the next work:
 - The top of run r34 was laid out after the partition's views; the top's
   `signoff` run, the records (`runs/signoff.csv` holds run r31's figures)
   and the own checks but `check-utilization` on the partition have not
-  been run on it. CI passed on commit 4a32154, whose flow inputs are those
-  of run r34, in 24.8 minutes (`runs/r34/ci_times.txt`).
+  been run on it. CI passed on commits 4a32154 and 230f01d, whose flow
+  inputs are those of run r34, in 24.8 and 24.0 minutes beside run r34's
+  flow (`runs/r34/ci_times.txt`).
 
 The figures in the targets table are those of run r31
 (`runs/r31_hold_window.rst`), on the RTL before commit 5137a48 and the
@@ -187,8 +188,8 @@ lock,design,bench,coverage,mutants` at both levels, the four-state reset
 simulation, the partition's flow through placement, `signoff run --early`
 on the placed partition and the synthesized top, and the floorplan check on
 both placed levels. In a clean clone with an empty HOME, commit 53e3dd9
-took 21.6 minutes (`runs/r31/ci_times.txt`), and commit 693f158 23.2
-minutes beside run r30's flow (`runs/r30/ci_times.txt`).
+took 21.6 minutes (`runs/r31/ci_times.txt`), and commit 230f01d 24.0
+minutes beside run r34's top flow (`runs/r34/ci_times.txt`).
 
     make signoff
 
