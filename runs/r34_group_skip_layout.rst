@@ -118,5 +118,22 @@ record.
 Top
 ---
 
-The top's flow was started on these views. Its figures are given below as
-far as they were reached.
+The top was laid out on these views (``r34/top.txt``). The H-tree stage
+reported its six nets routed alone and fixed. The first ECO found +18.7 ps
+of setup and -5.2 ps of hold and inserted 208 hold buffers; after the
+touch-up the flow's final report reads +7.4 ps of setup at SS and +7.0 ps
+of hold at FF.
+
+``check-clock`` (``r34/check_clock.txt``) failed at 100.7 ps of skew at SS
+(78.0 ps at FF) against 100 ps. The H-tree part is mended: the taps spread
+6.4 ps at SS and 3.3 ps at FF (run r31: 12.6 and 9.2 ps), and the four
+partitions' clock pins lie within 1.5 ps of each other. The spread is now
+the partitions' own: the latest register is ``u_trk1``'s bank 3
+``read_low[18]`` at 417.1 ps, and every partition spans 146.5 to 146.9 ps
+from its earliest early to its latest late arrival. Insertion is 417.1 ps
+at SS and 282.2 ps at FF, within 595 ps. The partition trees are built
+again with the spine-input change, and the skew is judged then.
+
+Not run on this layout: the top's ``signoff``, the records, and the own
+checks but ``check-utilization`` on the partition, ``check-clock`` and
+``check-flat-timing``.

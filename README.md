@@ -20,10 +20,10 @@ registers are in `doc/interface.rst`, chip integration in
 ## Status
 
 The design is not signed off. The current commit's layout, run r34
-(`runs/r34_group_skip_layout.rst`), has reached the partition's final
-database and views, and the partition misses timing at two spine inputs.
-The top of run r34 was not laid out in time for this record. What changed
-since the last full layout (run r31):
+(`runs/r34_group_skip_layout.rst`), reached the final databases of both
+levels. The partition misses timing at two spine inputs, and the block's
+clock skew misses its target by 0.7 ps; the top's `signoff` run was not
+made. What changed since the last full layout (run r31):
 
 - The walker's banks skip the 16-word groups of the log that hold none of
   their entries, and read other banks' words inside their own groups at one
@@ -41,7 +41,8 @@ since the last full layout (run r31):
 - The top's global route stage routes the H-tree's trunk, arms and legs
   alone and fixes their wires (commit c75c567). On run r30's top clock tree
   this brought the tap spread from 12.6 to 6.7 ps at SS and the block's skew
-  from 103.4 to 97.3 ps (own `check-clock`); that layout was not signed off.
+  from 103.4 to 97.3 ps (own `check-clock`). In run r34 the taps spread
+  6.4 ps and the partitions' clock pins lie within 1.5 ps.
 
 Open in run r34, the next work:
 
@@ -55,10 +56,14 @@ Open in run r34, the next work:
   SS, and the registers are clocked 18 ps before the port budget's
   reference at SS and 38 ps after it at FF. No buffer chain fits the
   window that leaves. The record gives the paths and the change to try.
-- The top of run r34 was laid out after the partition's views; the top's
-  `signoff` run, the records (`runs/signoff.csv` holds run r31's figures)
-  and the own checks but `check-utilization` on the partition have not
-  been run on it. CI passed on commits 4a32154 and 230f01d, whose flow
+- Own `check-clock` on run r34: 100.7 ps of skew at SS (78.0 ps at FF)
+  against 100 ps (`signoff/pending`). The H-tree part is mended, so the
+  spread is now the partitions' own trees (146.5 to 146.9 ps inside each),
+  which the spine-input change builds again.
+- The top of run r34 closes in the flow at +7.4 ps of setup and +7.0 ps of
+  hold. Its `signoff` run, the records (`runs/signoff.csv` holds run r31's
+  figures) and the own checks but `check-utilization`, `check-clock` and
+  `check-flat-timing` have not been run on this layout. CI passed on commits 4a32154 and 230f01d, whose flow
   inputs are those of run r34, in 24.8 and 24.0 minutes beside run r34's
   flow (`runs/r34/ci_times.txt`).
 
@@ -91,17 +96,20 @@ Other open items:
 
 Known weaknesses, none of them a missed target:
 
-- The partition closes with +3.3 ps of setup at SS and +1.8 ps of hold at
-  FF (run r31). Its spine inputs `rst_n`, `pg_credit`, `ep_flip` and
-  `ep_parity` stand on the ungated clock branch, which grows less from FF
-  to SS than the port budget's reference, so their setup and hold window is
-  a few ps wide. The touch-up ECO balances them on estimated wires, which
-  for its new buffers are a wire-load model: in run r31 the routed
-  `pg_credit` path read 8.7 ps slower at SS than the estimate, and the
-  window stage (`flow/scripts/window_eco.tcl`) balanced it again on the
-  routed database.
-- The H-tree taps spread 12.6 ps at SS against their own 15 ps (run r31),
-  for the cause given under the skew miss.
+- The spine inputs' setup and hold windows are a few ps wide: in run r31
+  the partition closed with +3.3 ps of setup and +1.8 ps of hold, and in
+  run r34 two of them missed (above). The touch-up ECO balances them on
+  estimated wires, which for its new buffers are a wire-load model, and
+  the window stage (`flow/scripts/window_eco.tcl`) balances them again on
+  the routed database.
+- One walk order of a probe, with one bank's entries one to a group among
+  other banks' words, spans 1,088 cycles against 1,080 (specification,
+  section Walks). It is not part of the bench.
+- If an ECO route stops with DRT-1231, `eco_route.tcl` routes every net
+  again from its guides, the H-tree's included, without the fixing of the
+  global route stage (not seen so far).
+- The partition's port skew is 39.5 ps at SS against 45.5 ps in run r34
+  (run r31: 28.0 ps).
 - The views' derate differences are read at each input's loads as a whole,
   and the view script's stop FLW-0033 has not been seen to fail.
 - Two clock-gate copies in the partition clock one register each, and the
@@ -120,8 +128,8 @@ and each run's record is in `runs/`.
 
 Releases are named by their commit and run. Release 1.3 missed the
 partition's 53% utilization, so it is not signed off. No release has been
-made since: run r32, the release run of commit cc89618, was stopped (see
-Status).
+made since: run r32, the release run of commit cc89618, was stopped on the
+block's skew (`runs/r31_hold_window.rst`), and the RTL has changed since.
 
 | Release | Commit | Run | Signed off | What it lacked |
 |---|---|---|---|---|
@@ -159,10 +167,10 @@ memories' typical-only views and are estimates.
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
 | Top, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release bars not run) | `signoff` |
 | Flat timing over both levels | met | setup +5.4 ps at SS, hold +3.8 ps at FF; block inputs into the partitions +25.3 and +12.9 ps | `check-flat-timing` |
-| Insertion delay | 595 ps | 408.1 ps at SS, 271.7 ps at FF | `check-clock` |
-| Skew over every flop and SRAM clock pin | 100 ps | 103.4 ps at SS (pending), 71.9 ps at FF | `check-clock` |
+| Insertion delay | 595 ps | 408.1 ps at SS, 271.7 ps at FF; run r34 417.1 and 282.2 ps | `check-clock` |
+| Skew over every flop and SRAM clock pin | 100 ps | 103.4 ps at SS, 71.9 ps at FF; run r34 100.7 ps at SS (pending), 78.0 ps at FF | `check-clock` |
 | Port skew (`signoff`) | 45.5 ps | partition 28.0 ps, top 30.9 ps | `signoff` |
-| H-tree tap spread | 15 ps | 12.6 ps at SS, 9.2 ps at FF | `check-clock`, `htree_taps.rpt` |
+| H-tree tap spread | 15 ps | 12.6 ps at SS, 9.2 ps at FF; run r34 6.4 and 3.3 ps | `check-clock`, `htree_taps.rpt` |
 | Hold buffers | under 10% of cell area | partition 2.87%, top 6.04%, block 3.09% | `check-area` |
 | SLVT share | 25% of cells | 0% of 124,224 cells | `check-area` |
 | Static IR drop, `signoff`, share of 0.7 V | 0.75% partition, 2.25% top | partition 0.33%, top 1.40% (the worse rail) | `signoff` |
