@@ -118,7 +118,8 @@ record.
 Top
 ---
 
-The top was laid out on these views (``r34/top.txt``). The H-tree stage
+The top was laid out on these views (``r34/top.txt``; picture of the
+hand-off's merged GDS ``p34_cluster_gds.png``). The H-tree stage
 reported its six nets routed alone and fixed. The first ECO found +18.7 ps
 of setup and -5.2 ps of hold and inserted 208 hold buffers; after the
 touch-up the flow's final report reads +7.4 ps of setup at SS and +7.0 ps

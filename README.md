@@ -9,7 +9,7 @@ partitions (`dlt_tracker`, one per slice, ten SRAMs each) sit in the
 quadrants around a spine that holds the epoch sequencer, the page merge, the
 Bloom filters (eight two-port macros) and the APB registers (`dlt_cluster`).
 
-![Routed top with its four partitions, from the merged GDS (run r31)](runs/p31_cluster_gds.png)
+![Routed top with its four partitions, from the merged GDS (run r34)](runs/p34_cluster_gds.png)
 
 The picture shows the top's merged GDS with the partitions' layouts in it:
 cells in grey, M2 to M7 in colour, the M1 rails and the M8 and M9 supply
