@@ -44,8 +44,9 @@ Partition
      - the flow's own report
 
 Utilization: 54.7% of the rows by the final partition's placed cells, with
-329.0 um2 of clock tree and 212.4 um2 of hold buffers left out (own
-``check-utilization``, target 53% +/- 2 points). The narrower outline would
+329.0 um2 of clock tree and 212.4 um2 of hold buffers left out (the
+script of ``check-utilization`` on the final database, target 53% +/- 2
+points). The narrower outline would
 have ended at about 55.0%.
 
 The partition misses timing at two spine inputs. The touch-up left them
@@ -135,6 +136,23 @@ from its earliest early to its latest late arrival. Insertion is 417.1 ps
 at SS and 282.2 ps at FF, within 595 ps. The partition trees are built
 again with the spine-input change, and the skew is judged then.
 
-Not run on this layout: the top's ``signoff``, the records, and the own
-checks but ``check-utilization`` on the partition, ``check-clock`` and
-``check-flat-timing``.
+Own checks
+----------
+
+On the final databases of both levels (``r34/own_checks.txt``):
+
+- ``check-flat-timing`` failed: hold -1.2 ps at FF on the paths from the
+  partitions to the spine registers (172 endpoints); setup +9.2 ps at SS,
+  and the block inputs into the partitions +14.7 ps of setup and +8.8 ps
+  of hold.
+- ``check-ir`` passed: the partition fed from the top 0.51% (VDD) and 0.64%
+  (VSS) of 0.7 V against 0.75%, the top 1.69% and 1.75% against 2.25%, the
+  block 2.20% and 2.40% against 3%.
+- ``check-area`` passed: hold buffers 4.17% of the partition's cell area,
+  9.44% of the top's and 4.53% of the block's, against 10%; no SLVT cell.
+- ``check-chains``, ``check-floorplan`` (61 and 78 passed) and
+  ``scan-sim`` at both levels (5 of 5 and 23 of 23 chains) passed.
+
+Not run on this layout: the top's ``signoff``, ``signoff --record`` at
+either level, and ``test-four-state`` (it reads the RTL, and passed in CI
+on commit 230f01d).

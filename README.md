@@ -60,10 +60,14 @@ Open in run r34, the next work:
   against 100 ps (`signoff/pending`). The H-tree part is mended, so the
   spread is now the partitions' own trees (146.5 to 146.9 ps inside each),
   which the spine-input change builds again.
+- Own `check-flat-timing` on run r34: hold -1.2 ps at FF on the paths from
+  the partitions to the spine registers (`signoff/pending`); setup +9.2 ps.
+  `check-ir`, `check-area`, `check-chains`, `check-floorplan` and
+  `scan-sim` at both levels passed (`runs/r34/own_checks.txt`).
 - The top of run r34 closes in the flow at +7.4 ps of setup and +7.0 ps of
   hold. Its `signoff` run, the records (`runs/signoff.csv` holds run r31's
-  figures) and the own checks but `check-utilization`, `check-clock` and
-  `check-flat-timing` have not been run on this layout. CI passed on commits 4a32154 and 230f01d, whose flow
+  figures) and `test-four-state` have not been run on this layout (the
+  four-state test reads the RTL and passed in CI on commit 230f01d). CI passed on commits 4a32154 and 230f01d, whose flow
   inputs are those of run r34, in 24.8 and 24.0 minutes beside run r34's
   flow (`runs/r34/ci_times.txt`).
 
@@ -166,15 +170,15 @@ memories' typical-only views and are estimates.
 | Top slew, capacitance, fanout | within the kit's limits | within them | `signoff` |
 | Top routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | `signoff` |
 | Top, `signoff` | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release bars not run) | `signoff` |
-| Flat timing over both levels | met | setup +5.4 ps at SS, hold +3.8 ps at FF; block inputs into the partitions +25.3 and +12.9 ps | `check-flat-timing` |
+| Flat timing over both levels | met | setup +5.4 ps at SS, hold +3.8 ps at FF; block inputs into the partitions +25.3 and +12.9 ps; run r34 setup +9.2 ps, hold -1.2 ps at FF (pending) | `check-flat-timing` |
 | Insertion delay | 595 ps | 408.1 ps at SS, 271.7 ps at FF; run r34 417.1 and 282.2 ps | `check-clock` |
 | Skew over every flop and SRAM clock pin | 100 ps | 103.4 ps at SS, 71.9 ps at FF; run r34 100.7 ps at SS (pending), 78.0 ps at FF | `check-clock` |
 | Port skew (`signoff`) | 45.5 ps | partition 28.0 ps, top 30.9 ps | `signoff` |
 | H-tree tap spread | 15 ps | 12.6 ps at SS, 9.2 ps at FF; run r34 6.4 and 3.3 ps | `check-clock`, `htree_taps.rpt` |
-| Hold buffers | under 10% of cell area | partition 2.87%, top 6.04%, block 3.09% | `check-area` |
+| Hold buffers | under 10% of cell area | partition 2.87%, top 6.04%, block 3.09%; run r34 4.17%, 9.44% and 4.53% | `check-area` |
 | SLVT share | 25% of cells | 0% of 124,224 cells | `check-area` |
 | Static IR drop, `signoff`, share of 0.7 V | 0.75% partition, 2.25% top | partition 0.33%, top 1.40% (the worse rail) | `signoff` |
-| Static IR drop, own check with assumed bumps, share of 0.7 V | 0.75% partition, 2.25% top, 3% together | partition 0.68% and 0.55%; top 1.69% and 1.72%; together 2.37% and 2.27%; against 0.63 V 0.75%, 0.61%, 1.88%, 1.91%, 2.63% and 2.52% | `check-ir` |
+| Static IR drop, own check with assumed bumps, share of 0.7 V | 0.75% partition, 2.25% top, 3% together | partition 0.68% and 0.55%; top 1.69% and 1.72%; together 2.37% and 2.27%; against 0.63 V 0.75%, 0.61%, 1.88%, 1.91%, 2.63% and 2.52%; run r34 partition 0.51% and 0.64%, top 1.69% and 1.75%, together 2.20% and 2.40% | `check-ir` |
 
 
 ## Tools
