@@ -37,7 +37,8 @@ made. What changed since the last full layout (run r31):
   outline could not hold within the 53% +/- 2 points target (about 55.0% at
   the end, run r33, `runs/r33_group_skip.rst`). The partition is now
   137.808 um wide, the widest outline within 14,600 um2. Run r34's final
-  partition reads 54.7% by its placed cells (own `check-utilization`).
+  partition reads 54.7% by its placed cells (the script of
+  `check-utilization` on its final database).
 - The top's global route stage routes the H-tree's trunk, arms and legs
   alone and fixes their wires (commit c75c567). On run r30's top clock tree
   this brought the tap spread from 12.6 to 6.7 ps at SS and the block's skew
@@ -49,13 +50,15 @@ Open in run r34, the next work:
 - Partition timing: `signoff` on the final partition gave SIGNOFF FAIL
   with 27 checks passed, setup -4.0 ps at SS and hold -3.0 ps at FF
   (`signoff/pending`), on the registers that capture `rst_n` and
-  `wk_start`; its record check also failed, since the recorded figures
-  are run r31's. DRC, LVS, equivalence, IR (0.39%) and port skew (39.5 ps
-  against 45.5 ps) passed. Their clock comes through a channel copy of a leaf buffer whose
-  delay a long wire from its parent sets, so it grows only 15% from FF to
-  SS, and the registers are clocked 18 ps before the port budget's
+  `wk_start`. Their clock comes through a channel copy of a leaf buffer
+  whose delay a long wire from its parent sets, so it grows only 15% from
+  FF to SS, and the registers are clocked 18 ps before the port budget's
   reference at SS and 38 ps after it at FF. No buffer chain fits the
-  window that leaves. The record gives the paths and the change to try.
+  window that leaves, and a leaf move in the window stage found no closer
+  leaf (run r35). The record gives the paths and the change to try in the
+  clock tree stage. The record check also failed, since the recorded
+  figures are run r31's. DRC, LVS, equivalence, IR (0.39%) and port skew
+  (39.5 ps against 45.5 ps) passed.
 - Own `check-clock` on run r34: 100.7 ps of skew at SS (78.0 ps at FF)
   against 100 ps (`signoff/pending`). The H-tree part is mended, so the
   spread is now the partitions' own trees (146.5 to 146.9 ps inside each),
@@ -67,9 +70,10 @@ Open in run r34, the next work:
 - The top of run r34 closes in the flow at +7.4 ps of setup and +7.0 ps of
   hold. Its `signoff` run, the records (`runs/signoff.csv` holds run r31's
   figures) and `test-four-state` have not been run on this layout (the
-  four-state test reads the RTL and passed in CI on commit 230f01d). CI passed on commits 4a32154 and 230f01d, whose flow
-  inputs are those of run r34, in 24.8 and 24.0 minutes beside run r34's
-  flow (`runs/r34/ci_times.txt`).
+  four-state test reads the RTL and passed in CI on commit 230f01d).
+- CI passed on commits 4a32154 and 230f01d, whose flow inputs are those of
+  run r34, in 24.8 and 24.0 minutes beside run r34's flow
+  (`runs/r34/ci_times.txt`).
 
 The figures in the targets table are those of run r31
 (`runs/r31_hold_window.rst`), on the RTL before commit 5137a48 and the
@@ -90,13 +94,9 @@ Other open items:
 - Partition control mutant 94 of the default draw is caught only by the
   partition's own bench, which a release does not count; no block-bench
   test can reach it (`doc/mutants.rst`).
-- `check-floorplan` ran as its script on run r31's placed databases, not
-  through `make`: a `make` run at another thread count laid out the
-  partition's placement again, and was stopped (the record says how).
-  CI's floorplan check passed on commit 4a32154 (`runs/r34/ci_times.txt`).
 - `doc/integration.rst` still gives release 1.3's figures beside the
-  current die. It is to describe run r34's block once that block is laid
-  out at both levels.
+  current die. It is to describe the current block once a layout of it
+  closes at both levels.
 
 Known weaknesses, none of them a missed target:
 
