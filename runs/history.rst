@@ -92,3 +92,12 @@ keep-out edge whose rows end more than half a pitch from a strap, with
 top's slew met). Run r30's partition ended its touch-up at -0.9 ps of hold
 on the ``rst_n`` register, which run r31's touch-up, inserting one buffer
 where the swaps leave an input register short, closed at +1.8 ps.
+
+Attempts on the walks of split logs (run r33): 8-, 16- and 32-word groups,
+with and without the faster read of other banks' words, judged on the
+partition bench and on synthesis, and 4-word groups, which met every probe
+order but took 445 um2 of cells. The 16-word groups with the faster read
+were built, and the outline widened to 137.808 um to hold them within the
+utilization target (run r34). On run r34's partition the window stage's
+move of the ``rst_n`` and ``wk_start`` registers to a leaf nearer the
+mean found none within 20 um (run r35, taken back).
